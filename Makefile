@@ -14,7 +14,7 @@ TILE_SYNTH_ARGS ?=
 TILE_CORE_STEPS ?= 0
 TILE_ENV = TILE_BUILD=$(TILE_BUILD) THREADS=$(THREADS) TILE_CORE_STEPS=$(TILE_CORE_STEPS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-views tile-views-early \
+.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-views tile-views-early tile-views-cts \
     tile-scan-test tile-scan-selftest
 
 tile: tile-views
@@ -86,6 +86,16 @@ tile-views-early: tile-place
 	    --out $(TILE_BUILD)/views_early/cgra_tile.lef $(TILE_BUILD)/views_early/cgra_tile_ss.lib \
 	        $(TILE_BUILD)/views_early/cgra_tile_ff.lib $(TILE_BUILD)/views_early/cgra_tile_tt.lib \
 	    -- env $(TILE_ENV) flow/tile/views.sh "$(OPENROAD)" 3_place $(TILE_BUILD)/views_early
+
+# The same views of the clock-treed tile (placement parasitics, estimate), for the cluster's
+# stages up to its clock tree while the tile routes
+tile-views-cts: tile-cts
+	$(STAGE) tile-views-cts --build $(TILE_BUILD) \
+	    --in $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/platform.tcl $(TILE_SDC) \
+	        flow/tile/views.sh flow/tile/views.tcl flow/common/load.tcl \
+	    --out $(TILE_BUILD)/views_cts/cgra_tile.lef $(TILE_BUILD)/views_cts/cgra_tile_ss.lib \
+	        $(TILE_BUILD)/views_cts/cgra_tile_ff.lib $(TILE_BUILD)/views_cts/cgra_tile_tt.lib \
+	    -- env $(TILE_ENV) flow/tile/views.sh "$(OPENROAD)" 4_cts $(TILE_BUILD)/views_cts
 
 # Scan chain flush test on the tile's final netlist, kit cell models from the slow Liberty
 SCAN_NETLIST ?= $(TILE_BUILD)/6_final.v

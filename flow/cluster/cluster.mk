@@ -1,7 +1,9 @@
 # Cluster flow: ORFS synthesis, then the project's floorplan and placement stages
 
 CLUSTER_BUILD ?= build/cgra_cluster
-CLUSTER_THREADS := 4
+CLUSTER_THREADS ?= 4
+# Routing runs on more threads than the other stages; each stage's command line, and so its stamp, names its count
+CLUSTER_ROUTE_THREADS ?= $(CLUSTER_THREADS)
 CLUSTER_TILE_VIEWS ?= build/cgra_tile/views
 CLUSTER_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 CLUSTER_SDC := constraints/cgra_cluster.func.sdc
@@ -101,15 +103,26 @@ cluster-cts: cluster-scan
 	        "REPORT_CORNER=slow $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/clock_report.tcl && \
 	         REPORT_CORNER=fast $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/clock_report.tcl"
 
-# Global and detailed routing, fill, repair on extracted parasitics with only the touched nets routed again
+# Global and detailed routing, fill, repair on extracted parasitics with only the touched nets routed again.
+# CLUSTER_ROUTE_VIEWS gives the tile's Liberty views from routing on (default: those of the clock stage), so
+# that the routed tile's views replace the clock-treed tile's without building the trees again.
+# CLUSTER_ROUTE_ITERATIONS caps the detailed router for a first pass that keeps its markers.
 .PHONY: cluster-route cluster-final
+
+CLUSTER_ROUTE_VIEWS ?= $(CLUSTER_TIMING_VIEWS)
+CLUSTER_ROUTE_ITERATIONS ?=
+CLUSTER_ROUTE_ENV := env CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) OMP_NUM_THREADS=$(CLUSTER_ROUTE_THREADS) \
+    CLUSTER_TIMING_VIEWS=$(CLUSTER_ROUTE_VIEWS) CLUSTER_ROUTE_ITERATIONS=$(CLUSTER_ROUTE_ITERATIONS)
+CLUSTER_ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(CLUSTER_ROUTE_THREADS) -exit
+CLUSTER_ROUTE_SETUP := $(CLUSTER_BUILD)/platform.tcl $(CLUSTER_SDC) $(CLUSTER_FLOW)/corners.tcl $(CLUSTER_FLOW)/geometry.tcl \
+    $(addprefix $(CLUSTER_ROUTE_VIEWS)/,cgra_tile_ss.lib cgra_tile_ff.lib)
 
 cluster-route: cluster-cts
 	$(CLUSTER_STAGE) cluster-route --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/cts/cgra_cluster.odb $(CLUSTER_BACK_SETUP) $(CLUSTER_FLOW)/route.tcl $(CLUSTER_FLOW)/eco.tcl \
+	    --in $(CLUSTER_BUILD)/cts/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route.tcl $(CLUSTER_FLOW)/eco.tcl \
 	        $(CLUSTER_FLOW)/keepout.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/route/cgra_cluster.odb \
-	    -- $(CLUSTER_BACK_ENV) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/route.tcl
+	    -- $(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route.tcl
 
 # Final database, DEF, netlist, SPEF per corner, GDS with the tile's and the kit's layouts, clock figures
 # from the extracted parasitics, and the pictures of placement, clock tree and routing
@@ -117,21 +130,21 @@ CLUSTER_TILE_GDS ?= build/cgra_tile/6_final.gds
 
 cluster-final: cluster-route
 	$(CLUSTER_STAGE) cluster-final --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/route/cgra_cluster.odb $(CLUSTER_BACK_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl \
+	    --in $(CLUSTER_BUILD)/route/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl \
 	        $(CLUSTER_FLOW)/gds.sh $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/stage_image.tcl \
 	        flow/common/load.tcl scripts/check_keepout_gds.py \
 	    --out $(addprefix $(CLUSTER_BUILD)/final/,cgra_cluster.odb cgra_cluster.def cgra_cluster.v cgra_cluster_slow.spef \
 	        cgra_cluster_fast.spef cgra_cluster.gds reports/keepout_gds.txt reports/clock_slow.txt reports/clock_fast.txt \
 	        reports/route.png) \
-	    -- $(CLUSTER_BACK_ENV) QT_QPA_PLATFORM=offscreen sh -c \
-	        "$(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/final.tcl && \
+	    -- $(CLUSTER_ROUTE_ENV) QT_QPA_PLATFORM=offscreen sh -c \
+	        "$(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/final.tcl && \
 	         $(CLUSTER_FLOW)/gds.sh $(CLUSTER_BUILD) $(CLUSTER_TILE_GDS) && \
 	         $${PYTHON_EXE:-python3} scripts/check_keepout_gds.py $(CLUSTER_BUILD)/final/cgra_cluster.gds \
 	             | tee $(CLUSTER_BUILD)/final/reports/keepout_gds.txt && \
 	         grep -q PASS $(CLUSTER_BUILD)/final/reports/keepout_gds.txt && \
 	         REPORT_STAGE=final REPORT_CORNER=slow REPORT_PARASITICS=$(CLUSTER_BUILD)/final/cgra_cluster_slow.spef \
-	             $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/clock_report.tcl && \
+	             $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/clock_report.tcl && \
 	         REPORT_STAGE=final REPORT_CORNER=fast REPORT_PARASITICS=$(CLUSTER_BUILD)/final/cgra_cluster_fast.spef \
-	             $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/clock_report.tcl && \
-	         IMAGE_STAGE=final IMAGE_VIEW=clock $(CLUSTER_OPENROAD) -gui $(CLUSTER_FLOW)/stage_image.tcl && \
-	         IMAGE_STAGE=final IMAGE_VIEW=route $(CLUSTER_OPENROAD) -gui $(CLUSTER_FLOW)/stage_image.tcl"
+	             $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/clock_report.tcl && \
+	         IMAGE_STAGE=final IMAGE_VIEW=clock $(CLUSTER_ROUTE_OPENROAD) -gui $(CLUSTER_FLOW)/stage_image.tcl && \
+	         IMAGE_STAGE=final IMAGE_VIEW=route $(CLUSTER_ROUTE_OPENROAD) -gui $(CLUSTER_FLOW)/stage_image.tcl"

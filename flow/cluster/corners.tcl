@@ -2,7 +2,8 @@
 
 # Platform settings that synthesis wrote
 source $::env(CLUSTER_BUILD)/platform.tcl
-set thread_count 4
+# The stage's thread count (cluster.mk pins it through OMP_NUM_THREADS)
+set thread_count $::env(OMP_NUM_THREADS)
 set_thread_count $thread_count
 
 # Physical views: technology, cells of each Vt, the pilot SRAM and the tile abstract

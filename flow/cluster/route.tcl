@@ -44,13 +44,23 @@ puts "route: after global route"
 report_worst_slack -max
 report_worst_slack -min
 
-# Detailed route to no marker; a marker stops the stage, keeping its database
+# Detailed route to no marker; a marker stops the stage, keeping its database.
+# CLUSTER_ROUTE_ITERATIONS caps the router's iterations for a first pass that keeps its markers
+# (as the tile's first pass did): the uncapped route of run cluster-008 had no result after 80 min.
 set drc_report $out_dir/reports/drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+set route_options {}
+set first_pass [expr {[info exists ::env(CLUSTER_ROUTE_ITERATIONS)] && $::env(CLUSTER_ROUTE_ITERATIONS) ne ""}]
+if {$first_pass} {
+  lappend route_options -droute_end_iter [expr {$::env(CLUSTER_ROUTE_ITERATIONS) - 1}]
+}
+detailed_route -output_drc $drc_report -verbose 1 {*}$route_options
 set markers [route_markers $drc_report]
 puts "route: $markers markers after detailed route"
-if {$markers > 0} {
+if {$markers > 0 && $first_pass} {
+  puts "route: first pass of $::env(CLUSTER_ROUTE_ITERATIONS) iterations keeps $markers markers"
+  write_db $out_dir/cgra_cluster_first_pass.odb
+} elseif {$markers > 0} {
   write_db $out_dir/cgra_cluster_failed.odb
   error "route: $markers markers remain, see $drc_report"
 }
@@ -80,10 +90,10 @@ if {$setup_before < 0 || $hold_before < $hold_margin} {
   global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
   puts "route: repair touched $unrouted nets, routed again"
   file delete $drc_report
-  detailed_route -output_drc $drc_report -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1 {*}$route_options
   set markers [route_markers $drc_report]
   puts "route: $markers markers after the repair's detailed route"
-  if {$markers > 0} {
+  if {$markers > 0 && !$first_pass} {
     write_db $out_dir/cgra_cluster_failed.odb
     error "route: $markers markers remain after the repair, see $drc_report"
   }

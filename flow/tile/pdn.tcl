@@ -11,8 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set rail_pitch 0.54
 set stripe_width 0.12
 set stripe_spacing 0.072
-# A pitch of 10.8 um dropped 3.2 % and 5.4 um 1.2 % against the tile's 1 % (estimate, run tile-004)
-set stripe_pitch 2.7
+# Each stripe takes a V2-V3-V4 stack down to every rail of its net, and each stack's M3 and M4
+# pads cut the M4 tracks that run level with a rail: at 2.7 um those tracks were broken every
+# 1.35 um, and M3/M4 spacing and keep-out markers followed (run tile-013). 5.4 um is the kit's own
+# pitch. Sign-off read 0.087 % drop at 2.7 um fed over the M5 pins (run tile-013) against the
+# tile's 1 %; the flow's edge-fed estimate of run tile-004 (1.2 % at 5.4 um) fed from one side.
+set stripe_pitch 5.4
 set stripe_offset [expr {$stripe_pitch / 2}]
 define_pdn_grid -name tile -voltage_domains CORE -pins M5
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins

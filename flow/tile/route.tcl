@@ -25,9 +25,11 @@ set top_layer M5
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 
 # Keep more of M2 and M3 free for pin access, so that the router spreads upward. With 0.25 on
-# every layer M2 and M3 were 56 % used against 30 and 19 % on M4 and M5 (run tile-008).
+# every layer M2 and M3 were 56 % used against 30 and 19 % on M4 and M5 (run tile-008); with
+# 0.45 and 0.35, 61 and 64 % of M2 and M3 against 37 and 24 % of M4 and M5, and the detailed
+# router's markers were mostly M2 end-of-line keep-out (run tile-013).
 # Set here only: the placer's routability mode reads them too.
-foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.15 M5 0.15} {
+foreach {layer adjustment} {M2 0.55 M3 0.45 M4 0.15 M5 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 

@@ -23,6 +23,16 @@ if {$source_stage eq "6_final"} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     read_spef $build/6_final.spef
     set_propagated_clock [all_clocks]
+} elseif {$source_stage eq "4_cts"} {
+    # Clock-treed tile, for the cluster's clock stage before the tile is routed: placement
+    # parasitics and the propagated tree, so that the arcs carry an insertion delay (estimate)
+    set ::clock_tree_built 1
+    read_sdc constraints/cgra_tile.func.sdc
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    source $platform(SET_RC_TCL)
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
 } elseif {$source_stage eq "3_place"} {
     # Placed tile, for an early start of the cluster: parasitics from the placement, ideal clock
     read_sdc constraints/cgra_tile.func.sdc
