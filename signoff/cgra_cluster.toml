@@ -34,6 +34,23 @@ synth = "build/cgra_cluster/synth/cgra_cluster.v"
 odb = "build/cgra_cluster/final/cgra_cluster.odb"
 gds = "build/cgra_cluster/final/cgra_cluster.gds"
 
+# flow: the APB bridge's four-phase handshake between pclk and clk (Specification, APB3 interface)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_endpoint.acknowledge", "u_apb_endpoint.reset_flag", "u_apb_slave.request"]
+reason = "request, acknowledge and the clk side's reset flag are single bits, each through a two-flop synchroniser (cgra_sync2) in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_address", "u_apb_slave.request_data", "u_apb_slave.request_write"]
+reason = "the held transfer is written before the request rises and stays stable while it is high; the clk side reads it only once its synchronised request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_endpoint.response_data", "u_apb_endpoint.response_error"]
+to = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
+reason = "the response is held before the acknowledge rises; the pclk side captures it only while the synchronised acknowledge is high"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cgra_cluster.func.sdc"]
