@@ -72,7 +72,9 @@ def main():
     with open(log, "w") as handle:
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
+            # Flushed line by line, so that a long stage's log can be read while it runs
             handle.write(line)
+            handle.flush()
             sys.stdout.write(line)
             sys.stdout.flush()
         status = process.wait()
