@@ -25,6 +25,8 @@ puts "scan chains: [llength [dict get $flops clk]] clk flops, [llength [dict get
 
 # Chains 0 to 7: tiles of a column, lockup latch, the top's clk flops
 set buffer_master BUFx4f_ASAP7_75t_R
+# The tile chains' input buffer drives the column's height (about 260 um over the array, no repeater)
+set tile_input_master BUFx16f_ASAP7_75t_R
 set lockup_master DLLx1_ASAP7_75t_R
 set report [open $out_dir/reports/scan_chains.txt w]
 puts $report "# Scan chains of cgra_cluster; top flops invert (SDFHx1 has only QN), latches and buffers do not"
@@ -34,7 +36,7 @@ for {set index 0} {$index < $clk_chains} {incr index} {
   set tile_chains [list [expr {2 * ($index % 2)}] [expr {2 * ($index % 2) + 1}]]
   set order [lindex $clk_orders $index]
   lassign [lrange [lindex $order 0] 1 2] first_x first_y
-  set source [scan_input $index $buffer_master]
+  set source [scan_input $index $tile_input_master]
   lassign [scan_chain_tiles $column $tile_chains $source] source segments nets
   lappend tile_nets {*}$nets
   set source [scan_lockup $index $lockup_master $clock_net $source $first_x $first_y]

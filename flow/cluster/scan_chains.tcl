@@ -1,7 +1,7 @@
 # Cluster scan chains
 
 # Chains 0 to 7 run on clk: scan_in[i] -> input buffer -> eight tile chains of column i/2 (tile chains
-# 2(i%2) and 2(i%2)+1 of rows 0 to 3) -> lockup latch -> an eighth of the top's clk flops -> output
+# 2(i%2) and 2(i%2)+1 of rows 3 down to 0) -> lockup latch -> an eighth of the top's clk flops -> output
 # buffer -> scan_out[i]. Chain 8 runs on pclk through the top's pclk flops alone.
 #
 # The latch sits where a chain leaves the tiles' clock trunk for the top's register tree. It is
@@ -182,13 +182,16 @@ proc scan_output {index master source} {
   [$buffer findITerm Y] connect $port_net
 }
 
-# Tile chains of one column, rows 0 to 3, from a source net; returns the last tile's scan_out net,
-# the segments as tile:chain and the nets that reach the tiles' pins
+# Tile chains of one column, rows 3 down to 0, from a source net; returns the last tile's scan_out
+# net, the segments as tile:chain and the nets that reach the tiles' pins. The chain climbs the
+# column on the top's own input buffer and comes down tile by tile, so that it leaves the array from
+# row 0: ending at row 3, a tile's scan_out drove 300 um to the south strip (80.5 fF, 1,594 ps slew
+# at SS, and the lockup latch 255.5 ps late in run cluster-009), with no repeater possible over the array.
 proc scan_chain_tiles {column chains source} {
   set block [ord::get_db_block]
   set segments {}
   set nets {}
-  for {set row 0} {$row < 4} {incr row} {
+  for {set row 3} {$row >= 0} {incr row -1} {
     set tile [$block findInst u_tile_r${row}c$column]
     if {$tile eq "NULL"} { error "scan chains: no tile u_tile_r${row}c$column" }
     foreach chain $chains {
