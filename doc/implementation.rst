@@ -332,7 +332,7 @@ Power grid
 
 The grid has M1 and M2 rails on every row boundary (0.54 um pitch) and
 vertical M5 stripe pairs, 0.12 um wide, 0.072 um apart, at a pitch of
-2.7 um, joined to M2 by via stacks at every rail. The M5 stripes are the
+5.4 um (the kit's own), joined to M2 by via stacks at every rail. The M5 stripes are the
 tile's ``VDD`` and ``VSS`` pins; nothing of the tile lies above M5, and the
 cluster joins the stripes from M6.
 
@@ -358,6 +358,17 @@ figures are estimates until the workload's activity is read.
    * - 2.7 um
      - 3.6 mV (0.57 %)
      - tile-003, grid rebuilt
+   * - 5.4 um
+     - 1.02 % ``VDD``, 0.94 % ``VSS``, 24.2 mW
+     - tile-014, placement
+
+The pitch was 2.7 um up to run tile-013. Each stripe takes a V2-V3-V4 stack
+down to every rail of its net, and the stacks' M3 and M4 pads broke the M4
+tracks level with the rails every 1.35 um; M3 and M4 spacing and keep-out
+markers followed (run tile-013). At 5.4 um the stacks are half as many.
+Sign-off reads the drop on the workload's activity: 0.087 % at 2.7 um (run
+tile-013, 8.12 mW). The flow's figure at an activity of 0.2 draws three
+times the workload's power and is an upper estimate.
 
 Well taps stand every 25 um in each row, and every row ends in a tap.
 
