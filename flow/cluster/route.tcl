@@ -90,7 +90,9 @@ if {$setup_before < 0 || $hold_before < $hold_margin} {
   global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
   puts "route: repair touched $unrouted nets, routed again"
   file delete $drc_report
-  detailed_route -output_drc $drc_report -verbose 1 {*}$route_options
+  # A first pass gives the repair's route one iteration: it keeps the first route's markers anyway
+  set repair_route_options [expr {$first_pass ? {-droute_end_iter 0} : {}}]
+  detailed_route -output_drc $drc_report -verbose 1 {*}$repair_route_options
   set markers [route_markers $drc_report]
   puts "route: $markers markers after the repair's detailed route"
   if {$markers > 0 && !$first_pass} {
