@@ -95,6 +95,39 @@ foreach iterm $macros {
   puts [format "cts: %s/clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# Legal places for the trees before they are measured; later legalisations move only what comes after
+legalise_new_cells $places_before $displacement_limit
+proc snapshot_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] { dict set places [$inst getName] [$inst getLocation] }
+  return $places
+}
+set places_before [snapshot_places]
+
+# Delay the early branches of each register tree up to its latest registers. The tree builder balances
+# the gated branches against the free flops only coarsely (run cluster-007: 327 ps of skew at SS). The
+# buffers are legalised before each measurement, so that each step sees the places they keep. SS and FF
+# weigh alike: balanced at SS alone, the tree met 44.5 ps at SS but spread 120.9 ps at FF (run
+# cluster-009-skew-4).
+source $flow_dir/leaf_balance.tcl
+set_propagated_clock [all_clocks]
+set skew_delay_master BUFx4_ASAP7_75t_R
+set skew_threshold 20.0
+set skew_overshoot 12.0
+set skew_chain_step 40.0
+set skew_fast_weight 1.0
+set skew_steps 16
+set skew_parasitics {
+  legalise_new_cells $places_before $displacement_limit
+  estimate_parasitics -placement
+}
+foreach port {clk pclk} {
+  set added [balance_register_tree $port [[$block findBTerm $port] getNet] $skew_delay_master $skew_threshold \
+    $skew_overshoot $skew_chain_step $skew_fast_weight $skew_steps $skew_parasitics]
+  puts "cts: $added delay buffers in the $port register tree"
+}
+set places_before [snapshot_places]
+
 # Trunk to the tiles from the port net, and its wide rule: the kit's width table allows 0.544 um on M6
 # and M7 (an even multiple of the minimum width breaks M7.W.3), at twice the wide-wire spacing.
 set trunk_heights {10.8 16.2 21.6}
