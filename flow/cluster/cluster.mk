@@ -88,7 +88,7 @@ CLUSTER_BACK_SETUP := $(CLUSTER_BUILD)/platform.tcl $(CLUSTER_SDC) $(CLUSTER_FLO
 cluster-cts: cluster-scan
 	$(CLUSTER_STAGE) cluster-cts-tree --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/scan/cgra_cluster.odb $(CLUSTER_BACK_SETUP) $(CLUSTER_FLOW)/cts.tcl $(CLUSTER_FLOW)/trunk.tcl \
-	        flow/common/load.tcl \
+	        $(CLUSTER_FLOW)/leaf_balance.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/cts/cgra_cluster_tree.odb \
 	    -- $(CLUSTER_BACK_ENV) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/cts.tcl
 	$(CLUSTER_STAGE) cluster-cts --build $(CLUSTER_BUILD) \
@@ -98,10 +98,14 @@ cluster-cts: cluster-scan
 	    -- $(CLUSTER_BACK_ENV) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/cts_repair.tcl
 	$(CLUSTER_STAGE) cluster-cts-reports --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/cts/cgra_cluster.odb $(CLUSTER_BACK_SETUP) $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/trunk.tcl \
+	        $(CLUSTER_FLOW)/port_clock_report.tcl \
 	    --out $(CLUSTER_BUILD)/cts/reports/clock_slow.txt $(CLUSTER_BUILD)/cts/reports/clock_fast.txt \
+	        $(CLUSTER_BUILD)/cts/reports/port_clock_slow.txt $(CLUSTER_BUILD)/cts/reports/port_clock_fast.txt \
 	    -- $(CLUSTER_BACK_ENV) REPORT_STAGE=cts REPORT_PARASITICS=placement sh -c \
 	        "REPORT_CORNER=slow $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/clock_report.tcl && \
-	         REPORT_CORNER=fast $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/clock_report.tcl"
+	         REPORT_CORNER=fast $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/clock_report.tcl && \
+	         REPORT_CORNER=slow $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/port_clock_report.tcl && \
+	         REPORT_CORNER=fast $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/port_clock_report.tcl"
 
 # Global and detailed routing, fill, repair on extracted parasitics with only the touched nets routed again.
 # CLUSTER_ROUTE_VIEWS gives the tile's Liberty views from routing on (default: those of the clock stage), so
