@@ -1,7 +1,7 @@
 Runs cluster-009-skew-0 to -4: the register tree's skew
 ========================================================
 
-RTL of commit 7ccebca, tile timing views from the tile's clock-tree database
+RTL of commit 25e4211, tile timing views from the tile's clock-tree database
 (``build/cgra_tile/views_cts``), placement parasitics with clock wires on M5
 and the trunk on its wide-rule estimate. Each run is the clock stage run
 directly in a build folder of its own, on 2 threads::
