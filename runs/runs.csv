@@ -20,3 +20,9 @@ tile-013,cgra_tile,a009fc3,route-first-pass,25.7,0.0,-5.7,0,2855,3500.7,016-tile
 cluster-006,cgra_cluster,7ccebca,scan,-311.5,-1187.3,,,,7312.0,018-cluster-scan-chains.rst
 cluster-007,cgra_cluster,7ccebca,cts,-152.3,-787.2,4.4,,,8114.0,019-cluster-clock-trunk.rst
 cluster-008,cgra_cluster,7ccebca,global-route,-136.4,,-51.0,0,,8114.0,020-cluster-route-first.rst
+tile-014,cgra_tile,4e154be,route-stopped,3.4,0.0,-5.2,0,1581,,023-tile-route-pitch.rst
+tile-015,cgra_tile,4e154be,route-stopped,,,,,8804,,023-tile-route-pitch.rst
+cluster-009,cgra_cluster,4e154be,place,-5.3,-15.3,,,,7258.9,022-cluster-rebuild.rst
+cluster-010,cgra_cluster,5de61f1,cts,-121.6,-696.1,-1.0,,,,022-cluster-rebuild.rst
+cluster-010,cgra_cluster,5de61f1,global-route,-106.8,,-55.3,0,,,022-cluster-rebuild.rst
+cluster-009-skew-3,cgra_cluster,a2d4a6c,cts,-81.7,-289.2,3.7,,,,021-cluster-register-skew.rst

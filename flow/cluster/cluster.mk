@@ -110,13 +110,16 @@ cluster-cts: cluster-scan
 # Global and detailed routing, fill, repair on extracted parasitics with only the touched nets routed again.
 # CLUSTER_ROUTE_VIEWS gives the tile's Liberty views from routing on (default: those of the clock stage), so
 # that the routed tile's views replace the clock-treed tile's without building the trees again.
-# CLUSTER_ROUTE_ITERATIONS caps the detailed router for a first pass that keeps its markers.
+# CLUSTER_ROUTE_ITERATIONS caps the detailed router for a first pass that keeps its markers;
+# CLUSTER_ROUTE_REPAIR=0 leaves out the repair on extracted parasitics in such a pass.
 .PHONY: cluster-route cluster-final
 
 CLUSTER_ROUTE_VIEWS ?= $(CLUSTER_TIMING_VIEWS)
 CLUSTER_ROUTE_ITERATIONS ?=
+CLUSTER_ROUTE_REPAIR ?= 1
 CLUSTER_ROUTE_ENV := env CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) OMP_NUM_THREADS=$(CLUSTER_ROUTE_THREADS) \
-    CLUSTER_TIMING_VIEWS=$(CLUSTER_ROUTE_VIEWS) CLUSTER_ROUTE_ITERATIONS=$(CLUSTER_ROUTE_ITERATIONS)
+    CLUSTER_TIMING_VIEWS=$(CLUSTER_ROUTE_VIEWS) CLUSTER_ROUTE_ITERATIONS=$(CLUSTER_ROUTE_ITERATIONS) \
+    CLUSTER_ROUTE_REPAIR=$(CLUSTER_ROUTE_REPAIR)
 CLUSTER_ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(CLUSTER_ROUTE_THREADS) -exit
 CLUSTER_ROUTE_SETUP := $(CLUSTER_BUILD)/platform.tcl $(CLUSTER_SDC) $(CLUSTER_FLOW)/corners.tcl $(CLUSTER_FLOW)/geometry.tcl \
     $(addprefix $(CLUSTER_ROUTE_VIEWS)/,cgra_tile_ss.lib cgra_tile_ff.lib)

@@ -79,7 +79,11 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "route: extracted, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
 set hold_margin 2.0
 set displacement_limit 50
-if {$setup_before < 0 || $hold_before < $hold_margin} {
+# CLUSTER_ROUTE_REPAIR = 0 skips the repair for a first pass whose route keeps markers: its detailed
+# route would work through every marked region again (about 100 min an iteration at 5 threads, run cluster-010)
+set repair [expr {![info exists ::env(CLUSTER_ROUTE_REPAIR)] || $::env(CLUSTER_ROUTE_REPAIR) ne "0"}]
+if {!$repair} { puts "route: no repair in this pass (CLUSTER_ROUTE_REPAIR=0)" }
+if {$repair && ($setup_before < 0 || $hold_before < $hold_margin)} {
   remove_fillers
   set masters_before [instance_masters]
   set places_before [net_pin_places]
