@@ -1,0 +1,110 @@
+Runs cluster-009 and cluster-010: the cluster rebuilt on the frozen RTL
+=======================================================================
+
+RTL of commit 25e4211 (the freeze), flow of commit 4e154be, tile views
+written from the clock-treed tile of run tile-014 (``make tile-views-cts``:
+placement parasitics and the propagated tree, estimate). ``make cluster-cts
+CLUSTER_TILE_VIEWS=build/cgra_tile/views_cts``, 4 threads, on a machine
+shared with a tile route.
+
+Stage times (cluster-009)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - stage
+     - wall time
+   * - synthesis
+     - 107 s
+   * - floorplan and grid
+     - 18 s
+   * - placement and repair
+     - 554 s
+   * - placement reports and picture
+     - 72 s
+   * - scan chains
+     - 30 s
+
+Placement (cluster-009)
+-----------------------
+
+- Setup at SS, placement parasitics: WNS -5.3 ps, TNS -15.3 ps, six
+  endpoints (run cluster-005 on RTL 6f68ce1: -39.9 ps).
+- The top's cells by unit: ``u_seq`` 14,181, ``u_sdist`` 8,483, ``u_scol``
+  4,761, ``u_prcp`` 4,444, ``u_apb_regs`` 1,516, four column launches about
+  545 each, the pilot read paths 211 and 217, the top itself 2,823; 6,359 taps
+  and end caps; cell area 7,258.9 um2, 35.2 % of the strips' rows.
+- Die 385.344 x 367.200 um (aspect 1.049), tile pitch 85.968 x 86.400 um,
+  channels 8.208 and 8.640 um; the keep-out holds no cell, pin, wire or supply
+  shape.
+
+Clock stage and the scan chains' end (cluster-009)
+--------------------------------------------------
+
+After the clock stage the worst setup endpoint at SS was a lockup latch::
+
+    u_tile_r3c1/scan_out[3] (cgra_tile)    80.5 fF   493.3 ps slew
+    scan_lockup_3/D (DLLx1_ASAP7_75t_R)              1594.1 ps slew   -255.5 ps
+
+Each column's chains entered the column at row 0 and left it from row 3,
+so the last tile's ``scan_out`` drove the column's height (about 300 um over
+the array, where no repeater can stand) down to the lockup latch in the
+south strip. The path is timed in the functional mode too, since the
+tile's view has an arc from ``clk`` to ``scan_out``. The functional paths
+were at -17.3 ps (the output FIFO's gate enable in ``u_scol``), -5.3 ps and
+-0.8 ps; hold +2.2 ps at FF after 2,396 hold buffers.
+
+Fix (commit 5de61f1): each chain climbs to row 3 on the top's own input
+buffer (``BUFx16f``) and comes down tile by tile, so that it leaves the array
+from row 0 next to the latch.
+
+The clock figures of cluster-009 (top registers 892.5 to 956.9 ps at SS, a
+spread of 64.3 ps) came from a clock stage script that was being changed
+in the same tree at the time (a leaf balance step); they are not
+reproducible from a commit and are not used.
+
+Clock stage (cluster-010)
+-------------------------
+
+Flow of commit 5de61f1, the same placement. Scan 34 s, tree 443 s, repair
+1,042 s, clock reports 124 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure (placement parasitics)
+     - SS
+     - FF
+   * - tile clk pins: skew
+     - 10.3 ps (694.6 to 704.9 ps)
+     - 10.5 ps
+   * - tiles' registers after the top's mean
+     - 13.5 ps
+     - -23.8 ps
+   * - top's 12,041 registers: mean, spread
+     - 749.1 ps, 632.2 to 864.9 ps (232.7 ps)
+     - 430.3 ps, 343.3 to 491.5 ps (148.2 ps)
+   * - SRAM clock pins
+     - 770.5 and 755.9 ps
+     - 424.6 and 444.1 ps
+   * - setup WNS, TNS (SS); hold WNS (FF)
+     - -121.6 ps, -696.1 ps
+     - -1.0 ps
+   * - hold buffers
+     - 2,303
+     -
+
+The scan-out path of cluster-009 is gone from the worst paths; the
+register tree's spread (232.7 ps at SS) is what remains, as in run
+cluster-007.
+
+Global route (cluster-010)
+--------------------------
+
+``make cluster-route CLUSTER_ROUTE_THREADS=5 CLUSTER_ROUTE_ITERATIONS=2``:
+no overflow with nothing held back; M2 15.8 %, M3 20.4 %, M4 15.2 %, M5
+14.2 %, M6 4.3 %, M7 17.7 %; 1,121,009 um. Setup -106.8 ps at SS and hold
+-55.3 ps at FF on global-route parasitics (estimate).
