@@ -405,10 +405,11 @@ flops:
    * - step
      - element
    * - 1
-     - ``scan_in[i]`` and its input buffer (``BUFx4f``)
+     - ``scan_in[i]`` and its input buffer (``BUFx16f``), which drives the
+       column's height to row 3
    * - 2
-     - tile chains ``2(i mod 2)`` and ``2(i mod 2) + 1`` of row 0, then of
-       rows 1, 2 and 3 of the column: eight tile chains
+     - tile chains ``2(i mod 2)`` and ``2(i mod 2) + 1`` of row 3, then of
+       rows 2, 1 and 0 of the column: eight tile chains
    * - 3
      - a lockup latch ``scan_lockup_i`` (``DLLx1``) on ``clk``
    * - 4
@@ -642,6 +643,24 @@ but setup and the port registers' distance from the mean arrival stay open.
 The worst setup endpoints are the launch registers' stall bits (-152.3 to
 -59.9 ps), the stall decision of run cluster-004 on a skewed tree.
 
+Register-tree balance
+~~~~~~~~~~~~~~~~~~~~~
+
+This version of the tree builder ignores ``-balance_levels`` (``CTS-0132``).
+Since commit a2d4a6c the clock stage therefore balances the register trees
+of ``clk`` and ``pclk`` itself, after the tree builder and before the trunk
+(``flow/cluster/leaf_balance.tcl``): it measures every register's arrival
+at SS and FF, and puts delay buffers of the driver's own type in front of
+the loads that arrive 20 ps or more before the latest registers, legalising
+and measuring again after each step. Run cluster-009-skew-3 (record
+*Runs cluster-009-skew-0 to -4*) brought the top's registers from 232.7 to
+97.0 ps at SS and from 148.2 to 79.1 ps at FF, and the port registers
+within 27.6 ps (SS) and 30.8 ps (FF) of the mean, with 705 delay buffers;
+setup at SS went from -121.6 to -81.7 ps. ``make cluster-cts-reports``
+writes the port registers' figures (``port_clock_slow.txt``,
+``port_clock_fast.txt``). The routed cluster of run cluster-010 was built
+before this step and keeps the 232.7 ps spread.
+
 Routing
 -------
 
@@ -679,10 +698,16 @@ shapes.
 
 Run cluster-008 reached the detailed route without overflow (15.8 % of the
 global router's resources), and was stopped in the detailed route after
-about 80 minutes on 4 threads, with no routed database; the router holds
-its output back while it routes, so its progress was not seen. The
-figures of a routed cluster, and the stages after it, are therefore not
-yet measured.
+about 80 minutes on 4 threads, with no routed database.
+
+For a first pass, ``CLUSTER_ROUTE_ITERATIONS=n`` caps the detailed router at
+n iterations and keeps its markers (the database is written, and the stage
+reports the count), and ``CLUSTER_ROUTE_REPAIR=0`` leaves out the repair on
+extracted parasitics, whose detailed route would work through every marked
+region again. ``CLUSTER_ROUTE_THREADS`` sets the stage's threads. Run
+cluster-010's first iteration took about 80 minutes on 6 threads, on a
+machine shared with the tile's routing (record *Runs cluster-009 and
+cluster-010*).
 
 Final files
 -----------
