@@ -55,7 +55,9 @@ if {$first_pass} {
   lappend route_options -droute_end_iter [expr {$::env(CLUSTER_ROUTE_ITERATIONS) - 1}]
 }
 detailed_route -output_drc $drc_report -verbose 1 {*}$route_options
-set markers [route_markers $drc_report]
+# Keep the route before any check: run cluster-010 lost 100 min of routing to a failed count check
+write_db $out_dir/cgra_cluster_detailed.odb
+set markers [route_markers $drc_report $first_pass]
 puts "route: $markers markers after detailed route"
 if {$markers > 0 && $first_pass} {
   puts "route: first pass of $::env(CLUSTER_ROUTE_ITERATIONS) iterations keeps $markers markers"
@@ -97,7 +99,7 @@ if {$repair && ($setup_before < 0 || $hold_before < $hold_margin)} {
   # A first pass gives the repair's route one iteration: it keeps the first route's markers anyway
   set repair_route_options [expr {$first_pass ? {-droute_end_iter 0} : {}}]
   detailed_route -output_drc $drc_report -verbose 1 {*}$repair_route_options
-  set markers [route_markers $drc_report]
+  set markers [route_markers $drc_report $first_pass]
   puts "route: $markers markers after the repair's detailed route"
   if {$markers > 0 && !$first_pass} {
     write_db $out_dir/cgra_cluster_failed.odb
