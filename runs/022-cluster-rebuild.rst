@@ -104,7 +104,41 @@ cluster-007.
 Global route (cluster-010)
 --------------------------
 
-``make cluster-route CLUSTER_ROUTE_THREADS=5 CLUSTER_ROUTE_ITERATIONS=2``:
-no overflow with nothing held back; M2 15.8 %, M3 20.4 %, M4 15.2 %, M5
+``route.tcl`` of commit 4df6915 on 6 threads (an earlier start with a cap
+of two iterations on 5 threads was stopped in its first iteration): no
+overflow with nothing held back; M2 15.8 %, M3 20.4 %, M4 15.2 %, M5
 14.2 %, M6 4.3 %, M7 17.7 %; 1,121,009 um. Setup -106.8 ps at SS and hold
 -55.3 ps at FF on global-route parasitics (estimate).
+
+Detailed route (cluster-010)
+----------------------------
+
+The route stage was started again with ``CLUSTER_ROUTE_ITERATIONS=1
+CLUSTER_ROUTE_REPAIR=0 CLUSTER_ROUTE_THREADS=6`` (a first pass of one
+iteration without repair; commit 4df6915's ``route.tcl`` run by
+``flow/common/stage.py`` on the clock stage above). The first iteration
+took 1 h 39 min on 6 threads (9 h 29 min of processor time) and ended with::
+
+    [INFO DRT-0199]   Number of violations = 56705.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1572      0    674      0     54      0     97      0
+    EOL                  0   2198      0   1890      0    616      0    137      0     11      0      5
+    Metal Spacing      221   1289      0   4089      0    692      0    139      0     35      0      5
+    Recheck              9   2656      0   2122      0   1004      0    201      0    111      0     33
+    Short                0   5655    597   6643     93   1229     82   1379      6     89      2    147
+    eolKeepOut           0  10734      0   5983      0   3272      0    849      0     49      0     18
+
+Its report listed 40,658 markers, and the stage's own consistency check
+between the router's count and the report stopped the stage before the
+database was written, so the route was lost. The stage now writes the
+detailed route before any check, and in a first pass prints such a
+difference instead of stopping (commit e16082d).
+
+Where the 40,658 listed markers lie: east strip 26,673 (most between 0 and
+200 um from the south edge, around the SRAMs and ``u_scol``), south strip
+13,679, channels 187, over the tiles 113, west edge 6. 7,817 involve a clock
+net and 4,730 a supply net. The global route had held nothing back on M2
+and M3 and read 15.8 % and 20.4 % of them used on average, so it did not
+see the strips' local crowding; the tile needed 0.55 and 0.45 held back
+on M2 and M3 to route. Next: read the strips' congestion map, hold M2 and
+M3 back inside the strips only, and spread the east strip's placement.
