@@ -140,5 +140,8 @@ Where the 40,658 listed markers lie: east strip 26,673 (most between 0 and
 net and 4,730 a supply net. The global route had held nothing back on M2
 and M3 and read 15.8 % and 20.4 % of them used on average, so it did not
 see the strips' local crowding; the tile needed 0.55 and 0.45 held back
-on M2 and M3 to route. Next: read the strips' congestion map, hold M2 and
-M3 back inside the strips only, and spread the east strip's placement.
+on M2 and M3 to route. The placement picture (``runs/cluster-009-place.png``)
+shows ``u_seq`` (14,181 cells, its program store most of them) packed
+solid in the east strip from the SRAMs up to about mid height, where most
+markers lie. Next: read the strips' congestion map, hold M2 and M3 back
+inside the strips only, and spread the east strip's placement.
