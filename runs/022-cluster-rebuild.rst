@@ -145,3 +145,14 @@ shows ``u_seq`` (14,181 cells, its program store most of them) packed
 solid in the east strip from the SRAMs up to about mid height, where most
 markers lie. Next: read the strips' congestion map, hold M2 and M3 back
 inside the strips only, and spread the east strip's placement.
+
+Scan flush of the reordered chains
+----------------------------------
+
+``make cluster-scan-test`` on the scan-inserted cluster of commit 5de61f1,
+with the tile's gate-level netlist written from its clock-treed database
+(run tile-016, ``CLUSTER_SCAN_TILE_NETLIST``; the routed tile's netlist does
+not exist yet): nine chains of 8,896 to 8,897 flops on ``clk`` and 88 on
+``pclk``, 26,691 shift cycles, 168,962 bits compared, 0 mismatches, PASS
+(Verilator, 196 s of simulation after a build of about 30 minutes on a
+shared machine).

@@ -137,7 +137,8 @@ Closed:
 - Cluster floorplan (outline, channels, keep-out, strips, pins, M1-M9 grid
   with M9 feed points), the cluster's nine scan chains with lockup latches
   and a flush test (each column's chain now leaves the array from row 0,
-  next to its lockup latch), and its clock trunk (1-D H-tree and M7 spines
+  next to its lockup latch; 168,962 bits flushed without a mismatch on the
+  tile's clock-treed netlist, cluster-010), and its clock trunk (1-D H-tree and M7 spines
   on a wide rule to the sixteen tile clock pins, tile-pin skew 10.3 ps at
   SS, estimate, run cluster-010).
 - A register-tree balance step in the cluster's clock stage (commit
@@ -165,6 +166,6 @@ Open:
 - Flat timing on final netlists and SPEF of both levels.
 - `make signoff` (both levels from a clean checkout): its expected run time
   is not measured. Measured parts: the tile to its clock tree in 10 min and
-  its routing over 3 h 20 min without converging (10 threads, tile-016); the
+  its routing over 3 h 30 min without converging (10 threads, tile-016); the
   cluster to its clock stage in about 45 min (4 threads) and one
   detailed-routing iteration in 1 h 39 min (6 threads, cluster-010).
