@@ -64,6 +64,18 @@ before it.
      - the same files in ``views_early/``
      - the same models of the placed tile, for a short cluster run such as
        CI's
+   * - ``tile-views-cts``
+     - the same files in ``views_cts/``
+     - the same models of the clock-treed tile (placement parasitics, the
+       tree propagated), for the cluster's stages while the tile routes
+
+The global route holds back 55 % of M2, 45 % of M3 and 15 % of M4 and M5
+(commit 4e154be): with 45 % and 35 % on M2 and M3, the global route used 61
+and 64 % of M2 and M3 against 37 and 24 % of M4 and M5, and the detailed
+router's markers were mostly M2 end-of-line keep-out (run tile-013). With
+the new settings and the 5.4 um stripe pitch the detailed router left 9,406
+markers after its first iteration and 42 after its sixth (run tile-016,
+record *Runs tile-014 to tile-016*).
 
 A stage runs again only when the contents of one of its inputs changed: its
 scripts, its constraints, the database before it, or the RTL for synthesis.
