@@ -77,7 +77,39 @@ Markers at the end of each iteration:
      - 917 at 70 %
      - 237 (24 min 17 s)
      -
+   * - 4
+     -
+     -
+     - 90 (12 min 41 s)
+     -
+   * - 5
+     -
+     -
+     - 42 (41 min 48 s, 51 min of processor time)
+     -
+   * - 6
+     -
+     -
+     - 23 (24 min 7 s, 31 min of processor time)
+     -
 
 After iteration 2: M2 end-of-line keep-out 558, M3 spacing 168, M2 shorts
 96, M2 spacing 95, M2 end-of-line 92, M4 end-of-line keep-out 93. After
 iteration 3: M2 keep-out 84, M2 spacing 37, M3 spacing 27, M2 shorts 23.
+
+From iteration 5 on the router works on a few regions at a time and uses
+about one processor: iteration 5 took 41 min 48 s for 51 min of processor
+time. After iteration 6 the 23 markers are M2 metal spacing (7), M2
+shorts (3), M2 and M3 end-of-line keep-out (3 and 6). Iteration 7 was
+running at the landing (23 markers at 40 %), so run tile-016 has no routed
+database yet, and the ECO, final, GDS, views and sign-off stages of the
+tile were not run in it.
+
+What follows
+------------
+
+- Let the route finish, then ECO, final files, views one corner a session
+  and the tile's whole sign-off run.
+- The stage checks its marker count before it writes the database, as the
+  cluster's stage did (run cluster-010 lost its route to that order); it
+  should write the route first.
