@@ -74,7 +74,7 @@ The global route holds back 55 % of M2, 45 % of M3 and 15 % of M4 and M5
 and 64 % of M2 and M3 against 37 and 24 % of M4 and M5, and the detailed
 router's markers were mostly M2 end-of-line keep-out (run tile-013). With
 the new settings and the 5.4 um stripe pitch the detailed router left 9,406
-markers after its first iteration and 42 after its sixth (run tile-016,
+markers after its first iteration and 23 after its seventh (run tile-016,
 record *Runs tile-014 to tile-016*).
 
 A stage runs again only when the contents of one of its inputs changed: its

@@ -27,3 +27,4 @@ cluster-010,cgra_cluster,5de61f1,cts,-121.6,-696.1,-1.0,,,,022-cluster-rebuild.r
 cluster-010,cgra_cluster,5de61f1,global-route,-106.8,,-55.3,0,,,022-cluster-rebuild.rst
 cluster-009-skew-3,cgra_cluster,a2d4a6c,cts,-81.7,-289.2,3.7,,,,021-cluster-register-skew.rst
 cluster-010,cgra_cluster,4df6915,route-first-iteration,,,,0,56705,,022-cluster-rebuild.rst
+tile-016,cgra_tile,4e154be,route-running,3.4,0.0,-5.2,0,23,,023-tile-route-pitch.rst

@@ -17,8 +17,8 @@ reference model, the benches, the constraints and the flows exist at full
 size. The tile has been taken to GDS once, with its routing capped at two
 router iterations (run tile-013), and its first whole `signoff` run fails
 on routing, DRC, LVS and a 5.7 ps hold miss at FF; 22 of its checks pass.
-With the kit's own stripe pitch its uncapped routing came down to 42
-markers after six iterations (run tile-016) but has not converged. The
+With the kit's own stripe pitch its uncapped routing came down to 23
+markers after seven iterations (run tile-016) but has not converged. The
 cluster has been rebuilt on the frozen RTL through placement (-5.3 ps at
 SS), scan chains, its clock stage and a first detailed-routing iteration
 (run cluster-010); its final files and its whole `signoff` run are still
@@ -34,7 +34,7 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 |---|---|---|---|
 | compute clock, tile | 1.0172 ns at SS | setup WNS +26.0 ps at SS, routed (sign-off); +73.0 ps placed, +22.0 ps after the clock tree | tile-013 |
 | hold, tile | >= 0 at FF | -5.7 ps at FF (18 scan-in endpoints, no ECO in that pass; sign-off) | tile-013 |
-| tile routing | no marker | 9,406 / 1,983 / 1,581 / 237 / 90 / 42 markers after iterations 0 to 5 (M5 stripes at 5.4 um), not converged; tile-013's capped first pass kept 2,855 | tile-016 |
+| tile routing | no marker | 9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 markers after iterations 0 to 6 (M5 stripes at 5.4 um), not converged; tile-013's capped first pass kept 2,855 | tile-016 |
 | compute clock, cluster | 1.0172 ns at SS | placed: WNS -5.3 ps, TNS -15.3 ps (cluster-009, RTL 25e4211); after the clock stage -121.6 ps, TNS -696.1 ps, hold -1.0 ps at FF (cluster-010); -81.7 ps with the register-tree balance (cluster-009-skew-3); global route -106.8 ps, hold -55.3 ps (estimate, cluster-010) | cluster-009, cluster-010 |
 | throughput | <= 2.0 cycles per RE | 1.930 over 8 RBs, each with a new channel (RTL bench, plain workload; model 1.930) | bench `case=workload` at 25e4211 |
 | 4x4 back-substitution cycles | equal to the model | 110 on the RTL, 110 in the model | bench `case=backsub` at 25e4211 |
@@ -150,8 +150,8 @@ Closed:
 
 Open:
 - Tile routing has not converged. With the kit's 5.4 um stripe pitch and
-  more of M2/M3 held back at global route, the route came down to 42
-  markers after six iterations (run tile-016, 10 threads; 9,406 after the
+  more of M2/M3 held back at global route, the route came down to 23
+  markers after seven iterations (run tile-016, 10 threads; 9,406 after the
   first), against 998 after four in the earlier flow; its late iterations
   run on one thread for 13 to 40 minutes each. The tile's last whole
   sign-off (run tile-013, capped first pass) fails on routing, DRC, LVS and
