@@ -110,6 +110,6 @@ What follows
 
 - Let the route finish, then ECO, final files, views one corner a session
   and the tile's whole sign-off run.
-- The stage checks its marker count before it writes the database, as the
-  cluster's stage did (run cluster-010 lost its route to that order); it
-  should write the route first.
+- The stage checked its marker count before it wrote the database, as the
+  cluster's stage did (run cluster-010 lost its route to that order); since
+  this change it writes ``5_route_detailed.odb`` first.

@@ -54,6 +54,8 @@ if {$first_pass} {
     lappend route_options -droute_end_iter $last_iteration
 }
 detailed_route -output_drc $drc_report -output_maze $build/reports/5_route_maze.log -verbose 1 {*}$route_options
+# Keep the route before any check: a failed check must not cost hours of routing (run cluster-010)
+write_db $build/5_route_detailed.odb
 set markers [count_drc_markers $drc_report]
 puts "route: $markers DRC markers after detailed route"
 if {$markers > 0 && $first_pass} {
