@@ -110,6 +110,7 @@ What follows
 
 - Let the route finish, then ECO, final files, views one corner a session
   and the tile's whole sign-off run.
-- The stage checked its marker count before it wrote the database, as the
-  cluster's stage did (run cluster-010 lost its route to that order); since
-  this change it writes ``5_route_detailed.odb`` first.
+- In this run the stage checks its marker count before it writes the
+  database, as the cluster's stage did (run cluster-010 lost its route to
+  that order); the committed stage now writes ``5_route_detailed.odb``
+  first.
