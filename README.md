@@ -72,9 +72,10 @@ unconstrained endpoints, unmatched constraints, illegal placement and
 unconnected supplies, the floorplan, utilisation and SLVT checks on the
 placed tile, the tile's views from its placed database, the cluster's
 synthesis on them, and `signoff run --early` at both levels. It ends with the
-line `ci: N passed, N failed`. It took 32 minutes with `THREADS=4` on a
-15-core machine shared with other runs (16 passed, 0 failed, at commit
-8f8137c).
+line `ci: N passed, N failed`. It took 37 minutes with `THREADS=4` on a
+15-core machine shared with a tile route (16 passed, 0 failed, at commit
+e16082d); later commits change documents, records, pictures and the tile's
+routing stage, which CI does not call.
 
 Flow targets, one database per stage under `build/` (a stage runs again only
 when the contents of its inputs change):
