@@ -100,9 +100,9 @@ iteration 3: M2 keep-out 84, M2 spacing 37, M3 spacing 27, M2 shorts 23.
 From iteration 5 on the router works on a few regions at a time and uses
 about one processor: iteration 5 took 41 min 48 s for 51 min of processor
 time. After iteration 6 the 23 markers are M2 metal spacing (7), M2
-shorts (3), M2 and M3 end-of-line keep-out (3 and 6). Iteration 7 was
-running at the landing (23 markers at 40 %), so run tile-016 has no routed
-database yet, and the ECO, final, GDS, views and sign-off stages of the
+shorts (3), M2 and M3 end-of-line keep-out (3 and 6). Iteration 7 ended
+with 23 markers as well, and iteration 8 was running at the landing, so
+run tile-016 has no routed database yet, and the ECO, final, GDS, views and sign-off stages of the
 tile were not run in it.
 
 What follows
