@@ -14,7 +14,7 @@ TILE_SYNTH_ARGS ?=
 TILE_CORE_STEPS ?= 0
 TILE_ENV = TILE_BUILD=$(TILE_BUILD) THREADS=$(THREADS) TILE_CORE_STEPS=$(TILE_CORE_STEPS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-eco tile-final tile-views tile-views-early tile-views-cts \
+.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-route-clean tile-eco tile-final tile-views tile-views-early tile-views-cts \
     tile-scan-test tile-scan-selftest
 
 tile: tile-views
@@ -50,10 +50,18 @@ tile-route: tile-cts
 	$(STAGE) tile-route --build $(TILE_BUILD) \
 	    --in $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/platform.tcl $(TILE_SDC) \
 	        flow/tile/route.tcl flow/common/load.tcl flow/common/reports.tcl flow/common/eco.tcl \
-	    --out $(TILE_BUILD)/5_route.odb \
+	    --out $(TILE_BUILD)/5_route_detailed.odb \
 	    -- env $(TILE_ENV) $(OPENROAD) flow/tile/route.tcl
 
-tile-eco: tile-route
+# The routing stage's last markers, cleared by rip-up and reroute of their nets
+tile-route-clean: tile-route
+	$(STAGE) tile-route-clean --build $(TILE_BUILD) \
+	    --in $(TILE_BUILD)/5_route_detailed.odb $(TILE_BUILD)/reports/5_route_drc.rpt $(TILE_BUILD)/platform.tcl $(TILE_SDC) \
+	        flow/tile/route_clean.tcl flow/common/load.tcl flow/common/eco.tcl \
+	    --out $(TILE_BUILD)/5_route.odb \
+	    -- env $(TILE_ENV) $(OPENROAD) flow/tile/route_clean.tcl
+
+tile-eco: tile-route-clean
 	$(STAGE) tile-eco --build $(TILE_BUILD) \
 	    --in $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/platform.tcl $(TILE_SDC) \
 	        flow/tile/eco.tcl flow/common/load.tcl flow/common/reports.tcl flow/common/eco.tcl \

@@ -43,9 +43,14 @@ before it.
        at SS and FF, detailed placement, clock figures a corner
        (``flow/tile/cts.tcl``, ``clock_report.tcl``)
    * - ``tile-route``
+     - ``5_route_detailed.odb``
+     - global route with its reports, detailed route capped at nine
+       iterations, a marker report an iteration (``flow/tile/route.tcl``)
+   * - ``tile-route-clean``
      - ``5_route.odb``
-     - global route with its reports, detailed route to no marker
-       (``flow/tile/route.tcl``)
+     - rip-up and reroute of the nets that the last markers name, up to four
+       rounds of at most six iterations; a marker left stops the stage
+       (``flow/tile/route_clean.tcl``)
    * - ``tile-eco``
      - ``5_eco.odb``
      - setup and hold repair with extracted parasitics, routing only the

@@ -42,26 +42,21 @@ global_route -congestion_report_file $build/reports/5_route_congestion.rpt -verb
 estimate_parasitics -global_routing
 write_stage_reports $build 5_global_route
 
-# Detailed route to no marker; a marker stops the stage. TILE_ROUTE_ITERATIONS caps the
-# router's iterations for a first pass that keeps its markers: at 4 threads each iteration
-# took 45 to 60 min (run tile-010), and a pass to GDS and sign-off needs a routed database.
+# Detailed route, capped. Iterations 0 to 7 of run tile-016 took 3.4 h at 10 threads and
+# left 23 markers after iterations 6 and 7 alike, each tail iteration 18 to 42 min on about one
+# core. The cap stops the router after its first stubborn-tiles iteration (the ninth); the
+# markers left are cleared by rip-up and reroute of their nets (tile-route-clean).
+# TILE_ROUTE_ITERATIONS sets another cap. Each iteration's markers are kept in their own
+# report, to locate persistent ones while the router runs.
+set route_iterations 9
+if {[info exists ::env(TILE_ROUTE_ITERATIONS)]} {
+    set route_iterations $::env(TILE_ROUTE_ITERATIONS)
+}
 set drc_report $build/reports/5_route_drc.rpt
 file delete $drc_report
-set route_options {}
-set first_pass [info exists ::env(TILE_ROUTE_ITERATIONS)]
-if {$first_pass} {
-    set last_iteration [expr {$::env(TILE_ROUTE_ITERATIONS) - 1}]
-    lappend route_options -droute_end_iter $last_iteration
-}
-detailed_route -output_drc $drc_report -output_maze $build/reports/5_route_maze.log -verbose 1 {*}$route_options
+detailed_route -output_drc $drc_report -output_maze $build/reports/5_route_maze.log -verbose 1 \
+    -drc_report_iter_step 1 -droute_end_iter [expr {$route_iterations - 1}]
 # Keep the route before any check: a failed check must not cost hours of routing (run cluster-010)
 write_db $build/5_route_detailed.odb
 set markers [count_drc_markers $drc_report]
-puts "route: $markers DRC markers after detailed route"
-if {$markers > 0 && $first_pass} {
-    puts "route: first pass of $::env(TILE_ROUTE_ITERATIONS) iterations keeps $markers markers"
-} elseif {$markers > 0} {
-    write_db $build/5_route_failed.odb
-    error "route: $markers DRC markers remain, see $drc_report"
-}
-write_db $build/5_route.odb
+puts "route: $markers DRC markers after $route_iterations detailed-routing iterations"

@@ -1,0 +1,90 @@
+# cgra_tile: the routing stage's last markers, cleared by rip-up and reroute of their nets
+
+source flow/common/load.tcl
+source flow/common/eco.tcl
+set build $::env(TILE_BUILD)
+read_platform $build
+set_thread_count $::env(THREADS)
+read_db $build/5_route_detailed.odb
+
+# Rounds of rip-up and reroute. Each round removes the wires of every signal net that a marker
+# names and routes them again within the router's usual iterations, capped so that a round
+# cannot run for hours; the nets around them keep their wires.
+set clean_rounds 4
+set round_iterations 6
+# TILE_ROUTE_KEEP_MARKERS=1 passes a route that keeps markers on to the next stages (a first
+# pass towards sign-off); otherwise a marker stops the stage.
+set keep_markers [expr {[info exists ::env(TILE_ROUTE_KEEP_MARKERS)] && $::env(TILE_ROUTE_KEEP_MARKERS) eq "1"}]
+
+# Signal nets named by the markers of a detailed-routing report. Supply nets and instance
+# shapes cannot be ripped up; a marker that names neither a signal net is counted apart.
+proc marked_nets {report} {
+    set block [ord::get_db_block]
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set nets [dict create]
+    set markers 0
+    set unnamed 0
+    foreach {all sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        incr markers
+        set found 0
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            set name [string range $source 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$net eq "NULL"} {
+                error "route_clean: marker names net $name, which the block does not hold"
+            }
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            dict set nets [$net getName] $net
+            set found 1
+        }
+        if {!$found} {
+            incr unnamed
+        }
+    }
+    set listed [regexp -all -line {^\s*violation type} $text]
+    if {$listed != $markers} {
+        error "route_clean: $report lists $listed markers but $markers source lines"
+    }
+    return [list $markers $unnamed [dict values $nets]]
+}
+
+set report $build/reports/5_route_drc.rpt
+if {![file exists $report]} {
+    error "route_clean: the routing stage's report $report is missing"
+}
+lassign [marked_nets $report] markers unnamed nets
+puts "route_clean: routing stage left $markers markers on [llength $nets] signal nets ($unnamed name none)"
+
+for {set round 1} {$markers > 0 && $round <= $clean_rounds} {incr round} {
+    if {[llength $nets] == 0} {
+        puts "route_clean: round $round, no signal net to rip up"
+        break
+    }
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set report $build/reports/5_route_clean_drc_$round.rpt
+    file delete $report
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter [expr {$round_iterations - 1}]
+    set markers [count_drc_markers $report]
+    lassign [marked_nets $report] listed unnamed nets
+    puts "route_clean: round $round, [llength $nets] nets ripped up and routed again, $markers markers"
+}
+
+if {$markers > 0 && $keep_markers} {
+    puts "route_clean: $markers markers kept (TILE_ROUTE_KEEP_MARKERS=1), see $report"
+} elseif {$markers > 0} {
+    write_db $build/5_route_failed.odb
+    error "route_clean: $markers DRC markers remain, see $report"
+}
+write_db $build/5_route.odb

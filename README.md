@@ -83,7 +83,7 @@ when the contents of its inputs change):
 | target | result |
 |---|---|
 | `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts` | the tile's stages to its clock tree |
-| `make tile-route` | global and detailed routing; `TILE_ROUTE_ITERATIONS=n` caps the router for a first pass that keeps its markers |
+| `make tile-route`, `tile-route-clean` | global and detailed routing capped at nine iterations (`TILE_ROUTE_ITERATIONS=n` sets another cap), then rip-up and reroute of the nets that the last markers name; `TILE_ROUTE_KEEP_MARKERS=1` passes a route that keeps markers on, for a first pass |
 | `make tile-eco`, `tile-final` | repair on extracted parasitics (`TILE_ECO_ROUNDS=0`: report only), fill, final database, SPEF, GDS |
 | `make tile-views`, `tile-views-early`, `tile-views-cts` | the tile's LEF and Liberty at SS, FF and TT (one corner a session), from the routed, the placed or the clock-treed tile |
 | `make tile-scan-test`, `tile-scan-selftest` | the tile's chain flush test, and the same on a broken chain (must fail) |
@@ -95,7 +95,7 @@ when the contents of its inputs change):
 
 The tile's first pass (run tile-013) ran the committed stages with the
 router capped at two iterations and no ECO repair, which the flow now
-expresses as `TILE_ROUTE_ITERATIONS=2 TILE_ECO_ROUNDS=0`, and was signed off
+expresses as `TILE_ROUTE_ITERATIONS=2 TILE_ROUTE_KEEP_MARKERS=1 TILE_ECO_ROUNDS=0`, and was signed off
 with `signoff run signoff/cgra_tile.toml -D tile_build=FOLDER`. Its GDS was
 written with a merge warning accepted that lost five wires (see its record);
 the GDS step now stops on it.
