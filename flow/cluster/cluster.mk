@@ -34,7 +34,7 @@ cluster-floorplan: cluster-synth
 # Placement, then its reports and picture; the picture needs the GUI's renderer, offscreen.
 cluster-place: cluster-floorplan
 	$(CLUSTER_STAGE) cluster-place --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/floorplan/cgra_cluster.odb $(CLUSTER_SETUP) $(CLUSTER_FLOW)/place.tcl $(CLUSTER_FLOW)/tile_nets.tcl flow/common/scan_swap.tcl \
+	    --in $(CLUSTER_BUILD)/floorplan/cgra_cluster.odb $(CLUSTER_SETUP) $(CLUSTER_FLOW)/place.tcl $(CLUSTER_FLOW)/route_resources.tcl $(CLUSTER_FLOW)/tile_nets.tcl flow/common/scan_swap.tcl \
 	    --out $(CLUSTER_BUILD)/place/cgra_cluster.odb \
 	    -- $(CLUSTER_ENV) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/place.tcl
 	$(CLUSTER_STAGE) cluster-place-reports --build $(CLUSTER_BUILD) \
@@ -126,7 +126,7 @@ CLUSTER_ROUTE_SETUP := $(CLUSTER_BUILD)/platform.tcl $(CLUSTER_SDC) $(CLUSTER_FL
 
 cluster-route: cluster-cts
 	$(CLUSTER_STAGE) cluster-route --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/cts/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route.tcl $(CLUSTER_FLOW)/eco.tcl \
+	    --in $(CLUSTER_BUILD)/cts/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route.tcl $(CLUSTER_FLOW)/route_resources.tcl $(CLUSTER_FLOW)/eco.tcl \
 	        $(CLUSTER_FLOW)/keepout.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/route/cgra_cluster.odb \
 	    -- $(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route.tcl

@@ -36,9 +36,16 @@ set max_drive 8
 protect_tile_nets $branch_buffer $max_drive $place_dont_use
 global_connect
 
-# Global placement in the strips, timing-driven
-set placement_density 0.55
-global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
+# Global placement in the strips, timing- and routability-driven. At a density of 0.55 the
+# sequencer (14,181 cells, most of them its program store's flops) packed solid in the east
+# strip from the SRAMs to mid height with the strip's upper third empty, and the first
+# detailed-routing iteration left 26,673 of its 40,658 listed markers there (run cluster-010).
+# The strips' rows are 35.2 % filled (run cluster-009); at 0.45 the placer spreads further, and
+# its routability mode reads the routing stage's resources (route_resources.tcl).
+source $flow_dir/route_resources.tcl
+hold_back_routing $cluster_routing_adjustments
+set placement_density 0.45
+global_placement -timing_driven -routability_driven -density $placement_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 puts "After global placement:"
 report_worst_slack -max

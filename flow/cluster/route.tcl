@@ -20,8 +20,12 @@ source $platform(SET_RC_TCL)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Signals on M2 to M7 with M1 for pin access; M8 and M9 carry only the supply grid.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals and clocks on M2 to M7 with M1 for pin access; M8 and M9 carry only the supply grid.
+# Held to M4 and up, each clock pin needed a via stack through M2 and M3 beside the signals'
+# pin access: 7,817 of the 40,658 listed markers of run cluster-010 involved a clock net, most
+# in the program store's flops. The tile's routing stage allows its clocks on M2 for the same
+# reason. The clock stage's estimates still read M4 to M7.
+set_routing_layers -signal M2-M7 -clock M2-M7
 
 # The tree builder gives each of its 358 root nets a double-spacing rule, which the global router
 # then took off one net at a time (GRT-0273) in extra iterations of about a minute each (run
@@ -31,11 +35,9 @@ foreach net [$block getNets] {
   if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} { $net setNonDefaultRule NULL }
 }
 
-# No routing resource held back: with 15 % of M2 and 10 % of M3 kept free, 175 edges overflowed
-# between column 3 and the east strip; with none, usage is 17 % on M2 and 23 % on M3.
-foreach layer {M2 M3 M4 M5 M6 M7} {
-  set_global_routing_layer_adjustment $layer 0.0
-}
+# Resources held back as the placer read them (route_resources.tcl)
+source $flow_dir/route_resources.tcl
+hold_back_routing $cluster_routing_adjustments
 
 # Global route; an overflow stops the stage.
 global_route -congestion_report_file $out_dir/reports/congestion.rpt -verbose

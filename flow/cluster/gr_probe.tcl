@@ -1,0 +1,25 @@
+# Global-route probe: the routing stage's global route on any stage's database, congestion kept
+#
+# Reads PROBE_DB, routes with the routing stage's layers and held-back resources, and writes
+# PROBE_OUT/congestion.rpt after PROBE_ITERATIONS congestion iterations (overflow allowed), so
+# that a placement can be judged before the clock stage. Run from the project folder:
+#   env CLUSTER_BUILD=build/cgra_cluster CLUSTER_SDC=constraints/cgra_cluster.func.sdc \
+#     CLUSTER_TIMING_VIEWS=<tile views> OMP_NUM_THREADS=4 PROBE_DB=<odb> PROBE_OUT=<dir> \
+#     PROBE_ITERATIONS=5 openroad -no_init -no_splash -threads 4 -exit flow/cluster/gr_probe.tcl
+# Then scripts/congestion_regions.py PROBE_OUT/congestion.rpt sums the overflow by region.
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/corners.tcl
+source $flow_dir/route_resources.tcl
+read_db $::env(PROBE_DB)
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M2-M7
+# As in the routing stage: only the trunk keeps a non-default rule
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} { $net setNonDefaultRule NULL }
+}
+hold_back_routing $cluster_routing_adjustments
+file mkdir $::env(PROBE_OUT)
+global_route -congestion_report_file $::env(PROBE_OUT)/congestion.rpt -verbose -allow_congestion \
+  -congestion_iterations $::env(PROBE_ITERATIONS)
