@@ -83,8 +83,9 @@ cluster-001); without it, the worst register-to-register slack was -26.5 ps
 Placement frees ``scan_en`` and ``test_mode`` from case analysis, so that port
 buffering and repair build their trees for the shift mode, removes the
 synthesis buffers, buffers every port and protects the nets into the tiles
-(see `Nets into the tiles`_). It then places timing-driven at a target density
-of 0.55, repairs slew and capacitance, repairs setup at SS, repairs slew and
+(see `Nets into the tiles`_). It then places timing- and routability-driven
+at a target density of 0.45, with the routing stage's held-back resources
+(see `Routing`_), repairs slew and capacitance, repairs setup at SS, repairs slew and
 capacitance again, and legalises; a cell that repair left over the array may
 move up to 100 um to the nearest strip. ``place/reports/`` holds:
 
@@ -665,20 +666,33 @@ Routing
 -------
 
 ``make cluster-route`` routes the design with its trees
-(``flow/cluster/route.tcl``). Signals and clocks use M2 to M7 (clocks M4 to
-M7), with M1 for the cells' pin access only; M8 and M9 carry only the supply
+(``flow/cluster/route.tcl``). Signals and clocks use M2 to M7, with M1 for
+the cells' pin access only (the clock stage's estimates still read clocks on
+M4 to M7); M8 and M9 carry only the supply
 grid, and the keep-out's obstructions on every layer keep wires out of it.
 Over the tiles only M6 and M7 are free, since the tile's abstract blocks M1
 to M5. The channels hold no cells, so every wire through them is a
 top-level net between tile pins or over the array.
 
-The global router holds no routing resource back, and an overflow stops
-the stage. With 50 % of M2 and 30 % of M3 held back, or 15 % and 10 %, the
-global route overflowed between column 3 and the east strip (175 edges in
-the second case), where the column-3 tiles' east-edge pins, the
-configuration nets of column 3 and the east strip's cells meet; with none
-held back it routes without overflow at 17 % of M2 and 23 % of M3 (run
-cluster-008). Only the trunk keeps a non-default rule: the tree builder
+The global router holds back 30 % of M2, 20 % of M3 and 10 % of M4 and M5
+(``flow/cluster/route_resources.tcl``); the placer's routability mode reads
+the same figures, and an overflow stops the stage. Over the tiles the
+abstract blocks M1 to M5 already, so the figures act on the strips and the
+channels. History: with 50 % of M2 and 30 % of M3 held back, or 15 % and
+10 %, the global route of run cluster-008's placement overflowed between
+column 3 and the east strip (175 edges in the second case); with none held
+back it routed without overflow at 17 % of M2 and 23 % of M3, but the first
+detailed-routing iteration of run cluster-010 then left 40,658 listed
+markers in the strips, where the sequencer had packed solid at a placement
+density of 0.55. With the tile's figures (55 %, 45 %, 15 %, 15 %) on that
+placement the global router still overflowed after its first congestion
+iteration, mostly vertically in the east strip beside the SRAMs; the
+placement is now spread (density 0.45) and the figures halved. A region
+adjustment on the strips alone is not used: in this OpenROAD build it
+raises the resources it should lower (GRT-0053 reported derated resources
+5 to 28 times the original on M2 to M5). ``flow/cluster/gr_probe.tcl``
+runs the stage's global route on any database with overflow allowed, and
+``scripts/congestion_regions.py`` sums its congestion report by region. Only the trunk keeps a non-default rule: the tree builder
 gives each of its 358 root nets a double-spacing rule, which the global
 router took off again one net at a time, each in an extra iteration of
 about a minute. The detailed router must end with no marker; otherwise the
