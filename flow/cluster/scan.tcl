@@ -36,7 +36,14 @@ for {set index 0} {$index < $clk_chains} {incr index} {
   set tile_chains [list [expr {2 * ($index % 2)}] [expr {2 * ($index % 2) + 1}]]
   set order [lindex $clk_orders $index]
   lassign [lrange [lindex $order 0] 1 2] first_x first_y
-  set source [scan_input $index $tile_input_master]
+  # The tile chains' input buffer stands in the south strip below its column, so that it drives the
+  # column's height only: at the scan_in ports (x 151 to 154 um) it drove column 3's row 3 about
+  # 400 um away (78.7 fF, 1,297 ps slew, -179.5 ps at SS after repair, run cluster-011). The port's
+  # net to it runs in the strip, where repair can buffer it.
+  set column_tile [$block findInst u_tile_r0c$column]
+  lassign [scan_centre $column_tile] column_x
+  set strip_y [expr {[ord::dbu_to_microns [[$column_tile getBBox] yMin]] / 2}]
+  set source [scan_input $index $tile_input_master [list $column_x $strip_y]]
   lassign [scan_chain_tiles $column $tile_chains $source] source segments nets
   lappend tile_nets {*}$nets
   set source [scan_lockup $index $lockup_master $clock_net $source $first_x $first_y]

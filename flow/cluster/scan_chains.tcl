@@ -144,8 +144,9 @@ proc scan_chain_flops {order source} {
   return $source
 }
 
-# Input buffer between a scan_in port and its chain; returns the buffered net
-proc scan_input {index master} {
+# Input buffer between a scan_in port and its chain, at the given place (um) or else at the port;
+# returns the buffered net
+proc scan_input {index master {place {}}} {
   set block [ord::get_db_block]
   set port [$block findBTerm "scan_in\[$index\]"]
   set port_net [$port getNet]
@@ -153,7 +154,8 @@ proc scan_input {index master} {
     set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
     $port connect $port_net
   }
-  lassign [scan_centre $port] x y
+  if {$place eq {}} { set place [scan_centre $port] }
+  lassign $place x y
   set buffer [scan_cell $master scan_in_buffer_$index $x $y]
   set net [odb::dbNet_create $block scan_in_net_$index]
   [$buffer findITerm A] connect $port_net
