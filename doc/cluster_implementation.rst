@@ -84,8 +84,8 @@ Placement frees ``scan_en`` and ``test_mode`` from case analysis, so that port
 buffering and repair build their trees for the shift mode, removes the
 synthesis buffers, buffers every port and protects the nets into the tiles
 (see `Nets into the tiles`_). It then places timing- and routability-driven
-at a target density of 0.45, with the routing stage's held-back resources
-(see `Routing`_), repairs slew and capacitance, repairs setup at SS, repairs slew and
+at a target density of 0.45, its routability mode reading 30 % of M2, 20 % of
+M3 and 10 % of M4 and M5 held back (see `Routing`_), repairs slew and capacitance, repairs setup at SS, repairs slew and
 capacitance again, and legalises; a cell that repair left over the array may
 move up to 100 um to the nearest strip. ``place/reports/`` holds:
 
@@ -674,9 +674,13 @@ Over the tiles only M6 and M7 are free, since the tile's abstract blocks M1
 to M5. The channels hold no cells, so every wire through them is a
 top-level net between tile pins or over the array.
 
-The global router holds back 30 % of M2, 20 % of M3 and 10 % of M4 and M5
-(``flow/cluster/route_resources.tcl``); the placer's routability mode reads
-the same figures, and an overflow stops the stage. Over the tiles the
+The global router holds back 20 % of M2, 10 % of M3 and 5 % of M4 and M5
+(``flow/cluster/route_resources.tcl``), and an overflow stops the stage.
+With the placer's figures (30 %, 20 %, 10 %, 10 %) the global route of run
+cluster-011's clock-treed design had 1,210 overflow after two congestion
+iterations, vertical in the east strip 120 to 240 um up on the sequencer's
+nets, and had not converged after 19 (about 35 min); with the router's it
+converged after 8 (probes on the same database). Over the tiles the
 abstract blocks M1 to M5 already, so the figures act on the strips and the
 channels. History: with 50 % of M2 and 30 % of M3 held back, or 15 % and
 10 %, the global route of run cluster-008's placement overflowed between
@@ -687,7 +691,7 @@ markers in the strips, where the sequencer had packed solid at a placement
 density of 0.55. With the tile's figures (55 %, 45 %, 15 %, 15 %) on that
 placement the global router still overflowed after its first congestion
 iteration, mostly vertically in the east strip beside the SRAMs; the
-placement is now spread (density 0.45) and the figures halved. A region
+placement is now spread (density 0.45) and the figures lowered. A region
 adjustment on the strips alone is not used: in this OpenROAD build it
 raises the resources it should lower (GRT-0053 reported derated resources
 5 to 28 times the original on M2 to M5). ``flow/cluster/gr_probe.tcl``

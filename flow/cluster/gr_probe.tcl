@@ -19,6 +19,9 @@ foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} { $net setNonDefaultRule NULL }
 }
+# PROBE_ADJUSTMENTS (layer figure pairs) tries other held-back resources than the stage's
+if {[info exists ::env(PROBE_ADJUSTMENTS)]} { set cluster_routing_adjustments $::env(PROBE_ADJUSTMENTS) }
+puts "probe: held back $cluster_routing_adjustments"
 hold_back_routing $cluster_routing_adjustments
 file mkdir $::env(PROBE_OUT)
 global_route -congestion_report_file $::env(PROBE_OUT)/congestion.rpt -verbose -allow_congestion \

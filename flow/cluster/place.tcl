@@ -41,9 +41,9 @@ global_connect
 # strip from the SRAMs to mid height with the strip's upper third empty, and the first
 # detailed-routing iteration left 26,673 of its 40,658 listed markers there (run cluster-010).
 # The strips' rows are 35.2 % filled (run cluster-009); at 0.45 the placer spreads further, and
-# its routability mode reads the routing stage's resources (route_resources.tcl).
+# its routability mode reads held-back resources (route_resources.tcl).
 source $flow_dir/route_resources.tcl
-hold_back_routing $cluster_routing_adjustments
+hold_back_routing $cluster_placement_adjustments
 set placement_density 0.45
 global_placement -timing_driven -routability_driven -density $placement_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement

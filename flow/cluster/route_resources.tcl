@@ -17,6 +17,13 @@ proc hold_back_routing {adjustments} {
 # detailed-routing iteration left 40,658 listed markers in the strips (run cluster-010); with
 # the tile's figures (M2 0.55, M3 0.45, M4 and M5 0.15) on that placement, the global router
 # still overflowed 12,868 edges after its first congestion iteration, most of them vertical in
-# the east strip beside the SRAMs (probe on the cluster-010 clock stage). Half the tile's
-# figures, with the placement spread (place.tcl).
-set cluster_routing_adjustments {M2 0.30 M3 0.20 M4 0.10 M5 0.10}
+# the east strip beside the SRAMs (probe on the cluster-010 clock stage).
+#
+# The placer's routability mode reads half the tile's figures; on the spread placement of run
+# cluster-011 it found nothing to inflate.
+set cluster_placement_adjustments {M2 0.30 M3 0.20 M4 0.10 M5 0.10}
+# The global router holds back less: with the placer's figures the global route of run
+# cluster-011's clock-treed design had 1,210 overflow after two congestion iterations (vertical,
+# the sequencer's nets in the east strip 120 to 240 um up) and had not converged after 19 (about
+# 35 min); with these it converged after 8 (probes on the same database).
+set cluster_routing_adjustments {M2 0.20 M3 0.10 M4 0.05 M5 0.05}
