@@ -6,6 +6,10 @@ set build $::env(TILE_BUILD)
 read_platform $build
 set_thread_count $::env(THREADS)
 read_db $build/5_route_detailed.odb
+# The routing stage's layers: signals and clocks on M2 to M5, nothing above M5
+set bottom_layer $platform(MIN_ROUTING_LAYER)
+set top_layer M5
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 
 # Rounds of rip-up and reroute. Each round removes the wires of every signal net that a marker
 # names and routes them again within the router's usual iterations, capped so that a round
@@ -31,9 +35,13 @@ proc marked_nets {report} {
         set found 0
         foreach source [regexp -all -inline {net:\S+} $sources] {
             set name [string range $source 4 end]
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            # The report may give a name with its brackets escaped or not
+            set net "NULL"
+            foreach candidate [list $name [string map {\\[ [ \\] ]} $name] [string map {[ \\[ ] \\]} $name]] {
+                set net [$block findNet $candidate]
+                if {$net ne "NULL"} {
+                    break
+                }
             }
             if {$net eq "NULL"} {
                 error "route_clean: marker names net $name, which the block does not hold"
@@ -75,7 +83,8 @@ for {set round 1} {$markers > 0 && $round <= $clean_rounds} {incr round} {
     }
     set report $build/reports/5_route_clean_drc_$round.rpt
     file delete $report
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter [expr {$round_iterations - 1}]
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter [expr {$round_iterations - 1}] \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     set markers [count_drc_markers $report]
     lassign [marked_nets $report] listed unnamed nets
     puts "route_clean: round $round, [llength $nets] nets ripped up and routed again, $markers markers"
