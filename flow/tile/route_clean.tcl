@@ -63,11 +63,14 @@ proc marked_nets {report} {
     return [list $markers $unnamed [dict values $nets]]
 }
 
+# The router may write no report when it ends without a marker; the routing stage's own check
+# (count_drc_markers) held the router's count to its report, so a missing report means none.
 set report $build/reports/5_route_drc.rpt
-if {![file exists $report]} {
-    error "route_clean: the routing stage's report $report is missing"
+if {[file exists $report]} {
+    lassign [marked_nets $report] markers unnamed nets
+} else {
+    lassign {0 0 {}} markers unnamed nets
 }
-lassign [marked_nets $report] markers unnamed nets
 puts "route_clean: routing stage left $markers markers on [llength $nets] signal nets ($unnamed name none)"
 
 for {set round 1} {$markers > 0 && $round <= $clean_rounds} {incr round} {
@@ -75,6 +78,7 @@ for {set round 1} {$markers > 0 && $round <= $clean_rounds} {incr round} {
         puts "route_clean: round $round, no signal net to rip up"
         break
     }
+    set ripped [llength $nets]
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -86,8 +90,10 @@ for {set round 1} {$markers > 0 && $round <= $clean_rounds} {incr round} {
     detailed_route -output_drc $report -verbose 1 -droute_end_iter [expr {$round_iterations - 1}] \
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     set markers [count_drc_markers $report]
-    lassign [marked_nets $report] listed unnamed nets
-    puts "route_clean: round $round, [llength $nets] nets ripped up and routed again, $markers markers"
+    if {$markers > 0} {
+        lassign [marked_nets $report] listed unnamed nets
+    }
+    puts "route_clean: round $round, $ripped nets ripped up and routed again, $markers markers"
 }
 
 if {$markers > 0 && $keep_markers} {
