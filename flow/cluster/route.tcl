@@ -69,8 +69,10 @@ if {$markers > 0 && $first_pass} {
   error "route: $markers markers remain, see $drc_report"
 }
 
-# Fill after routing: fillers only, since a decap's metal can break spacing to a routed wire
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill after routing: fillers only, since a decap's metal can break spacing to a routed wire.
+# Both threshold flavours: the clock tree's LVT buffers need LVT fillers beside them (with RVT
+# fillers alone the filler placement stopped on DPL-0050, run cluster-011).
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 filler_placement $fillers
 global_connect
 
