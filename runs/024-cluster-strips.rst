@@ -160,4 +160,73 @@ or across the south strip, lost the most.
 Detailed route
 --------------
 
-(running)
+``CLUSTER_ROUTE_ITERATIONS=2 CLUSTER_ROUTE_REPAIR=0 CLUSTER_ROUTE_THREADS=8``
+(a first pass of two iterations without repair), commit 2909d3e's
+``route.tcl`` on the clock stage above. Global route without overflow:
+M2 21.5 %, M3 27.6 %, M4 19.5 %, M5 19.0 %, M6 6.0 %, M7 19.3 %;
+1,280,330 um; setup -166.5 ps at SS and hold -146.4 ps at FF on its
+parasitics (estimate).
+
+The first iteration took 1 h 06 min on 8 threads (8 h 07 min of processor
+time) and ended with 38,172 markers against 56,705 in run cluster-010::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    670      0    350      0     97      0    200      0
+    EOL                  0   1667      0    927      0    271      0     81      0     21      0      9
+    Metal Spacing      219    853      0   2966      0    428      0     94      0     59      0     81
+    Recheck             11   2846      0   2083      0    928      0    216      0    118      0     38
+    Rect Only            0      0      0      0      0      0      0      0      0     16      0      8
+    Short                0   3572    305   3092     56    640     45    887     14    264      9    468
+    eolKeepOut           0   8745      0   2821      0   1472      0    410      0     84      0     30
+
+The M2 end-of-line keep-out markers fell from 10,734 to 8,745 and the M3
+shorts from 6,643 to 3,092; the count is a third lower, not a different
+order.
+
+The second iteration took 1 h 12 min and ended with 11,717 markers
+(a 69 % fall; the tile's second iteration fell 79 %, run tile-017)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    329      0    141      0      9      0     91      0
+    EOL                  0    538      0    446      0    127      0     55      0      6      0      6
+    Metal Spacing       88    205      0   1966      0    121      0     58      0     20      0      6
+    Recheck              1    334      0    250      0     37      0      2      0      0      0      0
+    Rect Only            0      0      0      0      0      0      0      0      0      4      0      0
+    Short                0    580     59   1090      9    216      7    131      1     14      4     25
+    eolKeepOut           0   2388      0   1318      0    713      0    270      0     31      0     21
+
+Where the 11,717 listed markers lie: east strip 10,212 (9,093 of them
+between 80 and 240 um up, where the sequencer stands), south strip 1,421,
+channels and over the tiles 84; 1,508 name a clock net and 2,468 a supply
+net; the sequencer's nets are named 12,031 times, the top's own nets 6,275
+times, ``u_sdist``'s 1,409. The sequencer's program store is the hot spot
+even spread: the global-route probes found the same region short of
+vertical tracks.
+
+The routed first pass (``runs/cluster-011-route-first-pass.png``, drawn
+with ``flow/cluster/stage_image.tcl`` from ``cgra_cluster_first_pass.odb``,
+supply nets hidden) shows the distribution nets climbing the array on M7
+over tile rows 0 to 2, and the east strip dense with vertical M7 beside
+the sequencer.
+
+The stage wrote ``route/cgra_cluster_detailed.odb`` and
+``cgra_cluster_first_pass.odb`` (2 h 35 min after its start) and then
+stopped in the filler placement: ``DPL-0050 No fillers found for LVTN``,
+since the clock tree holds LVT buffers (eleven ``BUFx24_ASAP7_75t_L``, one
+``BUFx12f_ASAP7_75t_L``) and the stage offered RVT fillers only. Fixed in
+commit 799fcfa (LVT fillers too); the pass's extraction, keep-out count
+and reports were therefore not run.
+
+Next
+----
+
+- The sequencer's region: more room for its cells (padding on its
+  instances, or a wider east strip) rather than more held-back tracks, as
+  the global route converges only with less held back.
+- Clock layers: M2 to M7 against M4 to M7, weighing the clock markers
+  (1,508 after two iterations) against the hold they cost.
+- A stage that continues a capped pass from its written database, so that
+  the cluster's detailed route can run in passes of two or three
+  iterations.
+- The clock stage again with the scan input buffers below their columns.

@@ -28,3 +28,8 @@ cluster-010,cgra_cluster,5de61f1,global-route,-106.8,,-55.3,0,,,022-cluster-rebu
 cluster-009-skew-3,cgra_cluster,a2d4a6c,cts,-81.7,-289.2,3.7,,,,021-cluster-register-skew.rst
 cluster-010,cgra_cluster,4df6915,route-first-iteration,,,,0,56705,,022-cluster-rebuild.rst
 tile-016,cgra_tile,4e154be,route-running,3.4,0.0,-5.2,0,23,,023-tile-route-pitch.rst
+cluster-011,cgra_cluster,8d11aa7,place,-25.6,-367.8,,,,7325.9,024-cluster-strips.rst
+cluster-011,cgra_cluster,8d11aa7,cts,-179.5,-1293.0,0.1,,,,024-cluster-strips.rst
+cluster-011,cgra_cluster,2909d3e,global-route,-166.5,,-146.4,0,,,024-cluster-strips.rst
+cluster-011,cgra_cluster,2909d3e,route-first-pass-2-iterations,,,,0,11717,,024-cluster-strips.rst
+tile-017,cgra_tile,ac0c614,route-running,,,,0,23,,025-tile-route-capped.rst

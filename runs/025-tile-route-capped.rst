@@ -1,0 +1,77 @@
+Run tile-017: the tile's route capped at nine iterations, then cleaned
+======================================================================
+
+RTL of commit 25e4211, flow of commit ac0c614 (routing stage) on the clock
+stage of run tile-016 (unchanged stages were not run again). 10 threads,
+on a machine shared with the cluster's clock stage and routing (run
+cluster-011) and a CI run.
+
+Why
+---
+
+Run tile-016's detailed route left 23 markers after iterations 6 and 7
+alike, each of its late iterations taking 18 to 42 min on about one core,
+and had no database at the landing. The routing stage now stops after the
+router's ninth iteration (its first "stubborn tiles" iteration), keeps a
+marker report from the second iteration on, and writes
+``5_route_detailed.odb`` whatever its markers; the new stage
+``tile-route-clean`` removes the wires of the signal nets that the
+remaining markers name and routes them again, up to four rounds of at most
+six iterations, and writes ``5_route.odb`` only with no marker left.
+
+Detailed route
+--------------
+
+The same markers as run tile-016, iteration by iteration, as the flow is
+deterministic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - iteration
+     - markers
+     - wall time
+     - processor time
+   * - 0
+     - 9,406
+     - 24 min 03 s
+     - 3 h 14 min
+   * - 1
+     - 1,983
+     - 37 min 12 s
+     - 5 h 08 min
+   * - 2
+     - 1,581
+     - 30 min 56 s
+     - 4 h 11 min
+   * - 3
+     - 237
+     - 26 min 26 s
+     - 2 h 55 min
+   * - 4
+     - 90
+     - 15 min 20 s
+     - 1 h 09 min
+   * - 5 (guides tiles)
+     - 42
+     - 37 min 11 s
+     - 46 min
+   * - 6 (guides tiles)
+     - 23
+     - 24 min 51 s
+     - 32 min
+   * - 7 (guides tiles)
+     - 23
+     - 20 min 44 s
+     - 25 min
+   * - 8 (stubborn tiles)
+     - 23 at 20 % of the iteration, after 21 min 19 s on about 7 cores
+     - (running)
+     -
+
+The 23 markers after iterations 6 and 7 (``reports/5_route_drc.rpt-6.rpt``)
+lie in the register file between x 38 and 60 um and y 56 and 64 um: M2 and
+M3 spacing, end-of-line keep-out and three M2 shorts, most of them between
+a word's gated clock (``clknet_0_u_regfile.g_half[h].g_entry[e].u_word.gated_clk``)
+and a neighbouring signal.

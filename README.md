@@ -8,7 +8,7 @@ distribution and collection, and an APB3 register block. It targets ASAP7 at
 983.04 MHz (SS, 0.63 V, 100 C; hold also at FF). The tile is hardened once
 and placed sixteen times.
 
-![Placed cluster, run cluster-005: sixteen tiles, the pilot SRAMs in the east strip, the top's logic in the south and east strips](runs/cluster-005-place.png)
+![Placed cluster, run cluster-011: sixteen tiles, the pilot SRAMs in the east strip, the sequencer spread up the east strip, the rest of the top's logic in the south strip](runs/cluster-011-place.png)
 
 ![Routed tile, first pass, run tile-013: 75.6 x 75.6 um core, routing capped at two iterations (M5 stripes at 2.7 um)](runs/tile-013-route.png)
 
@@ -17,12 +17,13 @@ reference model, the benches, the constraints and the flows exist at full
 size. The tile has been taken to GDS once, with its routing capped at two
 router iterations (run tile-013), and its first whole `signoff` run fails
 on routing, DRC, LVS and a 5.7 ps hold miss at FF; 22 of its checks pass.
-With the kit's own stripe pitch its uncapped routing came down to 23
-markers after seven iterations (run tile-016) but has not converged. The
-cluster has been rebuilt on the frozen RTL through placement (-5.3 ps at
-SS), scan chains, its clock stage and a first detailed-routing iteration
-(run cluster-010); its final files and its whole `signoff` run are still
-to come.
+Its uncapped routing reaches 23 markers after seven iterations (runs
+tile-016 and tile-017) and now stops after nine, with a rip-up stage for
+the last markers (run tile-017, see Status). The cluster has been rebuilt
+with its strips' placement spread and its register trees balanced (top
+registers within 93.9 ps at SS, run cluster-011), and routed for two
+detailed-routing iterations; its final files and its whole `signoff` run
+are still to come.
 
 ## Targets and measured results
 
@@ -34,8 +35,10 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 |---|---|---|---|
 | compute clock, tile | 1.0172 ns at SS | setup WNS +26.0 ps at SS, routed (sign-off); +73.0 ps placed, +22.0 ps after the clock tree | tile-013 |
 | hold, tile | >= 0 at FF | -5.7 ps at FF (18 scan-in endpoints, no ECO in that pass; sign-off) | tile-013 |
-| tile routing | no marker | 9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 markers after iterations 0 to 6 (M5 stripes at 5.4 um), not converged; tile-013's capped first pass kept 2,855 | tile-016 |
-| compute clock, cluster | 1.0172 ns at SS | placed: WNS -5.3 ps, TNS -15.3 ps (cluster-009, RTL 25e4211); after the clock stage -121.6 ps, TNS -696.1 ps, hold -1.0 ps at FF (cluster-010); -81.7 ps with the register-tree balance (cluster-009-skew-3); global route -106.8 ps, hold -55.3 ps (estimate, cluster-010) | cluster-009, cluster-010 |
+| tile routing | no marker | 9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 markers after iterations 0 to 7 (M5 stripes at 5.4 um); the stage now stops after nine and rips up the nets of the last markers; tile-013's capped first pass kept 2,855 | tile-016, tile-017 |
+| compute clock, cluster | 1.0172 ns at SS | placed at density 0.45: WNS -25.6 ps, TNS -367.8 ps; after the clock stage with the register-tree balance -179.5 ps, TNS -1,293.0 ps, hold +0.1 ps at FF; global route -166.5 ps, hold -146.4 ps (clocks on M2 to M7; estimates, cluster-011). At density 0.55: placed -5.3 ps (cluster-009), clock stage -121.6 ps without the balance (cluster-010) | cluster-011, cluster-009, cluster-010 |
+| cluster routing | no marker | 38,172 markers after the first detailed-routing iteration (56,705 in cluster-010 at density 0.55 with nothing held back) | cluster-011 |
+| cluster register tree | | top registers 781.8 to 875.7 ps at SS (93.9 ps spread), 80.4 ps at FF; tile clk pins 10.3 ps skew; tiles' registers 7.0 ps after the top's mean at SS (placement parasitics, estimate) | cluster-011 |
 | throughput | <= 2.0 cycles per RE | 1.930 over 8 RBs, each with a new channel (RTL bench, plain workload; model 1.930) | bench `case=workload` at 25e4211 |
 | 4x4 back-substitution cycles | equal to the model | 110 on the RTL, 110 in the model | bench `case=backsub` at 25e4211 |
 | tile cells | about 26,000 (ceiling 52,000) | 23,348 routed, 22,165 at synthesis; `RF_DEPTH` = 32 | tile-013 |
@@ -143,30 +146,49 @@ Closed:
   on a wide rule to the sixteen tile clock pins, tile-pin skew 10.3 ps at
   SS, estimate, run cluster-010).
 - A register-tree balance step in the cluster's clock stage (commit
-  a2d4a6c): top registers 97.0 ps at SS and 79.1 ps at FF, port registers
-  within 27.6 and 30.8 ps of the mean (run cluster-009-skew-3, placement
-  parasitics; 232.7 and 148.2 ps without it).
+  a2d4a6c), now in the committed flow: top registers within 93.9 ps at SS
+  and 80.4 ps at FF, port registers within 34.4 and 26.4 ps of the mean
+  (run cluster-011, placement parasitics; 232.7 and 148.2 ps without it in
+  run cluster-010).
+- The cluster's strips placed at density 0.45 (the sequencer spread up the
+  east strip), M2 to M5 partly held back at global route, clocks allowed on
+  M2: the global route of the clock-treed design has no overflow and the
+  first detailed-routing iteration leaves 38,172 markers against 56,705
+  (run cluster-011).
 - Flat timing across both levels and the clock report across levels, as
   scripts with a self-test; run on placed data (flat-001, estimate).
 
 Open:
-- Tile routing has not converged. With the kit's 5.4 um stripe pitch and
-  more of M2/M3 held back at global route, the route came down to 23
-  markers after seven iterations (run tile-016, 10 threads; 9,406 after the
-  first), against 998 after four in the earlier flow; its late iterations
-  run on one thread for 13 to 40 minutes each. The tile's last whole
-  sign-off (run tile-013, capped first pass) fails on routing, DRC, LVS and
-  hold at FF (-5.7 ps, no ECO in that pass).
-- Cluster routing: the first detailed-routing iteration of run cluster-010
-  left 56,705 markers, two thirds in the east strip, and was lost to the
-  stage's own count check (since fixed); the strips need M2/M3 held back
-  locally. Final database, GDS, IR drop from the feed points, power on the
-  workload and the whole `signoff` run of the cluster follow it. The
-  cluster reads the clock-treed tile's views (estimate), and its routed
-  pass predates the register-tree balance step.
+- Tile routing has not converged. The route reaches 23 markers after
+  seven iterations (runs tile-016 and tile-017, 10 threads; 9,406 after the
+  first), all in the register file between a word's gated clock and its
+  neighbours; its late iterations take 20 to 37 minutes each on one to
+  seven cores. The stage now stops after nine iterations and a rip-up stage
+  reroutes the nets of the last markers (`make tile-route-clean`); run
+  tile-017 had not finished its ninth iteration at the figures' commit.
+  The tile's last whole sign-off (run tile-013, capped first pass) fails on
+  routing, DRC, LVS and hold at FF (-5.7 ps, no ECO in that pass).
+- Cluster routing: 38,172 markers after the first detailed-routing
+  iteration (run cluster-011, 1 h 06 min on 8 threads); convergence needs
+  several iterations more, and the flow has no stage yet that continues a
+  capped pass from its written database. Final database, GDS, IR drop from the feed
+  points, power on the workload and the whole `signoff` run of the cluster
+  follow it. The cluster reads the clock-treed tile's views (estimate).
+- Cluster timing after the clock stage: -179.5 ps at SS (run cluster-011).
+  The worst paths: the tile chains' scan input to row 3 of column 3 (its
+  buffer stood at the port 400 um away; moved below the column in commit
+  748e7b4, not yet run through the clock stage), the output FIFO's gate
+  enable in `u_scol` (-156.0 ps), the configuration write enable to tile
+  r3c1 (-147.2 ps) and the launch units' stall flops (-89.6 ps). Clocks on
+  M2 and M3 cost about 73 ps of hold on the program store's shift paths at
+  global route (-105.8 against -32.6 ps with clocks on M4 to M7, estimate).
+- `set_global_routing_region_adjustment` in this OpenROAD build raises the
+  resources it should lower (GRT-0053), so the strips cannot be held back
+  apart from the channels; the layer figures act on both.
 - Flat timing on final netlists and SPEF of both levels.
 - `make signoff` (both levels from a clean checkout): its expected run time
   is not measured. Measured parts: the tile to its clock tree in 10 min and
-  its routing over 3 h 30 min without converging (10 threads, tile-016); the
-  cluster to its clock stage in about 45 min (4 threads) and one
-  detailed-routing iteration in 1 h 39 min (6 threads, cluster-010).
+  its routing's first eight iterations in 3 h 37 min (10 threads,
+  tile-017); the cluster to its clock stage in 1 h 23 min (4 threads:
+  placement 20 min, trees 27 min, repair 26 min) and one detailed-routing
+  iteration in 1 h 06 min (8 threads, cluster-011).
