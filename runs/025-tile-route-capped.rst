@@ -1,5 +1,5 @@
-Run tile-017: the tile's route capped at nine iterations, then cleaned
-======================================================================
+Run tile-017: the tile's route reaches no marker in nine iterations
+===================================================================
 
 RTL of commit 25e4211, flow of commit ac0c614 (routing stage) on the clock
 stage of run tile-016 (unchanged stages were not run again). 10 threads,
@@ -66,12 +66,26 @@ deterministic:
      - 20 min 44 s
      - 25 min
    * - 8 (stubborn tiles)
-     - 23 at 20 % of the iteration, after 21 min 19 s on about 7 cores
-     - (running)
-     -
+     - 0
+     - 1 h 29 min 03 s
+     - 11 h 00 min
 
 The 23 markers after iterations 6 and 7 (``reports/5_route_drc.rpt-6.rpt``)
 lie in the register file between x 38 and 60 um and y 56 and 64 um: M2 and
 M3 spacing, end-of-line keep-out and three M2 shorts, most of them between
 a word's gated clock (``clknet_0_u_regfile.g_half[h].g_entry[e].u_word.gated_clk``)
 and a neighbouring signal.
+
+The ninth iteration, the router's first "stubborn tiles" iteration, cleared
+them: 7 markers at 40 % of the iteration, 3 at 70 %, 1 at 90 %, none at
+its end. The detailed route took 5 h 06 min in all (29 h 20 min of
+processor time); 155,598 um of wire. ``tile-route-clean`` found no marker
+to clear and wrote ``5_route.odb`` (2 s). This is the tile's first
+routed database without a marker.
+
+ECO on extracted parasitics
+---------------------------
+
+Round 0 (extraction only, the routed database as it came): setup WNS
++16.9 ps, TNS 0 at SS; hold WNS -2.2 ps, TNS -4.7 ps at FF. The stage
+repairs hold to a 5 ps margin.

@@ -17,9 +17,9 @@ reference model, the benches, the constraints and the flows exist at full
 size. The tile has been taken to GDS once, with its routing capped at two
 router iterations (run tile-013), and its first whole `signoff` run fails
 on routing, DRC, LVS and a 5.7 ps hold miss at FF; 22 of its checks pass.
-Its uncapped routing reaches 23 markers after seven iterations (runs
-tile-016 and tile-017) and now stops after nine, with a rip-up stage for
-the last markers (run tile-017, see Status). The cluster has been rebuilt
+Its routing now converges: no marker after nine detailed-routing
+iterations (run tile-017, 5 h 06 min on 10 threads); its ECO, final files
+and whole `signoff` run on that route follow. The cluster has been rebuilt
 with its strips' placement spread and its register trees balanced (top
 registers within 93.9 ps at SS, run cluster-011), and routed for two
 detailed-routing iterations; its final files and its whole `signoff` run
@@ -35,7 +35,7 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 |---|---|---|---|
 | compute clock, tile | 1.0172 ns at SS | setup WNS +26.0 ps at SS, routed (sign-off); +73.0 ps placed, +22.0 ps after the clock tree | tile-013 |
 | hold, tile | >= 0 at FF | -5.7 ps at FF (18 scan-in endpoints, no ECO in that pass; sign-off) | tile-013 |
-| tile routing | no marker | 9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 markers after iterations 0 to 7 (M5 stripes at 5.4 um); the stage now stops after nine and rips up the nets of the last markers; tile-013's capped first pass kept 2,855 | tile-016, tile-017 |
+| tile routing | no marker | no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads); extracted: setup +16.9 ps at SS, hold -2.2 ps at FF before the ECO repair | tile-017 |
 | compute clock, cluster | 1.0172 ns at SS | placed at density 0.45: WNS -25.6 ps, TNS -367.8 ps; after the clock stage with the register-tree balance -179.5 ps, TNS -1,293.0 ps, hold +0.1 ps at FF; global route -166.5 ps, hold -146.4 ps (clocks on M2 to M7; estimates, cluster-011). At density 0.55: placed -5.3 ps (cluster-009), clock stage -121.6 ps without the balance (cluster-010) | cluster-011, cluster-009, cluster-010 |
 | cluster routing | no marker | 38,172 markers after the first detailed-routing iteration (56,705 in cluster-010 at density 0.55 with nothing held back) | cluster-011 |
 | cluster register tree | | top registers 781.8 to 875.7 ps at SS (93.9 ps spread), 80.4 ps at FF; tile clk pins 10.3 ps skew; tiles' registers 7.0 ps after the top's mean at SS (placement parasitics, estimate) | cluster-011 |
@@ -76,9 +76,10 @@ unconnected supplies, the floorplan, utilisation and SLVT checks on the
 placed tile, the tile's views from its placed database, the cluster's
 synthesis on them, and `signoff run --early` at both levels. It ends with the
 line `ci: N passed, N failed`. It took 37 minutes with `THREADS=4` on a
-15-core machine shared with a tile route (16 passed, 0 failed, at commit
-e16082d); later commits change documents, records, pictures and the tile's
-routing stage, which CI does not call.
+15-core machine shared with a tile and a cluster route (16 passed, 0
+failed, at commit fd9b803); later commits change documents, records, the
+tile's rip-up stage and the cluster's routing stage, which CI does not
+call.
 
 Flow targets, one database per stage under `build/` (a stage runs again only
 when the contents of its inputs change):
@@ -118,7 +119,9 @@ the GDS step now stops on it.
 ## Status
 
 Figures above come from the commits and runs named in the table; the
-README states them as of commit e16082d. The project's own open items and
+README states them as of 21 December 2026: runs tile-017 (routing stage of
+commit ac0c614, rip-up stage of commit 17267d7) and cluster-011 (placement
+of commit 8d11aa7, routing of commit 2909d3e). The project's own open items and
 the sign-off items that fail are listed with their reasons in
 `signoff/pending`.
 
@@ -150,6 +153,9 @@ Closed:
   and 80.4 ps at FF, port registers within 34.4 and 26.4 ps of the mean
   (run cluster-011, placement parasitics; 232.7 and 148.2 ps without it in
   run cluster-010).
+- Tile routing without a marker: nine detailed-routing iterations, the
+  last the router's stubborn-tiles iteration (run tile-017); a rip-up stage
+  stands behind it for any marker left (`make tile-route-clean`).
 - The cluster's strips placed at density 0.45 (the sequencer spread up the
   east strip), M2 to M5 partly held back at global route, clocks allowed on
   M2: the global route of the clock-treed design has no overflow and the
@@ -159,15 +165,11 @@ Closed:
   scripts with a self-test; run on placed data (flat-001, estimate).
 
 Open:
-- Tile routing has not converged. The route reaches 23 markers after
-  seven iterations (runs tile-016 and tile-017, 10 threads; 9,406 after the
-  first), all in the register file between a word's gated clock and its
-  neighbours; its late iterations take 20 to 37 minutes each on one to
-  seven cores. The stage now stops after nine iterations and a rip-up stage
-  reroutes the nets of the last markers (`make tile-route-clean`); run
-  tile-017 had not finished its ninth iteration at the figures' commit.
-  The tile's last whole sign-off (run tile-013, capped first pass) fails on
-  routing, DRC, LVS and hold at FF (-5.7 ps, no ECO in that pass).
+- The tile's whole `signoff` on its converged route (run tile-017): the
+  ECO repair (hold -2.2 ps at FF before it), final files, views and the
+  run itself had not finished at the figures' commit. The tile's last
+  whole sign-off (run tile-013, capped first pass) fails on routing, DRC,
+  LVS and hold at FF.
 - Cluster routing: 38,172 markers after the first detailed-routing
   iteration (run cluster-011, 1 h 06 min on 8 threads); convergence needs
   several iterations more, and the flow has no stage yet that continues a
@@ -188,7 +190,6 @@ Open:
 - Flat timing on final netlists and SPEF of both levels.
 - `make signoff` (both levels from a clean checkout): its expected run time
   is not measured. Measured parts: the tile to its clock tree in 10 min and
-  its routing's first eight iterations in 3 h 37 min (10 threads,
-  tile-017); the cluster to its clock stage in 1 h 23 min (4 threads:
+  its detailed route in 5 h 06 min (10 threads, tile-017); the cluster to its clock stage in 1 h 23 min (4 threads:
   placement 20 min, trees 27 min, repair 26 min) and one detailed-routing
   iteration in 1 h 06 min (8 threads, cluster-011).
