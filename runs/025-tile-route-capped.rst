@@ -89,3 +89,17 @@ ECO on extracted parasitics
 Round 0 (extraction only, the routed database as it came): setup WNS
 +16.9 ps, TNS 0 at SS; hold WNS -2.2 ps, TNS -4.7 ps at FF. The stage
 repairs hold to a 5 ps margin.
+
+Round 1 repaired hold with 196 hold buffers (196 endpoints), legalised them
+with every other cell locked and removed the wires of the 392 nets whose
+pins changed. Its incremental detailed route counted no marker through
+20 % of its first iteration, then 349,728 from 30 % to 50 %, where it stood
+for several minutes; it was stopped (its log is not kept in the
+repository). The cause is not known: the count jumped within one batch
+of workers, not gradually. Open.
+
+The tile was then taken on from the same ``5_route.odb`` without repair
+(``TILE_ECO_ROUNDS=0``: extraction, fill and the antenna check only) in a
+folder of its own, through ``tile-final`` and ``tile-views`` to a whole
+sign-off run (``-D tile_build=FOLDER``), so that the converged route is
+judged even with its 2.2 ps hold miss at FF.

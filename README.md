@@ -165,11 +165,14 @@ Closed:
   scripts with a self-test; run on placed data (flat-001, estimate).
 
 Open:
-- The tile's whole `signoff` on its converged route (run tile-017): the
-  ECO repair (hold -2.2 ps at FF before it), final files, views and the
-  run itself had not finished at the figures' commit. The tile's last
-  whole sign-off (run tile-013, capped first pass) fails on routing, DRC,
-  LVS and hold at FF.
+- The tile's ECO hold repair on its converged route: 196 hold buffers for
+  the -2.2 ps at FF, then an incremental detailed route that counted
+  349,728 markers from 30 % of its first iteration on; stopped, cause
+  unknown (run tile-017). The tile is being taken to its final files,
+  views and a whole `signoff` run from the same route without repair; that
+  run had not finished at the figures' commit. The tile's last whole
+  sign-off (run tile-013, capped first pass) fails on routing, DRC, LVS
+  and hold at FF.
 - Cluster routing: 38,172 markers after the first detailed-routing
   iteration (run cluster-011, 1 h 06 min on 8 threads); convergence needs
   several iterations more, and the flow has no stage yet that continues a
