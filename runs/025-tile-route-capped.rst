@@ -103,3 +103,16 @@ The tile was then taken on from the same ``5_route.odb`` without repair
 folder of its own, through ``tile-final`` and ``tile-views`` to a whole
 sign-off run (``-D tile_build=FOLDER``), so that the converged route is
 judged even with its 2.2 ps hold miss at FF.
+
+Without repair (``TILE_ECO_ROUNDS=0``): ``tile-eco`` 102 s (extraction,
+fill, antenna check). ``tile-final`` wrote the final database, DEF,
+netlist and SPEF, and then stopped at the GDS merge, as the flow requires
+since run tile-013: KLayout's DEF reader reported two M2 paths joined
+because of short-edged begin or end segments (at 57.285, 13.383 um and
+56.997, 4.977 um), the warning under which run tile-013's GDS lost five M2
+wires. Open: the GDS of the converged route.
+
+As a measurement only, the partial GDS of that merge (the two joins kept)
+was taken with the stage's other files to the tile's views and a whole
+``signoff`` run without ``--record``, in a folder of its own; its result
+is not a sign-off of the flow's product.

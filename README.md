@@ -18,8 +18,9 @@ size. The tile has been taken to GDS once, with its routing capped at two
 router iterations (run tile-013), and its first whole `signoff` run fails
 on routing, DRC, LVS and a 5.7 ps hold miss at FF; 22 of its checks pass.
 Its routing now converges: no marker after nine detailed-routing
-iterations (run tile-017, 5 h 06 min on 10 threads); its ECO, final files
-and whole `signoff` run on that route follow. The cluster has been rebuilt
+iterations (run tile-017, 5 h 06 min on 10 threads); its ECO hold repair
+and its GDS merge each stopped on a fault of their own, so no whole
+`signoff` run of that route exists yet. The cluster has been rebuilt
 with its strips' placement spread and its register trees balanced (top
 registers within 93.9 ps at SS, run cluster-011), and routed for two
 detailed-routing iterations; its final files and its whole `signoff` run
@@ -168,11 +169,13 @@ Open:
 - The tile's ECO hold repair on its converged route: 196 hold buffers for
   the -2.2 ps at FF, then an incremental detailed route that counted
   349,728 markers from 30 % of its first iteration on; stopped, cause
-  unknown (run tile-017). The tile is being taken to its final files,
-  views and a whole `signoff` run from the same route without repair; that
-  run had not finished at the figures' commit. The tile's last whole
-  sign-off (run tile-013, capped first pass) fails on routing, DRC, LVS
-  and hold at FF.
+  unknown (run tile-017).
+- The tile's GDS from the converged route (without repair): the merge
+  joined two M2 paths with short-edged end segments, the warning under
+  which run tile-013's GDS lost five wires, and the final stage stops on
+  it (run tile-017). No whole `signoff` of the converged route yet; the
+  tile's last whole sign-off (run tile-013, capped first pass) fails on
+  routing, DRC, LVS and hold at FF.
 - Cluster routing: 38,172 markers after the first detailed-routing
   iteration (run cluster-011, 1 h 06 min on 8 threads); convergence needs
   several iterations more, and the flow has no stage yet that continues a
