@@ -134,8 +134,9 @@ Closed:
   tests; full RTL of both levels; self-checking benches of both levels
   passing on the RTL; coverage and mutant bars at both levels.
 - Throughput target on the RTL: 1.930 cycles per RE.
-- Cluster setup at placement: -5.3 ps at SS on the frozen RTL (run
-  cluster-009; -39.9 ps in run cluster-005), within the -51 ps aim.
+- Cluster setup at placement on the frozen RTL, within the -51 ps aim:
+  -25.6 ps at SS with the strips at density 0.45 (run cluster-011), -5.3
+  ps at 0.55 (run cluster-009; -39.9 ps in run cluster-005).
 - The cluster's clock-domain crossings listed for sign-off (the APB
   bridge's three synchronisers and its held request and response):
   `crossings` passes on the scan-inserted cluster, 5 of 5 items.
@@ -177,7 +178,9 @@ Open:
   tile's last whole sign-off (run tile-013, capped first pass) fails on
   routing, DRC, LVS and hold at FF.
 - Cluster routing: 38,172 markers after the first detailed-routing
-  iteration (run cluster-011, 1 h 06 min on 8 threads); convergence needs
+  iteration and 11,717 after the second, 10,212 of them in the east strip
+  around the sequencer (run cluster-011, 1 h 06 and 1 h 12 min on 8
+  threads); convergence needs
   several iterations more, and the flow has no stage yet that continues a
   capped pass from its written database. Final database, GDS, IR drop from the feed
   points, power on the workload and the whole `signoff` run of the cluster
@@ -196,6 +199,7 @@ Open:
 - Flat timing on final netlists and SPEF of both levels.
 - `make signoff` (both levels from a clean checkout): its expected run time
   is not measured. Measured parts: the tile to its clock tree in 10 min and
-  its detailed route in 5 h 06 min (10 threads, tile-017); the cluster to its clock stage in 1 h 23 min (4 threads:
+  its detailed route in 5 h 06 min (10 threads, tile-017); the cluster to
+  its clock stage in 1 h 23 min (4 threads:
   placement 20 min, trees 27 min, repair 26 min) and one detailed-routing
   iteration in 1 h 06 min (8 threads, cluster-011).
