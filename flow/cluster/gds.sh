@@ -23,6 +23,14 @@ grep -q "<produce-placement-blockages>false" "$build/final/klayout.lyt" || {
     echo "gds: the technology file still streams placement blockages" >&2
     exit 1
 }
+# Each routed wire read as one joined path, as for the tile: segment by segment, the DEF reader
+# joins segments with short-edged ends itself, and so lost five M2 wires of the tile's run tile-013.
+sed -i 's|<produce-routing>true</produce-routing>|<produce-routing>true</produce-routing>\n   <joined-paths>true</joined-paths>|' \
+    "$build/final/klayout.lyt"
+grep -q "<joined-paths>true" "$build/final/klayout.lyt" || {
+    echo "gds: the technology file does not read wires as joined paths" >&2
+    exit 1
+}
 
 # The kit ships no layout of fakeram_256x64, so its cell stays empty; the tile's comes from its own flow.
 layouts="$kit/gds/asap7sc7p5t_28_R_220121a.gds $kit/gds/asap7sc7p5t_28_L_220121a.gds"

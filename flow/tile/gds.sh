@@ -14,6 +14,15 @@ setting() {
 lefs="$(setting TECH_LEF) $(setting SC_LEF) $(setting ADDITIONAL_LEFS)"
 python3 "$FLOW_HOME/util/generate_klayout_tech.py" --template "$source_lyt" --output "$build/klayout.lyt" \
     --lef-files $lefs --reference-dir "$build"
+# Each routed wire read as one joined path: segment by segment, the DEF reader joins segments
+# with short-edged ends itself, and so lost five M2 wires of run tile-013's GDS; run tile-017's
+# route had two such joins, and read joined it has none.
+sed -i 's|<produce-routing>true</produce-routing>|<produce-routing>true</produce-routing>\n   <joined-paths>true</joined-paths>|' \
+    "$build/klayout.lyt"
+grep -q "<joined-paths>true" "$build/klayout.lyt" || {
+    echo "gds: the technology file does not read wires as joined paths" >&2
+    exit 1
+}
 
 # Cells stay instances of the kit's layouts; a cell without layout fails the merge
 klayout -zz -rd design_name=cgra_tile -rd in_def="$build/6_final.def" \
