@@ -64,7 +64,7 @@ tile-route-clean: tile-route
 tile-eco: tile-route-clean
 	$(STAGE) tile-eco --build $(TILE_BUILD) \
 	    --in $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/platform.tcl $(TILE_SDC) \
-	        flow/tile/eco.tcl flow/common/load.tcl flow/common/reports.tcl flow/common/eco.tcl \
+	        flow/tile/eco.tcl flow/common/load.tcl flow/common/reports.tcl flow/common/eco.tcl flow/common/parasitics.tcl flow/common/extract.tcl \
 	    --out $(TILE_BUILD)/5_eco.odb \
 	    -- env $(TILE_ENV) $(OPENROAD) flow/tile/eco.tcl
 
@@ -72,7 +72,7 @@ tile-final: tile-eco
 	$(STAGE) tile-final --build $(TILE_BUILD) \
 	    --in $(TILE_BUILD)/5_eco.odb $(TILE_BUILD)/platform.tcl $(TILE_SDC) \
 	        flow/tile/final.sh flow/tile/final.tcl flow/tile/gds.sh flow/tile/clock_report.tcl \
-	        flow/common/load.tcl flow/common/reports.tcl flow/common/eco.tcl \
+	        flow/common/load.tcl flow/common/reports.tcl flow/common/eco.tcl flow/common/parasitics.tcl flow/common/extract.tcl \
 	    --out $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v \
 	        $(TILE_BUILD)/6_final.spef $(TILE_BUILD)/6_final.gds \
 	    -- env $(TILE_ENV) flow/tile/final.sh "$(OPENROAD)"

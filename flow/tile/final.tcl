@@ -3,6 +3,7 @@
 source flow/common/load.tcl
 source flow/common/reports.tcl
 source flow/common/eco.tcl
+source flow/common/parasitics.tcl
 set build $::env(TILE_BUILD)
 read_platform $build
 set_thread_count $::env(THREADS)
