@@ -112,7 +112,46 @@ because of short-edged begin or end segments (at 57.285, 13.383 um and
 56.997, 4.977 um), the warning under which run tile-013's GDS lost five M2
 wires. Open: the GDS of the converged route.
 
-As a measurement only, the partial GDS of that merge (the two joins kept)
-was taken with the stage's other files to the tile's views and a whole
-``signoff`` run without ``--record``, in a folder of its own; its result
-is not a sign-off of the flow's product.
+The joins were then avoided at the source (commit 7a1d5f5): the GDS step
+reads each routed wire as one joined path, and the merge of the same DEF
+gave no warning. That run's ``tile-final`` (222 s), ``tile-views`` (91 s)
+and whole sign-off (``signoff run signoff/cgra_tile.toml -D
+tile_build=FOLDER --record -j 6``, 10 min 30 s) gave SIGNOFF OPEN, 22
+checks passed, open: routing, drc, lvs, slack::
+
+    OPEN  lvs          6 of 7 items passed
+            fail gds/wires: 1 wires, vias or pins of the database are missing from the GDS: on M2 at 56.994 13.383 um
+    OPEN  slack        28 of 30 items passed
+            fail hold/func/FF: -0.002193 ns ... 6 of 7460 endpoints miss, by 0.004671 ns in all
+            fail hold/shift/FF: -0.002193 ns (the same paths)
+    OPEN  routing      4 of 12 items passed
+            fail rules/Corner_Spacing/M2: 308; M3: 1616; M4: 792
+            fail rules/Lef58EolKeepOut/M4: 3; Lef58SpacingEndOfLine/M4: 1
+            fail rules/Min_Area/M2: 7946; M3: 316; M4: 327
+            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+    OPEN  drc          2 of 9 items passed
+            fail gds/wires: 1 (as LVS)
+            fail rule/M2.S.2: 1; M2.S.6: 174; M3.S.6: 808; M4.S.2: 2; V1.M2.EN.2: 12339; V1.S.3: 16
+            note: the deck ran on 36 of the die's 64 windows
+
+Figures of that run (``report.json``): setup +21.8 ps at SS, hold -2.2 ps
+at FF (+10.9 ps at SS), utilisation 61.84 %, 23,413 placed cells, cell
+area 3,505.8 um2, wire 155,598 um, 274,694 vias, power 8.13 mW at SS on
+the bench workload (leakage 0.17 mW, clock 1.49 mW), IR drop 0.221 %
+(1.39 mV), clock skew 62.2 ps, insertion 240.6 ps at SS; coverage 100 %
+lines and branches, mutants 96.7 % (control 95.0 %).
+
+Findings:
+
+- The missing M2 wire is the first of the two 3 nm jogs that the
+  segment-wise merge had joined (``( 57000 * ) ( 56997 * 0 )`` in the
+  DEF): read joined, the jog no longer warns but its piece is still
+  missing. Open.
+- The ECO stage had extracted parasitics in its own process before
+  writing ``5_eco.odb``, so the database that the final stage, the GDS
+  and the sign-off read had lost every router patch: the minimum-area
+  markers (8,589 on M2 to M4) and very likely most of the V1-by-M2
+  enclosure markers come from that. The same loss explains the ECO's
+  incremental route counting 349,728 markers after its hold repair.
+  Fixed in commit e40f8ae: a child process extracts from a copy of the
+  block (``flow/common/parasitics.tcl``, ``flow/common/extract.tcl``).

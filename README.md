@@ -18,9 +18,10 @@ size. The tile has been taken to GDS once, with its routing capped at two
 router iterations (run tile-013), and its first whole `signoff` run fails
 on routing, DRC, LVS and a 5.7 ps hold miss at FF; 22 of its checks pass.
 Its routing now converges: no marker after nine detailed-routing
-iterations (run tile-017, 5 h 06 min on 10 threads); its ECO hold repair
-and its GDS merge each stopped on a fault of their own, so no whole
-`signoff` run of that route exists yet. The cluster has been rebuilt
+iterations (run tile-017, 5 h 06 min on 10 threads). Its whole `signoff`
+run without ECO repair is OPEN (22 checks pass; routing, DRC, LVS and a
+2.2 ps hold miss at FF open): the ECO stage's extraction had dropped the
+router's patches, now fixed, and one 3 nm M2 jog is lost in the GDS. The cluster has been rebuilt
 with its strips' placement spread and its register trees balanced (top
 registers within 93.9 ps at SS, run cluster-011), and routed for two
 detailed-routing iterations; its final files and its whole `signoff` run
@@ -34,25 +35,25 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute clock, tile | 1.0172 ns at SS | setup WNS +26.0 ps at SS, routed (sign-off); +73.0 ps placed, +22.0 ps after the clock tree | tile-013 |
-| hold, tile | >= 0 at FF | -5.7 ps at FF (18 scan-in endpoints, no ECO in that pass; sign-off) | tile-013 |
+| compute clock, tile | 1.0172 ns at SS | setup WNS +21.8 ps at SS on the converged route without ECO repair (sign-off); tile-013's capped pass +26.0 ps | tile-017 |
+| hold, tile | >= 0 at FF | -2.2 ps at FF on 6 scan-in endpoints, +10.9 ps at SS (sign-off, no ECO repair); the ECO repair is running with the patch fix | tile-017 |
 | tile routing | no marker | no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads); extracted: setup +16.9 ps at SS, hold -2.2 ps at FF before the ECO repair | tile-017 |
 | compute clock, cluster | 1.0172 ns at SS | placed at density 0.45: WNS -25.6 ps, TNS -367.8 ps; after the clock stage with the register-tree balance -179.5 ps, TNS -1,293.0 ps, hold +0.1 ps at FF; global route -166.5 ps, hold -146.4 ps (clocks on M2 to M7; estimates, cluster-011). At density 0.55: placed -5.3 ps (cluster-009), clock stage -121.6 ps without the balance (cluster-010) | cluster-011, cluster-009, cluster-010 |
 | cluster routing | no marker | 38,172 markers after the first detailed-routing iteration (56,705 in cluster-010 at density 0.55 with nothing held back) | cluster-011 |
 | cluster register tree | | top registers 781.8 to 875.7 ps at SS (93.9 ps spread), 80.4 ps at FF; tile clk pins 10.3 ps skew; tiles' registers 7.0 ps after the top's mean at SS (placement parasitics, estimate) | cluster-011 |
 | throughput | <= 2.0 cycles per RE | 1.930 over 8 RBs, each with a new channel (RTL bench, plain workload; model 1.930) | bench `case=workload` at 25e4211 |
 | 4x4 back-substitution cycles | equal to the model | 110 on the RTL, 110 in the model | bench `case=backsub` at 25e4211 |
-| tile cells | about 26,000 (ceiling 52,000) | 23,348 routed, 22,165 at synthesis; `RF_DEPTH` = 32 | tile-013 |
+| tile cells | about 26,000 (ceiling 52,000) | 23,413 placed, 22,165 at synthesis; `RF_DEPTH` = 32 | tile-017 |
 | top cells | planned 28,000 (ceiling) | 26,110 (Yosys, tiles and SRAMs as black boxes, estimate) | top RTL synthesis |
-| tile utilisation | 60 % | 61.25 % routed (taps and fill not counted) | tile-013, `scripts/check_utilisation.py` |
+| tile utilisation | 60 % | 61.84 % routed (sign-off figure) | tile-017 |
 | SLVT share | <= 32 % per level | tile 0 % routed; cluster 0 % placed | tile-013, cluster-005, `scripts/check_slvt.py` |
 | die aspect | <= 1.3 | 1.049 (385.344 x 367.200 um) | cluster-009 |
 | tile die, core | | 77.76 x 77.76 um, core 75.6 x 75.6 um | tile-013 |
 | channels between tiles | <= 10 um | 8.208 and 8.640 um, no cell inside | cluster-003, `scripts/check_channels.py` |
 | north-east keep-out 40 x 40 um | empty on every layer | empty in the placed database | cluster-003, `scripts/check_keepout.sh` |
-| static IR drop | tile 1.0 %, top 2.0 % | tile 0.087 % at 2.7 um stripes (0.55 mV, sign-off, fed over the M5 pins, tile-013); at 5.4 um the flow's placement analysis reads 1.02 % VDD, 0.94 % VSS at an activity of 0.2 (24.2 mW, three times the workload's power; estimate, tile-014); cluster not analysed | tile-013, tile-014 |
-| power at SS | | tile 8.12 mW on the bench workload (leakage 0.17 mW, clock 1.48 mW; sign-off) | tile-013 |
-| tile clock tree | | insertion 241.4 ps, skew 54.2 ps at SS; 142.7 ps and 40.6 ps at FF | tile-013 |
+| static IR drop | tile 1.0 %, top 2.0 % | tile 0.221 % (1.39 mV, sign-off, fed over the M5 pins, 5.4 um stripes); cluster not analysed | tile-017 |
+| power at SS | | tile 8.13 mW on the bench workload (leakage 0.17 mW, clock 1.49 mW; sign-off) | tile-017 |
+| tile clock tree | | insertion 240.6 ps, skew 62.2 ps at SS (sign-off) | tile-017 |
 | coverage | >= 90 % lines and branches | tile 100 % and 100 % (tile-013 sign-off); cluster 99.7 % and 99.6 % | sign-off at 25e4211 |
 | mutants | 26 of 30, 14 of 20 | tile 29/30, 19/20 (tile-013 sign-off); cluster 30/30, 19/20 | sign-off at 25e4211 |
 
@@ -78,9 +79,9 @@ placed tile, the tile's views from its placed database, the cluster's
 synthesis on them, and `signoff run --early` at both levels. It ends with the
 line `ci: N passed, N failed`. It took 37 minutes with `THREADS=4` on a
 15-core machine shared with a tile and a cluster route (16 passed, 0
-failed, at commit fd9b803); later commits change documents, records, the
-tile's rip-up stage and the cluster's routing stage, which CI does not
-call.
+failed, at commit fd9b803); later commits change documents, records and
+the tile's and cluster's stages from routing on (rip-up, extraction, GDS,
+fillers), which CI does not call.
 
 Flow targets, one database per stage under `build/` (a stage runs again only
 when the contents of its inputs change):
@@ -121,7 +122,8 @@ the GDS step now stops on it.
 
 Figures above come from the commits and runs named in the table; the
 README states them as of 21 December 2026: runs tile-017 (routing stage of
-commit ac0c614, rip-up stage of commit 17267d7) and cluster-011 (placement
+commit ac0c614, rip-up stage of commit 17267d7; sign-off without ECO
+repair with the GDS of commit 7a1d5f5) and cluster-011 (placement
 of commit 8d11aa7, routing of commit 2909d3e). The project's own open items and
 the sign-off items that fail are listed with their reasons in
 `signoff/pending`.
@@ -157,7 +159,9 @@ Closed:
   run cluster-010).
 - Tile routing without a marker: nine detailed-routing iterations, the
   last the router's stubborn-tiles iteration (run tile-017); a rip-up stage
-  stands behind it for any marker left (`make tile-route-clean`).
+  stands behind it for any marker left (`make tile-route-clean`). Setup
+  +21.8 ps at SS, IR drop 0.221 %, 8.13 mW, utilisation 61.84 % in its
+  sign-off (without ECO repair).
 - The cluster's strips placed at density 0.45 (the sequencer spread up the
   east strip), M2 to M5 partly held back at global route, clocks allowed on
   M2: the global route of the clock-treed design has no overflow and the
@@ -167,16 +171,15 @@ Closed:
   scripts with a self-test; run on placed data (flat-001, estimate).
 
 Open:
-- The tile's ECO hold repair on its converged route: 196 hold buffers for
-  the -2.2 ps at FF, then an incremental detailed route that counted
-  349,728 markers from 30 % of its first iteration on; stopped, cause
-  unknown (run tile-017).
-- The tile's GDS from the converged route (without repair): the merge
-  joined two M2 paths with short-edged end segments, the warning under
-  which run tile-013's GDS lost five wires, and the final stage stops on
-  it (run tile-017). No whole `signoff` of the converged route yet; the
-  tile's last whole sign-off (run tile-013, capped first pass) fails on
-  routing, DRC, LVS and hold at FF.
+- The tile's sign-off on its converged route without ECO repair (run
+  tile-017): SIGNOFF OPEN, 22 checks pass. Open: minimum-area and corner
+  spacing markers on M2 to M4 and V1 enclosure markers, on a database
+  whose router patches the ECO stage's extraction had dropped (fixed in
+  commit e40f8ae: extraction in a child process; the ECO's incremental
+  route then counts 350 markers where it counted 349,728); one 3 nm M2
+  jog missing from the GDS (LVS); hold -2.2 ps at FF before repair. The
+  ECO stage with the fix, its final files and sign-off were running at
+  the figures' commit.
 - Cluster routing: 38,172 markers after the first detailed-routing
   iteration and 11,717 after the second, 10,212 of them in the east strip
   around the sequencer (run cluster-011, 1 h 06 and 1 h 12 min on 8
