@@ -230,3 +230,22 @@ Next
   the cluster's detailed route can run in passes of two or three
   iterations.
 - The clock stage again with the scan input buffers below their columns.
+
+Run cluster-012: the scan input buffers below their columns
+-----------------------------------------------------------
+
+The same stages with commit 748e7b4's scan stage (``make cluster-cts``,
+4 threads; placement identical to cluster-011's: -25.6 ps, -367.8 ps).
+Placement 810 s, scan 31 s, trees 1,109 s, repair 714 s, reports 158 s.
+Clock figures equal to cluster-011's (93.9 ps spread at SS, 80.4 ps at FF,
+tiles' registers 7.0 ps after the top's mean). Setup -147.2 ps, TNS
+-869.3 ps at SS (cluster-011: -179.5 ps, -1,293.0 ps); hold +0.1 ps at FF,
+1,592 hold buffers. Worst endpoints at SS:
+
+- ``u_tile_r3c1/cfg_we`` -147.2 ps;
+- ``u_scol/u_out_gate.u_icg/ENA`` -133.5 ps and ``u_scol/read_q[0..3]``
+  -84.5 to -105.7 ps;
+- ``u_tile_r3c3/scan_in[0]`` -58.7 ps (was -179.5 ps), ``[2]`` -55.6 ps,
+  ``u_tile_r3c0/scan_in[0]`` -19.8 ps: the port's net to the buffer below
+  column 3 still runs about 150 um in the south strip;
+- ``u_seq/u_fetch/address[6]`` -22.3 ps.

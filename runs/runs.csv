@@ -33,3 +33,4 @@ cluster-011,cgra_cluster,8d11aa7,cts,-179.5,-1293.0,0.1,,,,024-cluster-strips.rs
 cluster-011,cgra_cluster,2909d3e,global-route,-166.5,,-146.4,0,,,024-cluster-strips.rst
 cluster-011,cgra_cluster,2909d3e,route-first-pass-2-iterations,,,,0,11717,,024-cluster-strips.rst
 tile-017,cgra_tile,ac0c614,route,16.9,0.0,-2.2,0,0,,025-tile-route-capped.rst
+cluster-012,cgra_cluster,748e7b4,cts,-147.2,-869.3,0.1,,,,024-cluster-strips.rst

@@ -191,7 +191,8 @@ Open:
 - Cluster timing after the clock stage: -179.5 ps at SS (run cluster-011).
   The worst paths: the tile chains' scan input to row 3 of column 3 (its
   buffer stood at the port 400 um away; moved below the column in commit
-  748e7b4, not yet run through the clock stage), the output FIFO's gate
+  748e7b4: -58.7 ps after the clock stage of run cluster-012, whose
+  setup is -147.2 ps, TNS -869.3 ps), the output FIFO's gate
   enable in `u_scol` (-156.0 ps), the configuration write enable to tile
   r3c1 (-147.2 ps) and the launch units' stall flops (-89.6 ps). Clocks on
   M2 and M3 cost about 73 ps of hold on the program store's shift paths at
