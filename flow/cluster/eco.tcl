@@ -71,10 +71,19 @@ proc route_markers {report {first_pass 0}} {
   return $markers
 }
 
-# Extracted parasitics, written and read into each corner; ASAP7 has one set of extraction rules
+# Extracted parasitics, written and read into each corner; ASAP7 has one set of extraction rules.
+# extract_parasitics drops the detailed router's patches from the block it runs on (the tile's
+# ECO stage lost them so, run tile-017), so a child process extracts from a copy of the block
+# (flow/common/extract.tcl) and this one reads the SPEF.
+set ::cluster_extract_script [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
+  flow common extract.tcl]
 proc extract_into_corners {rules spef corners} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
+  set copy [file rootname $spef]_extract.odb
+  write_db $copy
+  file delete $spef
+  exec env EXTRACT_DB=$copy EXTRACT_RULES=$rules EXTRACT_SPEF=$spef \
+    openroad -no_init -threads $::env(OMP_NUM_THREADS) -exit $::cluster_extract_script >@ stdout 2>@ stderr
+  file delete $copy
+  if {![file exists $spef]} { error "extract: the extraction wrote no $spef" }
   foreach corner $corners { read_spef -corner $corner $spef }
 }
