@@ -28,6 +28,12 @@ set_placement_padding -global -left $padding_sites -right $padding_sites
 # Hold is repaired to a margin, since the cluster's flat reading of the tile reads hold inside
 # a block 4 to 6 ps worse
 set hold_margin 5.0
+# TILE_HOLD_MARGIN sets another margin: with 5 ps the repair of run tile-017 (-2.2 ps at FF on 6
+# endpoints) inserted 196 hold buffers, and the incremental route then stopped on a scan pin
+# left without an access point (DRT-1231) in its third iteration, 633 markers still open.
+if {[info exists ::env(TILE_HOLD_MARGIN)]} {
+    set hold_margin $::env(TILE_HOLD_MARGIN)
+}
 # TILE_ECO_ROUNDS = 0 reports the extracted timing of a first routing pass and repairs nothing
 set eco_rounds 3
 if {[info exists ::env(TILE_ECO_ROUNDS)]} {
