@@ -155,3 +155,21 @@ Findings:
   incremental route counting 349,728 markers after its hold repair.
   Fixed in commit e40f8ae: a child process extracts from a copy of the
   block (``flow/common/parasitics.tcl``, ``flow/common/extract.tcl``).
+
+ECO with the patch fix
+----------------------
+
+``make signoff-tile THREADS=10`` on the main build (routing stamps kept,
+ECO stage of commit e40f8ae). Round 0 read the same extracted figures
+(+16.9 ps, -2.2 ps). Round 1 (5 ps margin) inserted 196 hold buffers and
+rerouted 392 nets: the incremental route counted 350 markers at 30 % of
+its first iteration (349,728 before the fix), ended that iteration with
+936 and the next with 633, and then stopped on ``DRT-1231 Pin
+u_control.a_mac$_SDFF_PN0_/SI does not have access point`` in its third
+(1,428 s in all).
+
+A second attempt with ``TILE_HOLD_MARGIN=1.0`` (commit c7b6bb4's
+``eco.tcl``) inserted 14 hold buffers for 14 endpoints and rerouted 28
+nets; its incremental route still counted 520 markers at 80 % of its
+first iteration, so most of them do not come from the repaired nets. It
+was running at the end of this record.

@@ -178,7 +178,11 @@ Open:
   commit e40f8ae: extraction in a child process; the ECO's incremental
   route then counts 350 markers where it counted 349,728); one 3 nm M2
   jog missing from the GDS (LVS); hold -2.2 ps at FF before repair. The
-  ECO stage with the fix, its final files and sign-off were running at
+  ECO stage with the fix: with a 5 ps hold margin (196 buffers) its
+  incremental route stopped on a scan pin without an access point
+  (DRT-1231) with 633 markers open; with a 1 ps margin (14 buffers,
+  `TILE_HOLD_MARGIN=1.0`) it still counted 520 markers in its first
+  iteration, most of them away from the repaired nets, and was running at
   the figures' commit.
 - Cluster routing: 38,172 markers after the first detailed-routing
   iteration and 11,717 after the second, 10,212 of them in the east strip
