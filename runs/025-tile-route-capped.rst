@@ -170,6 +170,10 @@ u_control.a_mac$_SDFF_PN0_/SI does not have access point`` in its third
 
 A second attempt with ``TILE_HOLD_MARGIN=1.0`` (commit c7b6bb4's
 ``eco.tcl``) inserted 14 hold buffers for 14 endpoints and rerouted 28
-nets; its incremental route still counted 520 markers at 80 % of its
-first iteration, so most of them do not come from the repaired nets. It
-was running at the end of this record.
+nets; its incremental route still counted 599 markers after its first
+iteration and 588 after its second, so most of them do not come from the
+repaired nets, and it stopped in its third on the same
+``DRT-1231 Pin u_control.a_mac$_SDFF_PN0_/SI does not have access point``.
+The error does not depend on the repair's size. Open: the incremental
+route of a routed tile in a new process (pin access computed again,
+markers the routing stage's own run did not count).

@@ -181,9 +181,9 @@ Open:
   ECO stage with the fix: with a 5 ps hold margin (196 buffers) its
   incremental route stopped on a scan pin without an access point
   (DRT-1231) with 633 markers open; with a 1 ps margin (14 buffers,
-  `TILE_HOLD_MARGIN=1.0`) it still counted 520 markers in its first
-  iteration, most of them away from the repaired nets, and was running at
-  the figures' commit.
+  `TILE_HOLD_MARGIN=1.0`) it counted 599 and 588 markers in its first
+  two iterations, most of them away from the repaired nets, and stopped on
+  the same pin (run tile-017).
 - Cluster routing: 38,172 markers after the first detailed-routing
   iteration and 11,717 after the second, 10,212 of them in the east strip
   around the sequencer (run cluster-011, 1 h 06 and 1 h 12 min on 8
