@@ -38,6 +38,7 @@ puts "cts: [llength $macros] macro clock pins off the clock net"
 set places_before [dict create]
 foreach inst [$block getInsts] { dict set places_before [$inst getName] [$inst getLocation] }
 set displacement_limit 100
+set_placement_padding -global -left $legalisation_padding -right $legalisation_padding
 proc legalise_new_cells {places_before displacement_limit} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {

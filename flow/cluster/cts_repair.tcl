@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $flow_dir]]
 source $flow_dir/corners.tcl
+source $flow_dir/geometry.tcl
 source $flow_dir/trunk.tcl
 source $project_dir/flow/common/load.tcl
 set out_dir $::env(CLUSTER_BUILD)/cts
@@ -20,6 +21,7 @@ set_propagated_clock [all_clocks]
 set trunk_width 0.544
 set trunk_capacitance 0.25
 set displacement_limit 100
+set_placement_padding -global -left $legalisation_padding -right $legalisation_padding
 
 # Port budgets count from the tree's mean arrival, with the trunk's wires on the wide rule
 estimate_parasitics -placement

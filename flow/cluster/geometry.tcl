@@ -20,3 +20,9 @@ set keepout_halo 1.0
 # Supply feed points (um): one bump per rail every 50 um, each a 16 um pad over the M9 straps
 set bump_pitch 50.0
 set bump_pad 16.0
+
+# Legalisation padding (sites on each side of every cell), the tile's figure. With none, 36 % of
+# the sequencer's neighbouring cells abutted after the clock stage (run cluster-012, against
+# none in the tile), and the first two detailed-routing iterations left 10,212 markers around
+# the sequencer, most of them M2/M3 end-of-line and spacing at pin access (run cluster-011).
+set legalisation_padding 1

@@ -45,7 +45,9 @@ global_connect
 source $flow_dir/route_resources.tcl
 hold_back_routing $cluster_placement_adjustments
 set placement_density 0.45
-global_placement -timing_driven -routability_driven -density $placement_density -pad_left 1 -pad_right 1
+set_placement_padding -global -left $legalisation_padding -right $legalisation_padding
+global_placement -timing_driven -routability_driven -density $placement_density \
+  -pad_left $legalisation_padding -pad_right $legalisation_padding
 estimate_parasitics -placement
 puts "After global placement:"
 report_worst_slack -max

@@ -73,6 +73,8 @@ if {$markers > 0 && $first_pass} {
 # Both threshold flavours: the clock tree's LVT buffers need LVT fillers beside them (with RVT
 # fillers alone the filler placement stopped on DPL-0050, run cluster-011).
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers take every free site: no padding
+set_placement_padding -global -left 0 -right 0
 filler_placement $fillers
 global_connect
 
@@ -91,6 +93,7 @@ set repair [expr {![info exists ::env(CLUSTER_ROUTE_REPAIR)] || $::env(CLUSTER_R
 if {!$repair} { puts "route: no repair in this pass (CLUSTER_ROUTE_REPAIR=0)" }
 if {$repair && ($setup_before < 0 || $hold_before < $hold_margin)} {
   remove_fillers
+  set_placement_padding -global -left $legalisation_padding -right $legalisation_padding
   set masters_before [instance_masters]
   set places_before [net_pin_places]
   global_route -start_incremental
@@ -109,6 +112,7 @@ if {$repair && ($setup_before < 0 || $hold_before < $hold_margin)} {
     write_db $out_dir/cgra_cluster_failed.odb
     error "route: $markers markers remain after the repair, see $drc_report"
   }
+  set_placement_padding -global -left 0 -right 0
   filler_placement $fillers
   global_connect
   extract_into_corners $rules $out_dir/cgra_cluster.spef $corners

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $flow_dir]]
 source $flow_dir/setup.tcl
+source $flow_dir/geometry.tcl
 source $project_dir/flow/common/scan_stitch.tcl
 source $flow_dir/scan_chains.tcl
 set out_dir $::env(CLUSTER_BUILD)/scan
@@ -74,6 +75,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![string match scan_* [$inst getName]]} { $inst setPlacementStatus LOCKED }
 }
 set displacement_limit 100
+set_placement_padding -global -left $legalisation_padding -right $legalisation_padding
 detailed_placement -max_displacement $displacement_limit
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
