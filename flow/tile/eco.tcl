@@ -4,6 +4,7 @@ source flow/common/load.tcl
 source flow/common/reports.tcl
 source flow/common/eco.tcl
 source flow/common/parasitics.tcl
+source flow/common/reroute.tcl
 set build $::env(TILE_BUILD)
 read_platform $build
 set_thread_count $::env(THREADS)
@@ -24,6 +25,21 @@ set top_layer M5
 set_routing_layers -signal $platform(MIN_ROUTING_LAYER)-$top_layer -clock $platform(MIN_ROUTING_LAYER)-$top_layer
 set padding_sites 1
 set_placement_padding -global -left $padding_sites -right $padding_sites
+
+# The clock roots' non-default rules (CTS_NDR_*, double spacing) steered the routing stage. Read
+# again in a new process, the router judged the roots' finished wires by them: on the clean route
+# of run tile-017, with nothing changed, its first iteration counted 587 markers (M1 309, M2 278
+# spacing), every one on a clock root or gated clock net beside a supply rail, none of them a
+# spacing that the kit's rules hold (the sign-off's DRC lists no M1 spacing). The routed wires stay;
+# the rules go, as the cluster's routing stage does with its own.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "eco: non-default rules taken off $ndr_nets clock nets"
 
 # Hold is repaired to a margin, since the cluster's flat reading of the tile reads hold inside
 # a block 4 to 6 ps worse
@@ -68,7 +84,8 @@ for {set round 0} {1} {incr round} {
     global_route -end_incremental
     set drc_report $build/reports/5_eco_drc_[expr {$round + 1}].rpt
     file delete $drc_report
-    detailed_route -output_drc $drc_report -verbose 1
+    set attempts [detailed_route_past_lost_access [list -output_drc $drc_report -verbose 1]]
+    puts "eco: round [expr {$round + 1}], detailed route done in $attempts runs"
     set markers [count_drc_markers $drc_report]
     puts "eco: round [expr {$round + 1}], $markers DRC markers"
     if {$markers > 0} {
