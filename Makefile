@@ -57,7 +57,7 @@ tile-route: tile-cts
 tile-route-clean: tile-route
 	$(STAGE) tile-route-clean --build $(TILE_BUILD) \
 	    --in $(TILE_BUILD)/5_route_detailed.odb '$(TILE_BUILD)/reports/5_route_drc.rpt*' $(TILE_BUILD)/platform.tcl $(TILE_SDC) \
-	        flow/tile/route_clean.tcl flow/common/load.tcl flow/common/eco.tcl \
+	        flow/tile/route_clean.tcl flow/common/load.tcl flow/common/eco.tcl flow/common/reroute.tcl \
 	    --out $(TILE_BUILD)/5_route.odb \
 	    -- env $(TILE_ENV) $(OPENROAD) flow/tile/route_clean.tcl
 

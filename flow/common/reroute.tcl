@@ -63,3 +63,74 @@ proc detailed_route_past_lost_access {options} {
     }
     error "reroute: detailed_route still stopped on DRT-1231 after $::reroute_attempts attempts"
 }
+
+# Signal nets named by the markers of a detailed-routing report. Supply nets and instance
+# shapes cannot be ripped up; a marker that names neither a signal net is counted apart.
+proc marked_nets {report} {
+    set block [ord::get_db_block]
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set nets [dict create]
+    set markers 0
+    set unnamed 0
+    foreach {all sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        incr markers
+        set found 0
+        foreach source [regexp -all -inline {net:\S+} $sources] {
+            set name [string range $source 4 end]
+            # The report may give a name with its brackets escaped or not
+            set net "NULL"
+            foreach candidate [list $name [string map {\\[ [ \\] ]} $name] [string map {[ \\[ ] \\]} $name]] {
+                set net [$block findNet $candidate]
+                if {$net ne "NULL"} {
+                    break
+                }
+            }
+            if {$net eq "NULL"} {
+                error "reroute: marker names net $name, which the block does not hold"
+            }
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            dict set nets [$net getName] $net
+            set found 1
+        }
+        if {!$found} {
+            incr unnamed
+        }
+    }
+    set listed [regexp -all -line {^\s*violation type} $text]
+    if {$listed != $markers} {
+        error "reroute: $report lists $listed markers but $markers source lines"
+    }
+    return [list $markers $unnamed [dict values $nets]]
+}
+
+# Rip-up and reroute: the wires of every signal net that a marker of the report names are
+# removed and routed again within a capped run of the router, up to the given number of rounds,
+# while the nets around them keep their wires. Returns the markers left and the last report.
+proc reroute_marked_nets {report rounds iterations} {
+    set markers [count_drc_markers $report]
+    set report_base [file rootname $report]
+    for {set round 1} {$markers > 0 && $round <= $rounds} {incr round} {
+        lassign [marked_nets $report] listed unnamed nets
+        if {[llength $nets] == 0} {
+            puts "reroute: round $round, $markers markers name no signal net"
+            break
+        }
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        set report ${report_base}_reroute_$round.rpt
+        file delete $report
+        detailed_route_past_lost_access [list -output_drc $report -verbose 1 \
+            -droute_end_iter [expr {$iterations - 1}]]
+        set markers [count_drc_markers $report]
+        puts "reroute: round $round, [llength $nets] nets ripped up and routed again, $markers markers"
+    }
+    return [list $markers $report]
+}

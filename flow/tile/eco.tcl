@@ -55,6 +55,10 @@ set eco_rounds 3
 if {[info exists ::env(TILE_ECO_ROUNDS)]} {
     set eco_rounds $::env(TILE_ECO_ROUNDS)
 }
+# The repaired nets' detailed route: capped as the routing stage's; rip-up rounds for what it leaves
+set route_iterations 10
+set reroute_rounds 4
+set reroute_iterations 6
 set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef $build/5_eco.spef
 
@@ -84,10 +88,13 @@ for {set round 0} {1} {incr round} {
     global_route -end_incremental
     set drc_report $build/reports/5_eco_drc_[expr {$round + 1}].rpt
     file delete $drc_report
-    set attempts [detailed_route_past_lost_access [list -output_drc $drc_report -verbose 1]]
-    puts "eco: round [expr {$round + 1}], detailed route done in $attempts runs"
+    set attempts [detailed_route_past_lost_access [list -output_drc $drc_report -verbose 1 \
+        -droute_end_iter [expr {$route_iterations - 1}]]]
     set markers [count_drc_markers $drc_report]
-    puts "eco: round [expr {$round + 1}], $markers DRC markers"
+    puts "eco: round [expr {$round + 1}], $markers DRC markers after the detailed route ($attempts runs)"
+    # Markers the incremental route cannot clear: with 196 hold buffers, 23 M2/M3 shorts and
+    # spacings beside the new buffers' nets stayed through 60 iterations (run tile-018)
+    lassign [reroute_marked_nets $drc_report $reroute_rounds $reroute_iterations] markers drc_report
     if {$markers > 0} {
         write_db $build/5_eco_failed.odb
         error "eco: $markers DRC markers remain, see $drc_report"

@@ -2,6 +2,7 @@
 
 source flow/common/load.tcl
 source flow/common/eco.tcl
+source flow/common/reroute.tcl
 set build $::env(TILE_BUILD)
 read_platform $build
 set_thread_count $::env(THREADS)
@@ -19,49 +20,6 @@ set round_iterations 6
 # TILE_ROUTE_KEEP_MARKERS=1 passes a route that keeps markers on to the next stages (a first
 # pass towards sign-off); otherwise a marker stops the stage.
 set keep_markers [expr {[info exists ::env(TILE_ROUTE_KEEP_MARKERS)] && $::env(TILE_ROUTE_KEEP_MARKERS) eq "1"}]
-
-# Signal nets named by the markers of a detailed-routing report. Supply nets and instance
-# shapes cannot be ripped up; a marker that names neither a signal net is counted apart.
-proc marked_nets {report} {
-    set block [ord::get_db_block]
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set nets [dict create]
-    set markers 0
-    set unnamed 0
-    foreach {all sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-        incr markers
-        set found 0
-        foreach source [regexp -all -inline {net:\S+} $sources] {
-            set name [string range $source 4 end]
-            # The report may give a name with its brackets escaped or not
-            set net "NULL"
-            foreach candidate [list $name [string map {\\[ [ \\] ]} $name] [string map {[ \\[ ] \\]} $name]] {
-                set net [$block findNet $candidate]
-                if {$net ne "NULL"} {
-                    break
-                }
-            }
-            if {$net eq "NULL"} {
-                error "route_clean: marker names net $name, which the block does not hold"
-            }
-            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            dict set nets [$net getName] $net
-            set found 1
-        }
-        if {!$found} {
-            incr unnamed
-        }
-    }
-    set listed [regexp -all -line {^\s*violation type} $text]
-    if {$listed != $markers} {
-        error "route_clean: $report lists $listed markers but $markers source lines"
-    }
-    return [list $markers $unnamed [dict values $nets]]
-}
 
 # The router may write no report when it ends without a marker; the routing stage's own check
 # (count_drc_markers) held the router's count to its report, so a missing report means none.
