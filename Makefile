@@ -65,7 +65,7 @@ tile-eco: tile-route-clean
 	$(STAGE) tile-eco --build $(TILE_BUILD) \
 	    --in $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/platform.tcl $(TILE_SDC) \
 	        flow/tile/eco.tcl flow/common/load.tcl flow/common/reports.tcl flow/common/eco.tcl flow/common/parasitics.tcl flow/common/extract.tcl \
-	        flow/common/reroute.tcl \
+	        flow/common/reroute.tcl flow/common/vt_swap.tcl \
 	    --out $(TILE_BUILD)/5_eco.odb \
 	    -- env $(TILE_ENV) $(OPENROAD) flow/tile/eco.tcl
 

@@ -5,6 +5,7 @@ source flow/common/reports.tcl
 source flow/common/eco.tcl
 source flow/common/parasitics.tcl
 source flow/common/reroute.tcl
+source flow/common/vt_swap.tcl
 set build $::env(TILE_BUILD)
 read_platform $build
 set_thread_count $::env(THREADS)
@@ -71,6 +72,18 @@ for {set round 0} {1} {incr round} {
     puts "eco: after round $round, setup WNS $setup ps TNS $setup_total ps at SS, hold WNS $hold ps TNS $hold_total ps at FF"
     if {$setup >= 0 && $hold >= $hold_margin} {
         break
+    }
+    # First without new cells: launch registers of the endpoints below the margin swapped to
+    # RVT, which needs no routing. Buffers follow only where a miss is left, since their
+    # incremental route did not come clean (run tile-018).
+    if {$round == 0} {
+        lassign [swap_hold_launches $hold_margin] swapped taken_back
+        lassign [slack_figures slow max] setup setup_total
+        lassign [slack_figures fast min] hold hold_total
+        puts "eco: $swapped launch registers swapped to RVT ($taken_back taken back for setup), setup WNS $setup ps at SS, hold WNS $hold ps TNS $hold_total ps at FF"
+        if {$setup >= 0 && $hold >= 0} {
+            break
+        }
     }
     if {$round == $eco_rounds} {
         puts "eco: timing still open after $eco_rounds rounds"

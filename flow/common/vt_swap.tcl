@@ -1,0 +1,60 @@
+# Hold repair on a routed block without new cells: slower launch registers
+#
+# A register of one threshold flavour and its twin of another share one layout (the kit's LVT,
+# RVT and SLVT libraries differ only in implant), so a swap needs no placement and no routing.
+# Each endpoint whose hold slack at the fast corner lies below the margin gets its launching
+# register swapped from LVT to RVT; a swap that takes the worst setup slack at the slow corner
+# below zero (or below its value before, if that was already negative) is taken back.
+# Incremental detailed routing after buffer insertion could not be made clean here (run tile-018:
+# 196 hold buffers, 23 shorts beside the buffers' pins that rip-up and reroute reproduced exactly).
+
+# Suffixes of the kit's flavours: the swap goes from the first to the second
+set ::vt_swap_from _L
+set ::vt_swap_to _R
+# Endpoints read per pass, at most
+set ::vt_swap_endpoints 5000
+
+# The database instance that launches a timing path, or "" for a port
+proc launch_instance {path_end} {
+    set pin [get_property $path_end startpoint]
+    if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} {
+        return ""
+    }
+    return [sta::sta_to_db_inst $inst]
+}
+
+# Swap launch registers of hold endpoints below margin_ps at the fast corner; returns the
+# number of swaps kept and the number taken back
+proc swap_hold_launches {margin_ps} {
+    set db [ord::get_db]
+    set setup_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+    set candidates [dict create]
+    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count $::vt_swap_endpoints \
+                          -endpoint_path_count 1 -slack_max $margin_ps] {
+        set inst [launch_instance $path_end]
+        if {$inst ne ""} {
+            dict set candidates [$inst getName] $inst
+        }
+    }
+    set kept 0
+    set taken_back 0
+    dict for {name inst} $candidates {
+        set master [$inst getMaster]
+        set from [$master getName]
+        if {![string match "*$::vt_swap_from" $from]} {
+            continue
+        }
+        set twin [$db findMaster [string range $from 0 end-[string length $::vt_swap_from]]$::vt_swap_to]
+        if {$twin eq "NULL"} {
+            continue
+        }
+        $inst swapMaster $twin
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor} {
+            $inst swapMaster $master
+            incr taken_back
+        } else {
+            incr kept
+        }
+    }
+    return [list $kept $taken_back]
+}
