@@ -20,7 +20,12 @@ proc launch_instance {path_end} {
     if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} {
         return ""
     }
-    return [sta::sta_to_db_inst $inst]
+    # A port's pin belongs to the top instance, which has no database instance
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst eq "NULL"} {
+        return ""
+    }
+    return $db_inst
 }
 
 # Swap launch registers of hold endpoints below margin_ps at the fast corner; returns the
