@@ -72,7 +72,7 @@ tile-eco: tile-route-clean
 tile-final: tile-eco
 	$(STAGE) tile-final --build $(TILE_BUILD) \
 	    --in $(TILE_BUILD)/5_eco.odb $(TILE_BUILD)/platform.tcl $(TILE_SDC) \
-	        flow/tile/final.sh flow/tile/final.tcl flow/tile/gds.sh flow/tile/clock_report.tcl \
+	        flow/tile/final.sh flow/tile/final.tcl flow/tile/gds.sh scripts/def_split_wires.py flow/tile/clock_report.tcl \
 	        flow/common/load.tcl flow/common/reports.tcl flow/common/eco.tcl flow/common/parasitics.tcl flow/common/extract.tcl \
 	    --out $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v \
 	        $(TILE_BUILD)/6_final.spef $(TILE_BUILD)/6_final.gds \

@@ -139,7 +139,7 @@ cluster-final: cluster-route
 	$(CLUSTER_STAGE) cluster-final --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/route/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
 	        $(CLUSTER_FLOW)/gds.sh $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/stage_image.tcl \
-	        flow/common/load.tcl scripts/check_keepout_gds.py \
+	        flow/common/load.tcl scripts/check_keepout_gds.py scripts/def_split_wires.py \
 	    --out $(addprefix $(CLUSTER_BUILD)/final/,cgra_cluster.odb cgra_cluster.def cgra_cluster.v cgra_cluster_slow.spef \
 	        cgra_cluster_fast.spef cgra_cluster.gds reports/keepout_gds.txt reports/clock_slow.txt reports/clock_fast.txt \
 	        reports/route.png) \

@@ -32,6 +32,10 @@ grep -q "<joined-paths>true" "$build/final/klayout.lyt" || {
     exit 1
 }
 
+# One statement per wire segment, via and patch: read as joined paths, a multi-point wire kept
+# only its end extensions and lost 6 nm of M2 at a 3 nm jog (run tile-017, LVS). The DEF beside
+# the GDS stays as the database wrote it.
+python3 scripts/def_split_wires.py "$build/final/cgra_cluster.def" "$build/final/cgra_cluster.split.def" $lefs
 # The kit ships no layout of fakeram_256x64, so its cell stays empty; the tile's comes from its own flow.
 layouts="$kit/gds/asap7sc7p5t_28_R_220121a.gds $kit/gds/asap7sc7p5t_28_L_220121a.gds"
 allow_empty="fakeram_256x64"
@@ -41,7 +45,7 @@ else
     echo "gds: WARNING: $tile_gds does not exist; cgra_tile stays an empty cell and the GDS is incomplete" >&2
     allow_empty="$allow_empty|cgra_tile"
 fi
-GDS_ALLOW_EMPTY="^($allow_empty)\$" klayout -zz -rd design_name=cgra_cluster -rd in_def="$build/final/cgra_cluster.def" \
+GDS_ALLOW_EMPTY="^($allow_empty)\$" klayout -zz -rd design_name=cgra_cluster -rd in_def="$build/final/cgra_cluster.split.def" \
     -rd in_files="$layouts" -rd seal_file="" -rd out_file="$build/final/cgra_cluster.partial.gds" \
     -rd tech_file="$build/final/klayout.lyt" -rd layer_map="" \
     -r "$FLOW_HOME/util/def2stream.py" | tee "$build/final/reports/gds.txt"

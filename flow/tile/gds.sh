@@ -24,8 +24,12 @@ grep -q "<joined-paths>true" "$build/klayout.lyt" || {
     exit 1
 }
 
+# One statement per wire segment, via and patch: read as joined paths, a multi-point wire kept
+# only its end extensions and lost 6 nm of M2 at a 3 nm jog (run tile-017, LVS). The DEF beside
+# the GDS stays as the database wrote it.
+python3 scripts/def_split_wires.py "$build/6_final.def" "$build/6_final.split.def" $lefs
 # Cells stay instances of the kit's layouts; a cell without layout fails the merge
-klayout -zz -rd design_name=cgra_tile -rd in_def="$build/6_final.def" \
+klayout -zz -rd design_name=cgra_tile -rd in_def="$build/6_final.split.def" \
     -rd in_files="$(setting GDS_FILES)" -rd seal_file="" -rd out_file="$build/6_final.partial.gds" \
     -rd tech_file="$build/klayout.lyt" -rd layer_map="" \
     -r "$FLOW_HOME/util/def2stream.py" | tee "$build/reports/6_final_gds.txt"
