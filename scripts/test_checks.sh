@@ -104,5 +104,15 @@ expect floorplan_cluster_aspect fail "die aspect 1.538 above 1.3" scripts/check_
 expect floorplan_cluster_pin_edge fail "s_axis_tvalid on south edge, planned west" scripts/check_floorplan.py "$cases/cluster_pins.def" "${cluster_settings[@]}" "${tile_lef[@]}"
 expect floorplan_cluster_layer fail "signal pin apb_psel on M8 (1 shapes) is above the level's top layer" scripts/check_floorplan.py "$cases/cluster_layer.def" "${cluster_settings[@]}" "${tile_lef[@]}"
 
+echo "== def_split_wires"
+split_cases=tests/cases/def_split
+expect split_jog pass "NEW M2 ( 57000 13383 ) ( 56997 13383 0 )" bash -c \
+    "python3 scripts/def_split_wires.py $split_cases/jog.def $out/jog_split.def $split_cases/tech.lef && cat $out/jog_split.def"
+expect split_unknown_via fail "via VIA34_ABSENT is defined neither in the DEF nor in the LEFs" \
+    python3 scripts/def_split_wires.py "$split_cases/unknown_via.def" "$out/unknown_via_split.def" "$split_cases/tech.lef"
+expect split_mask fail "MASK is not handled" \
+    python3 scripts/def_split_wires.py "$split_cases/mask.def" "$out/mask_split.def" "$split_cases/tech.lef"
+expect split_no_file fail "cannot run" python3 scripts/def_split_wires.py "$out/absent.def" "$out/absent_split.def" "$split_cases/tech.lef"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
