@@ -10,22 +10,18 @@ and placed sixteen times.
 
 ![Placed cluster, run cluster-011: sixteen tiles, the pilot SRAMs in the east strip, the sequencer spread up the east strip, the rest of the top's logic in the south strip](runs/cluster-011-place.png)
 
-![Routed tile, first pass, run tile-013: 75.6 x 75.6 um core, routing capped at two iterations (M5 stripes at 2.7 um)](runs/tile-013-route.png)
+![Signed-off tile, run tile-019: 75.6 x 75.6 um core, routed without a marker, M5 stripes at 2.7 um](runs/tile-019-final.png)
 
-The design is **not signed off**. The RTL (frozen at commit 25e4211), the
-reference model, the benches, the constraints and the flows exist at full
-size. The tile has been taken to GDS once, with its routing capped at two
-router iterations (run tile-013), and its first whole `signoff` run fails
-on routing, DRC, LVS and a 5.7 ps hold miss at FF; 22 of its checks pass.
-Its routing now converges: no marker after nine detailed-routing
-iterations (run tile-017, 5 h 06 min on 10 threads). Its whole `signoff`
-run without ECO repair is OPEN (22 checks pass; routing, DRC, LVS and a
-2.2 ps hold miss at FF open): the ECO stage's extraction had dropped the
-router's patches, now fixed, and one 3 nm M2 jog is lost in the GDS. The cluster has been rebuilt
-with its strips' placement spread and its register trees balanced (top
-registers within 93.9 ps at SS, run cluster-011), and routed for two
-detailed-routing iterations; its final files and its whole `signoff` run
-are still to come.
+The cluster is **not signed off**; the tile is. The RTL (frozen at commit
+25e4211), the reference model, the benches, the constraints and the flows
+exist at full size. The tile's whole `signoff` run passes: SIGNOFF PASS,
+26 checks (run tile-019: routing converged in nine detailed-routing
+iterations, hold repaired by swapping 194 launch registers from LVT to RVT
+with no new cell and no routing, GDS written from a DEF with one statement
+per wire segment). The cluster has been rebuilt with its strips' cells
+legalised with the tile's one-site padding (run cluster-013) and is in its
+first detailed-routing pass; its final files, its whole `signoff` run and
+flat timing on final data are still to come.
 
 ## Targets and measured results
 
@@ -35,9 +31,9 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute clock, tile | 1.0172 ns at SS | setup WNS +21.8 ps at SS on the converged route without ECO repair (sign-off); tile-013's capped pass +26.0 ps | tile-017 |
-| hold, tile | >= 0 at FF | -2.2 ps at FF on 6 scan-in endpoints, +10.9 ps at SS (sign-off, no ECO repair); the ECO repair is running with the patch fix | tile-017 |
-| tile routing | no marker | no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads); extracted: setup +16.9 ps at SS, hold -2.2 ps at FF before the ECO repair | tile-017 |
+| compute clock, tile | 1.0172 ns at SS | setup WNS +21.3 ps at SS, +101.6 ps at TT, +139.2 ps at FF in both modes (sign-off PASS) | tile-019 |
+| hold, tile | >= 0 at SS, TT, FF | +10.3 / +5.6 / +1.3 ps at SS / TT / FF (sign-off); -2.2 ps at FF before 194 launch registers went from LVT to RVT | tile-019 |
+| tile routing | no marker | no router or DRC marker in sign-off; no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads, tile-017); the ECO changes no wire | tile-017, tile-019 |
 | compute clock, cluster | 1.0172 ns at SS | placed at density 0.45: WNS -25.6 ps, TNS -367.8 ps; after the clock stage with the register-tree balance -179.5 ps, TNS -1,293.0 ps, hold +0.1 ps at FF; global route -166.5 ps, hold -146.4 ps (clocks on M2 to M7; estimates, cluster-011). At density 0.55: placed -5.3 ps (cluster-009), clock stage -121.6 ps without the balance (cluster-010) | cluster-011, cluster-009, cluster-010 |
 | cluster routing | no marker | 38,172 markers after the first detailed-routing iteration (56,705 in cluster-010 at density 0.55 with nothing held back) | cluster-011 |
 | cluster register tree | | top registers 781.8 to 875.7 ps at SS (93.9 ps spread), 80.4 ps at FF; tile clk pins 10.3 ps skew; tiles' registers 7.0 ps after the top's mean at SS (placement parasitics, estimate) | cluster-011 |
@@ -45,17 +41,17 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 | 4x4 back-substitution cycles | equal to the model | 110 on the RTL, 110 in the model | bench `case=backsub` at 25e4211 |
 | tile cells | about 26,000 (ceiling 52,000) | 23,413 placed, 22,165 at synthesis; `RF_DEPTH` = 32 | tile-017 |
 | top cells | planned 28,000 (ceiling) | 26,110 (Yosys, tiles and SRAMs as black boxes, estimate) | top RTL synthesis |
-| tile utilisation | 60 % | 61.84 % routed (sign-off figure) | tile-017 |
-| SLVT share | <= 32 % per level | tile 0 % routed; cluster 0 % placed | tile-013, cluster-005, `scripts/check_slvt.py` |
+| tile utilisation | 60 % | 61.84 % routed (sign-off figure) | tile-019 |
+| SLVT share | <= 32 % per level | tile 0 % routed (5,665 LVT, 17,748 RVT cells); cluster 0 % placed | tile-019, cluster-005, `scripts/check_slvt.py` |
 | die aspect | <= 1.3 | 1.049 (385.344 x 367.200 um) | cluster-009 |
-| tile die, core | | 77.76 x 77.76 um, core 75.6 x 75.6 um | tile-013 |
+| tile die, core | | 77.76 x 77.76 um, core 75.6 x 75.6 um (sign-off) | tile-019 |
 | channels between tiles | <= 10 um | 8.208 and 8.640 um, no cell inside | cluster-003, `scripts/check_channels.py` |
 | north-east keep-out 40 x 40 um | empty on every layer | empty in the placed database | cluster-003, `scripts/check_keepout.sh` |
-| static IR drop | tile 1.0 %, top 2.0 % | tile 0.221 % (1.39 mV, sign-off, fed over the M5 pins, 5.4 um stripes); cluster not analysed | tile-017 |
-| power at SS | | tile 8.13 mW on the bench workload (leakage 0.17 mW, clock 1.49 mW; sign-off) | tile-017 |
-| tile clock tree | | insertion 240.6 ps, skew 62.2 ps at SS (sign-off) | tile-017 |
-| coverage | >= 90 % lines and branches | tile 100 % and 100 % (tile-013 sign-off); cluster 99.7 % and 99.6 % | sign-off at 25e4211 |
-| mutants | 26 of 30, 14 of 20 | tile 29/30, 19/20 (tile-013 sign-off); cluster 30/30, 19/20 | sign-off at 25e4211 |
+| static IR drop | tile 1.0 %, top 2.0 % | tile 0.221 % (1.39 mV, sign-off, fed over the M5 pins, 5.4 um stripes); cluster not analysed | tile-019 |
+| power at SS | | tile 8.12 mW on the bench workload (leakage 0.17 mW, clock 1.49 mW; sign-off) | tile-019 |
+| tile clock tree | | insertion 240.6 ps at SS, 141.8 ps at FF, skew 62.2 ps at SS (sign-off) | tile-019 |
+| coverage | >= 90 % lines and branches | tile 100 % and 100 % (tile-019 sign-off); cluster 99.7 % and 99.6 % | sign-off at 25e4211 |
+| mutants | 26 of 30, 14 of 20 | tile 96.7 %, control 95.0 % (tile-019 sign-off); cluster 30/30, 19/20 | sign-off at 25e4211 |
 
 ## Building and testing
 
@@ -90,7 +86,7 @@ when the contents of its inputs change):
 |---|---|
 | `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts` | the tile's stages to its clock tree |
 | `make tile-route`, `tile-route-clean` | global and detailed routing capped at nine iterations (`TILE_ROUTE_ITERATIONS=n` sets another cap), then rip-up and reroute of the nets that the last markers name; `TILE_ROUTE_KEEP_MARKERS=1` passes a route that keeps markers on, for a first pass |
-| `make tile-eco`, `tile-final` | repair on extracted parasitics (`TILE_ECO_ROUNDS=0`: report only), fill, final database, SPEF, GDS |
+| `make tile-eco`, `tile-final` | repair on extracted parasitics (`TILE_ECO_ROUNDS=0`: report only): hold first by LVT-to-RVT swaps of launch registers, which need no routing; fill, final database, SPEF, GDS |
 | `make tile-views`, `tile-views-early`, `tile-views-cts` | the tile's LEF and Liberty at SS, FF and TT (one corner a session), from the routed, the placed or the clock-treed tile |
 | `make tile-scan-test`, `tile-scan-selftest` | the tile's chain flush test, and the same on a broken chain (must fail) |
 | `make cluster-synth`, `cluster-floorplan`, `cluster-place` | the cluster's stages to placement |
@@ -121,10 +117,11 @@ the GDS step now stops on it.
 ## Status
 
 Figures above come from the commits and runs named in the table; the
-README states them as of 21 December 2026: runs tile-017 (routing stage of
-commit ac0c614, rip-up stage of commit 17267d7; sign-off without ECO
-repair with the GDS of commit 7a1d5f5) and cluster-011 (placement
-of commit 8d11aa7, routing of commit 2909d3e). The project's own open items and
+README states them as of 22 December 2026: runs tile-019 (routing of run
+tile-017 by the routing stage of commit ac0c614; ECO of commit 44eca24,
+final stage and GDS of commit 7b1d5f4; sign-off PASS) and cluster-011
+(placement of commit 8d11aa7, routing of commit 2909d3e), cluster-012 and
+cluster-013 (placement and clock stage of commit 08dd82d). The project's own open items and
 the sign-off items that fail are listed with their reasons in
 `signoff/pending`.
 
@@ -144,7 +141,11 @@ Closed:
   `crossings` passes on the scan-inserted cluster, 5 of 5 items.
 - Tile flow to GDS with scan chains stitched and flushed, the clock tree,
   routing, extraction and views at SS, FF and TT; tile utilisation and SLVT
-  share; the tile's first whole `signoff` run (22 checks pass).
+  share.
+- Tile sign-off: SIGNOFF PASS, 26 checks (run tile-019): setup +21.3 ps
+  and hold +1.3 ps at the worst corners, no router or DRC marker, LVS
+  clean, IR drop 0.221 %, 8.12 mW at SS, utilisation 61.84 %, SLVT 0 %;
+  scan flush of the final netlist: 7,392 bits over 4 chains, no mismatch.
 - Cluster floorplan (outline, channels, keep-out, strips, pins, M1-M9 grid
   with M9 feed points), the cluster's nine scan chains with lockup latches
   and a flush test (each column's chain now leaves the array from row 0,
@@ -159,9 +160,7 @@ Closed:
   run cluster-010).
 - Tile routing without a marker: nine detailed-routing iterations, the
   last the router's stubborn-tiles iteration (run tile-017); a rip-up stage
-  stands behind it for any marker left (`make tile-route-clean`). Setup
-  +21.8 ps at SS, IR drop 0.221 %, 8.13 mW, utilisation 61.84 % in its
-  sign-off (without ECO repair).
+  stands behind it for any marker left (`make tile-route-clean`).
 - The cluster's strips placed at density 0.45 (the sequencer spread up the
   east strip), M2 to M5 partly held back at global route, clocks allowed on
   M2: the global route of the clock-treed design has no overflow and the
@@ -171,19 +170,12 @@ Closed:
   scripts with a self-test; run on placed data (flat-001, estimate).
 
 Open:
-- The tile's sign-off on its converged route without ECO repair (run
-  tile-017): SIGNOFF OPEN, 22 checks pass. Open: minimum-area and corner
-  spacing markers on M2 to M4 and V1 enclosure markers, on a database
-  whose router patches the ECO stage's extraction had dropped (fixed in
-  commit e40f8ae: extraction in a child process; the ECO's incremental
-  route then counts 350 markers where it counted 349,728); one 3 nm M2
-  jog missing from the GDS (LVS); hold -2.2 ps at FF before repair. The
-  ECO stage with the fix: with a 5 ps hold margin (196 buffers) its
-  incremental route stopped on a scan pin without an access point
-  (DRT-1231) with 633 markers open; with a 1 ps margin (14 buffers,
-  `TILE_HOLD_MARGIN=1.0`) it counted 599 and 588 markers in its first
-  two iterations, most of them away from the repaired nets, and stopped on
-  the same pin (run tile-017).
+- Tile hold at FF is +1.3 ps in sign-off (run tile-019), on input-port
+  paths that no register swap reaches; flat timing can read hold inside a
+  block 4 to 6 ps worse, so the flat run on final data decides whether the
+  tile needs more margin there. Incremental routing after hold buffers did
+  not come clean (run tile-018: 23 shorts beside the new buffers' pins,
+  reproduced exactly by rip-up and reroute).
 - Cluster routing: 38,172 markers after the first detailed-routing
   iteration and 11,717 after the second, 10,212 of them in the east strip
   around the sequencer (run cluster-011, 1 h 06 and 1 h 12 min on 8
