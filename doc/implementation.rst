@@ -53,13 +53,16 @@ before it.
        (``flow/tile/route_clean.tcl``)
    * - ``tile-eco``
      - ``5_eco.odb``
-     - setup and hold repair with extracted parasitics, routing only the
-       nets that changed, fill, antenna check (``flow/tile/eco.tcl``)
+     - repair with extracted parasitics: hold first by swapping launch
+       registers from LVT to RVT (one layout, no routing); buffers and an
+       incremental route only for what is left; fill, antenna check
+       (``flow/tile/eco.tcl``, ``flow/common/vt_swap.tcl``)
    * - ``tile-final``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.gds``
      - final database, DEF and netlist, extraction, reports, GDS with the
-       kit's cell layouts, clock figures a corner (``flow/tile/final.tcl``,
-       ``gds.sh``)
+       kit's cell layouts from a DEF with one statement per wire segment
+       (``scripts/def_split_wires.py``), clock figures a corner
+       (``flow/tile/final.tcl``, ``gds.sh``)
    * - ``tile-views``
      - ``views/cgra_tile.lef``, ``views/cgra_tile_ss.lib``,
        ``_ff.lib``, ``_tt.lib``
@@ -81,6 +84,19 @@ router's markers were mostly M2 end-of-line keep-out (run tile-013). With
 the new settings and the 5.4 um stripe pitch the detailed router left 9,406
 markers after its first iteration and 23 after its seventh (run tile-016,
 record *Runs tile-014 to tile-016*).
+
+The ECO stage works on a routed tile in a new process. Read again there,
+the detailed router judged the clock roots' finished wires by the tree
+builder's non-default rules (double spacing) and counted 587 spacing
+markers on the clean route of run tile-017 that the routing stage had not
+counted and the kit's deck does not hold; the stage takes those rules off
+before anything else. Hold buffers inserted into the routed tile at 61.8 %
+utilisation left 23 shorts at their pins that rip-up and reroute reproduced
+exactly (run tile-018), so hold is repaired first with no new cell: the
+launch register of every endpoint below the 5 ps margin goes from LVT to
+RVT, unless the swap takes the worst setup slack below zero. In run
+tile-019 that was 194 registers, none taken back: hold -2.2 -> +1.3 ps at
+FF in sign-off, setup unchanged (record *Runs tile-018 and tile-019*).
 
 A stage runs again only when the contents of one of its inputs changed: its
 scripts, its constraints, the database before it, or the RTL for synthesis.
