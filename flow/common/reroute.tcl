@@ -6,6 +6,19 @@
 # of that pin's cell then lose their wires, so that the router routes them from their guides,
 # and the router runs again, a bounded number of times.
 
+# Take every net's non-default rule off, keeping its wires; returns how many nets had one.
+# Read again in a new process, the router judges finished wires by the rules that steered them.
+proc drop_nondefault_rules {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr count
+        }
+    }
+    return $count
+}
+
 # Maximum number of router runs; each stop on DRT-1231 frees one more cell's nets
 set ::reroute_attempts 6
 

@@ -33,14 +33,7 @@ set_placement_padding -global -left $padding_sites -right $padding_sites
 # spacing), every one on a clock root or gated clock net beside a supply rail, none of them a
 # spacing that the kit's rules hold (the sign-off's DRC lists no M1 spacing). The routed wires stay;
 # the rules go, as the cluster's routing stage does with its own.
-set ndr_nets 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ndr_nets
-    }
-}
-puts "eco: non-default rules taken off $ndr_nets clock nets"
+puts "eco: non-default rules taken off [drop_nondefault_rules] clock nets"
 
 # Hold is repaired to a margin, since the cluster's flat reading of the tile reads hold inside
 # a block 4 to 6 ps worse

@@ -8,18 +8,12 @@
 #     openroad -no_init -threads 10 -exit flow/tile/route_recheck.tcl
 
 source flow/common/load.tcl
+source flow/common/reroute.tcl
 read_platform $::env(TILE_BUILD)
 read_db $::env(RECHECK_DB)
 set_routing_layers -signal $platform(MIN_ROUTING_LAYER)-M5 -clock $platform(MIN_ROUTING_LAYER)-M5
 if {[info exists ::env(RECHECK_STRIP_NDR)] && $::env(RECHECK_STRIP_NDR) eq "1"} {
-    set stripped 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-            incr stripped
-        }
-    }
-    puts "recheck: non-default rules taken off $stripped nets"
+    puts "recheck: non-default rules taken off [drop_nondefault_rules] nets"
 }
 file delete $::env(RECHECK_REPORT)
 detailed_route -output_drc $::env(RECHECK_REPORT) -verbose 1 -droute_end_iter 0
