@@ -146,3 +146,12 @@ Open
   The flat-timing run on final data will tell.
 - The tile's views now come from this route; the cluster's runs so far
   read the clock-treed tile's views (estimate).
+
+Repeat
+------
+
+With the non-default rules taken off by one shared procedure (commit
+fb91cb0's ECO stage; same steps), ``make signoff-tile THREADS=10
+SIGNOFF_JOBS=4`` ran the ECO stage again: the same 194 swaps, and a
+``5_eco.odb`` byte for byte the same, so the final and view stages were
+skipped; the sign-off ran again on the same files: SIGNOFF PASS, 26 checks.

@@ -1,0 +1,61 @@
+Run cluster-013: the strips legalised with the tile's padding
+=============================================================
+
+RTL of commit 25e4211, tile views of the clock-treed tile
+(``CLUSTER_TILE_VIEWS=build/cgra_tile/views_cts``), flow of commit 08dd82d.
+``make cluster-cts CLUSTER_THREADS=4``, then ``make cluster-route
+CLUSTER_ROUTE_THREADS=8 CLUSTER_ROUTE_ITERATIONS=3 CLUSTER_ROUTE_REPAIR=0``,
+on a machine shared with the tile's runs tile-018 and tile-019 and CI.
+
+Why
+---
+
+Run cluster-011's first two detailed-routing iterations left 11,717
+markers, 10,212 of them in the east strip around the sequencer, most M2/M3
+end-of-line keep-out, spacing and shorts at pin access. The gap census
+(``flow/common/gap_census.tcl``) of run cluster-011's clock stage found 35.7
+% of the sequencer's neighbouring cells abutting (gap 0) and 50.5 % at five
+sites or more: the global placer spread them with one site of padding, but
+the legaliser had none and packed them together. The tile legalises with
+one site on each side and routes at 61.8 % utilisation (gaps of two sites
+or more only).
+
+Change
+------
+
+Commit 08dd82d: ``legalisation_padding`` of one site (``geometry.tcl``) in
+every legalisation of the cluster (placement, scan, clock stage and its
+repair, routing repair), and none for the fillers.
+
+Placement and clock stage
+-------------------------
+
+- Placement (619 s): -18.7 ps, TNS -161.0 ps, 19 endpoints at SS
+  (placement parasitics; cluster-011: -25.6 ps, -367.8 ps). Strip
+  utilisation 35.5 %. Sequencer's neighbours: none abutting, 28.4 % at two
+  sites, 65.2 % at five or more. Picture ``runs/cluster-013-place.png``.
+- Clock stage: trees 1,071 s, repair 791 s, reports 196 s. Setup -152.2 ps,
+  TNS -1,006.0 ps at SS, 20 endpoints; hold +5.0 ps at FF. Tile clk pins
+  630.7 to 641.0 ps (10.3 ps skew) at SS; the top's 12,041 registers 814.6
+  to 950.9 ps (136.3 ps spread) at SS and 85.1 ps at FF (cluster-011: 93.9
+  and 80.4 ps).
+- Worst endpoints at SS: ``u_tile_r3c1/cfg_we`` -152.2 ps; ``u_scol``'s
+  output gate enable -125.7 ps and ``read_q`` -78.4 to -100.2 ps;
+  ``u_tile_r3c3/scan_in[0]`` -84.8 ps; sequencer fetch -6.97 to -21.9 ps.
+  The ``u_scol`` paths start at ``m_axis_tready``: 410 ps of input delay
+  from the tree's mean arrival (920.7 ps), about 360 ps through the
+  collection logic and two long-wire buffers, into a clock gate whose clock
+  pin sits 270 ps earlier in the tree (649.9 ps).
+
+Routing
+-------
+
+Global route (8 threads): no overflow; M2 22.1 %, M3 27.7 %, M4 19.8 %,
+M5 19.0 %, M7 19.5 %; 1,294,993 um; setup -121.7 ps, hold -102.6 ps
+(global-route parasitics, estimate).
+
+Detailed route, first iteration: 1,284 markers at 20 %, 11,216 at 30 %,
+12,609 at 40 % (12 min 24 s), about as in cluster-011 (1,439, 11,179,
+12,802). From there it did not report the next tenth for more than an hour
+and a half with all eight threads busy; cluster-011 took 9 min for the same
+tenth.
