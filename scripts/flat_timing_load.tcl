@@ -240,9 +240,10 @@ proc ::flat::read_constraints {} {
         set ::clock_tree_built 1
     }
     if {$flat(view) eq "flat" && $built} {
-        rename ::sta::all_registers ::flat::all_registers
+        # The original stays in namespace sta, where its body finds parse_key_args
+        rename ::sta::all_registers ::sta::flat_all_registers
         proc ::sta::all_registers {args} {
-            set found [::flat::all_registers {*}$args]
+            set found [::sta::flat_all_registers {*}$args]
             if {"-clock_pins" in $args} {
                 set found [::flat::outside_tiles $found]
             }
@@ -256,9 +257,9 @@ proc ::flat::read_constraints {} {
             ::flat::fail "reading $sdc: $message"
         }
     }
-    if {[info commands ::flat::all_registers] ne ""} {
+    if {[info commands ::sta::flat_all_registers] ne ""} {
         rename ::sta::all_registers {}
-        rename ::flat::all_registers ::sta::all_registers
+        rename ::sta::flat_all_registers ::sta::all_registers
     }
     ::flat::clock_propagation
 }
