@@ -54,8 +54,65 @@ Global route (8 threads): no overflow; M2 22.1 %, M3 27.7 %, M4 19.8 %,
 M5 19.0 %, M7 19.5 %; 1,294,993 um; setup -121.7 ps, hold -102.6 ps
 (global-route parasitics, estimate).
 
-Detailed route, first iteration: 1,284 markers at 20 %, 11,216 at 30 %,
-12,609 at 40 % (12 min 24 s), about as in cluster-011 (1,439, 11,179,
-12,802). From there it did not report the next tenth for more than an hour
-and a half with all eight threads busy; cluster-011 took 9 min for the same
-tenth.
+Detailed route, capped at three iterations (8 threads). Its log ends
+after the first iteration's 40 % (1,284 markers at 20 %, 11,216 at 30 %,
+12,609 at 40 %, 12 min 24 s, as in cluster-011): 22 min into the detailed
+route, a ``pkill -f`` meant for the tile's extraction matched the stage's
+command line, which names ``flow/common/extract.tcl`` among its inputs, and
+ended the stage's wrapper. The router ran on with its output going nowhere,
+finished the three iterations at 01:30 (2 h 11 min after the stage's
+start), wrote ``route/cgra_cluster_detailed.odb``,
+``cgra_cluster_first_pass.odb``, the marker report, the extraction and the
+antenna report, and stopped at its next message to the closed output,
+before the keep-out check and the final write. No stamp was written; the
+per-iteration counts and the timing after extraction are lost.
+
+Markers listed in ``route/reports/drc.rpt`` after the three iterations,
+against run cluster-011's report after two:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - where
+     - cluster-013 (3 iterations)
+     - cluster-011 (2 iterations)
+   * - all
+     - 10,421
+     - 11,717
+   * - east strip (x > 340 um)
+     - 9,400
+     - 10,210
+   * - of which 80 to 240 um up
+     - 8,689
+     - 9,091
+   * - south strip
+     - 890
+     - 1,427
+   * - array and channels
+     - 131
+     - 80
+
+By type, cluster-013: M2 end-of-line keep-out 1,890 (2,388), M3 spacing
+1,736 (1,966), M3 end-of-line keep-out 1,287 (1,318), M3 shorts 1,083
+(1,090), M4 end-of-line keep-out 664, M2 shorts 500. The sequencer's nets
+are named 11,633 times (12,028).
+
+Finding
+-------
+
+Padding took the sequencer's cells apart and cut the south strip's
+markers by a third, but left the sequencer's region nearly as it was. Its
+cells are not crowded: about 14,300 cells on some 45 x 180 um, near 1.8
+cells per um2, where the tile routes 4.1. The program store is a 128 x 48
+register array read through a one-hot AND-OR of 128 inputs per bit and
+written from 48 data nets that reach all 128 steps; laid along a strip
+45 um wide, its nets run up and down the strip on M3 and M5 beside the
+through traffic of the strip, and the markers are M2/M3 end-of-line,
+spacing and shorts where those wires meet the pins. The routed picture
+(``runs/cluster-013-route-first-pass.png``) shows the strip covered by
+vertical M7 from the SRAMs to the top of the store. Next: room for the
+store in two dimensions (a wider east strip, or the store beside the
+south strip's logic) and a global-route probe of that region's vertical
+demand; a different store structure would be an architecture change with
+its own review.
