@@ -8,7 +8,7 @@ distribution and collection, and an APB3 register block. It targets ASAP7 at
 983.04 MHz (SS, 0.63 V, 100 C; hold also at FF). The tile is hardened once
 and placed sixteen times.
 
-![Placed cluster, run cluster-011: sixteen tiles, the pilot SRAMs in the east strip, the sequencer spread up the east strip, the rest of the top's logic in the south strip](runs/cluster-011-place.png)
+![Placed cluster, run cluster-013: sixteen tiles, the pilot SRAMs in the east strip, the sequencer spread up the east strip, the rest of the top's logic in the south strip](runs/cluster-013-place.png)
 
 ![Signed-off tile, run tile-019: 75.6 x 75.6 um core, routed without a marker, M5 stripes at 2.7 um](runs/tile-019-final.png)
 
@@ -19,9 +19,10 @@ exist at full size. The tile's whole `signoff` run passes: SIGNOFF PASS,
 iterations, hold repaired by swapping 194 launch registers from LVT to RVT
 with no new cell and no routing, GDS written from a DEF with one statement
 per wire segment). The cluster has been rebuilt with its strips' cells
-legalised with the tile's one-site padding (run cluster-013) and is in its
-first detailed-routing pass; its final files, its whole `signoff` run and
-flat timing on final data are still to come.
+legalised with the tile's one-site padding and routed for three
+detailed-routing iterations (run cluster-013: 10,421 markers, 9,400 around
+the sequencer's program store); its converged route, final files, whole
+`signoff` run and flat timing on final data are still to come.
 
 ## Targets and measured results
 
@@ -34,9 +35,9 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 | compute clock, tile | 1.0172 ns at SS | setup WNS +21.3 ps at SS, +101.6 ps at TT, +139.2 ps at FF in both modes (sign-off PASS) | tile-019 |
 | hold, tile | >= 0 at SS, TT, FF | +10.3 / +5.6 / +1.3 ps at SS / TT / FF (sign-off); -2.2 ps at FF before 194 launch registers went from LVT to RVT | tile-019 |
 | tile routing | no marker | no router or DRC marker in sign-off; no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads, tile-017); the ECO changes no wire | tile-017, tile-019 |
-| compute clock, cluster | 1.0172 ns at SS | placed at density 0.45: WNS -25.6 ps, TNS -367.8 ps; after the clock stage with the register-tree balance -179.5 ps, TNS -1,293.0 ps, hold +0.1 ps at FF; global route -166.5 ps, hold -146.4 ps (clocks on M2 to M7; estimates, cluster-011). At density 0.55: placed -5.3 ps (cluster-009), clock stage -121.6 ps without the balance (cluster-010) | cluster-011, cluster-009, cluster-010 |
-| cluster routing | no marker | 38,172 markers after the first detailed-routing iteration (56,705 in cluster-010 at density 0.55 with nothing held back) | cluster-011 |
-| cluster register tree | | top registers 781.8 to 875.7 ps at SS (93.9 ps spread), 80.4 ps at FF; tile clk pins 10.3 ps skew; tiles' registers 7.0 ps after the top's mean at SS (placement parasitics, estimate) | cluster-011 |
+| compute clock, cluster | 1.0172 ns at SS | placed at density 0.45 with legalisation padding: WNS -18.7 ps, TNS -161.0 ps; after the clock stage -152.2 ps, TNS -1,006.0 ps, hold +5.0 ps at FF; global route -121.7 ps, hold -102.6 ps (estimates, clock-treed tile's views, cluster-013). With the signed-off tile's views the worst tile input, `cfg_we` of r3c1, reads +78.9 ps against -152.2 ps (top view of flat-002, estimate) | cluster-013, flat-002 |
+| cluster routing | no marker | 10,421 markers after three detailed-routing iterations, 9,400 in the east strip around the sequencer's program store (cluster-011: 11,717 after two) | cluster-013 |
+| cluster register tree | | top registers 814.6 to 950.9 ps at SS (136.3 ps spread), 85.1 ps at FF; tile clk pins 10.3 ps skew at SS (placement parasitics, estimate; cluster-011: 93.9 and 80.4 ps) | cluster-013 |
 | throughput | <= 2.0 cycles per RE | 1.930 over 8 RBs, each with a new channel (RTL bench, plain workload; model 1.930) | bench `case=workload` at 25e4211 |
 | 4x4 back-substitution cycles | equal to the model | 110 on the RTL, 110 in the model | bench `case=backsub` at 25e4211 |
 | tile cells | about 26,000 (ceiling 52,000) | 23,413 placed, 22,165 at synthesis; `RF_DEPTH` = 32 | tile-017 |
@@ -120,7 +121,8 @@ README states them as of 22 December 2026: runs tile-019 (routing of run
 tile-017 by the routing stage of commit ac0c614; ECO of commit 44eca24,
 final stage and GDS of commit 7b1d5f4; sign-off PASS) and cluster-011
 (placement of commit 8d11aa7, routing of commit 2909d3e), cluster-012 and
-cluster-013 (placement and clock stage of commit 08dd82d). The project's own open items and
+cluster-013 (placement, clock stage and a three-iteration routing pass of
+commit 08dd82d), flat-002 (flat timing of commit 4527135, estimate). The project's own open items and
 the sign-off items that fail are listed with their reasons in
 `signoff/pending`.
 
@@ -175,30 +177,39 @@ Open:
   tile needs more margin there. Incremental routing after hold buffers did
   not come clean (run tile-018: 23 shorts beside the new buffers' pins,
   reproduced exactly by rip-up and reroute).
-- Cluster routing: 38,172 markers after the first detailed-routing
-  iteration and 11,717 after the second, 10,212 of them in the east strip
-  around the sequencer (run cluster-011, 1 h 06 and 1 h 12 min on 8
-  threads); convergence needs
-  several iterations more, and the flow has no stage yet that continues a
-  capped pass from its written database. Final database, GDS, IR drop from the feed
-  points, power on the workload and the whole `signoff` run of the cluster
-  follow it. The cluster reads the clock-treed tile's views (estimate).
-- Cluster timing after the clock stage: -179.5 ps at SS (run cluster-011).
-  The worst paths: the tile chains' scan input to row 3 of column 3 (its
-  buffer stood at the port 400 um away; moved below the column in commit
-  748e7b4: -58.7 ps after the clock stage of run cluster-012, whose
-  setup is -147.2 ps, TNS -869.3 ps), the output FIFO's gate
-  enable in `u_scol` (-156.0 ps), the configuration write enable to tile
-  r3c1 (-147.2 ps) and the launch units' stall flops (-89.6 ps). Clocks on
-  M2 and M3 cost about 73 ps of hold on the program store's shift paths at
-  global route (-105.8 against -32.6 ps with clocks on M4 to M7, estimate).
+- Cluster routing: 10,421 markers after three detailed-routing iterations,
+  9,400 of them in the east strip around the sequencer's program store
+  (run cluster-013, cells legalised with one site of padding; run
+  cluster-011 without it: 11,717 after two). The store's cells are not
+  crowded (about 1.8 cells per um2 against the tile's 4.1); its 128 x 48
+  array and 128-input read selection, laid along a 45 um strip, need room
+  in two dimensions. The flow has no stage yet that continues a capped
+  pass from its written database. Final database, GDS, IR drop from the
+  feed points, power on the workload and the whole `signoff` run of the
+  cluster follow the route.
+- Cluster timing after the clock stage: -152.2 ps at SS (run cluster-013,
+  clock-treed tile's views). Worst: `cfg_we` to tile r3c1 (-152.2 ps; with
+  the signed-off tile's views +78.9 ps, flat-002's top view), `u_scol`'s
+  output gate enable and read pointer from `m_axis_tready` (-125.7 and
+  -100.2 ps: 410 ps of input budget, then a clock gate 270 ps early in the
+  tree), the tile chains' scan input to r3c3 (-84.8 ps). The cluster's
+  stages still read the clock-treed tile's views, and repair hold at FF
+  only.
+- Flat timing: run flat-002 (signed-off tile, clock-treed top, estimate)
+  reads hold misses at the top and across the levels at SS and FF (worst
+  -169.8 ps at FF) and, inside the copies, hold at SS from +19.1 ps in row
+  0 to -8.1 ps in row 3; its estimate gives the top's clock wires the
+  default RC and no trunk delays, unlike the clock stage, so those figures
+  wait for a like-for-like run.
 - `set_global_routing_region_adjustment` in this OpenROAD build raises the
   resources it should lower (GRT-0053), so the strips cannot be held back
   apart from the channels; the layer figures act on both.
 - Flat timing on final netlists and SPEF of both levels.
 - `make signoff` (both levels from a clean checkout): its expected run time
-  is not measured. Measured parts: the tile to its clock tree in 10 min and
-  its detailed route in 5 h 06 min (10 threads, tile-017); the cluster to
-  its clock stage in 1 h 23 min (4 threads:
-  placement 20 min, trees 27 min, repair 26 min) and one detailed-routing
-  iteration in 1 h 06 min (8 threads, cluster-011).
+  is not measured. Measured parts: the tile to its clock tree in 10 min,
+  its detailed route in 5 h 06 min (10 threads, tile-017), its ECO 93 s,
+  final stage 282 s, views 114 s and sign-off 12 min (tile-019); the
+  cluster to its clock stage in 50 min (4 threads: placement 10 min, trees
+  18 min, repair 13 min, reports 3 min) and three detailed-routing
+  iterations in 2 h 11 min with the global route (8 threads, cluster-013);
+  flat timing 1 h (2 sessions, flat-002).
