@@ -87,7 +87,13 @@ synthesis buffers, buffers every port and protects the nets into the tiles
 at a target density of 0.45, its routability mode reading 30 % of M2, 20 % of
 M3 and 10 % of M4 and M5 held back (see `Routing`_), repairs slew and capacitance, repairs setup at SS, repairs slew and
 capacitance again, and legalises; a cell that repair left over the array may
-move up to 100 um to the nearest strip. ``place/reports/`` holds:
+move up to 100 um to the nearest strip. Every legalisation of the cluster
+(placement, scan, clock stage and its repair, routing repair) keeps one site
+free on each side of every cell, as the tile's does, and the fillers none:
+without it 35.7 % of the sequencer's neighbouring cells abutted (run
+cluster-011). With it none abut, the south strip's markers after the routing
+pass fell by a third, and the sequencer's region kept nearly all of its own
+(run cluster-013). ``place/reports/`` holds:
 
 - ``summary.rpt``: WNS and TNS at SS, the worst slack of each clock, the
   violating endpoints, cells by unit, strip utilisation, the tile inputs left
