@@ -123,3 +123,8 @@ What follows
   ``cfg_we``.
 - Flat timing on both levels' final netlists and SPEF still waits for the
   cluster's route.
+
+Self-test after the fix: ``make flat-timing-selftest
+FLAT_OUT=build/flat/selftest-002`` at commit 4527135: the control run
+passed, and a missing SPEF, a SPEF cut after half of its nets and a netlist
+with an unknown cell each failed as they should (3 of 3).
