@@ -91,7 +91,9 @@ stage and GDS of commit 7b1d5f4):
   item).
 - Views (114 s), one corner a session.
 - Scan flush on ``6_final.v`` (``make tile-scan-test``): 4 chains of 924
-  flops, 7,392 bits compared, 0 mismatches.
+  flops, 7,392 bits compared, 0 mismatches. Its self-test on the same
+  netlist with one chain broken on purpose (``make tile-scan-selftest``)
+  failed as it should: 906 of 7,392 bits differ.
 
 The first sign-off run failed only on the pending rows that no longer had
 a failure beneath them (routing, DRC, LVS, hold); with the rows removed
