@@ -10,7 +10,7 @@ and placed sixteen times.
 
 ![Placed cluster, run cluster-013: sixteen tiles, the pilot SRAMs in the east strip, the sequencer spread up the east strip, the rest of the top's logic in the south strip](runs/cluster-013-place.png)
 
-![Signed-off tile, run tile-019: 75.6 x 75.6 um core, routed without a marker, M5 stripes at 2.7 um](runs/tile-019-final.png)
+![Signed-off tile, run tile-019: 75.6 x 75.6 um core, routed without a marker, M5 stripes at a 5.4 um pitch](runs/tile-019-final.png)
 
 The cluster is **not signed off**; the tile is. The RTL (frozen at commit
 25e4211), the reference model, the benches, the constraints and the flows
