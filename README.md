@@ -74,10 +74,9 @@ unconstrained endpoints, unmatched constraints, illegal placement and
 unconnected supplies, the floorplan, utilisation and SLVT checks on the
 placed tile, the tile's views from its placed database, the cluster's
 synthesis on them, and `signoff run --early` at both levels. It ends with the
-line `ci: N passed, N failed`. It took 31 minutes with `THREADS=4` on a
-15-core machine shared with a cluster route (16 passed, 0 failed, at
-commit 8057505); later commits change documents, records, the tile's ECO
-stage and its probe, which CI does not call.
+line `ci: N passed, N failed`. It took 32 minutes with `THREADS=4` on a
+15-core machine shared with a cluster run (16 passed, 0 failed, at
+commit ee89146); later commits change documents and records only.
 
 Flow targets, one database per stage under `build/` (a stage runs again only
 when the contents of its inputs change):
