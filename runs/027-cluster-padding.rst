@@ -116,3 +116,26 @@ store in two dimensions (a wider east strip, or the store beside the
 south strip's logic) and a global-route probe of that region's vertical
 demand; a different store structure would be an architecture change with
 its own review.
+
+Run cluster-014: the signed-off tile's views
+--------------------------------------------
+
+The same flow (commit ee89146; padding as in cluster-013) with the views of
+run tile-019 (``build/cgra_tile/views``, the flow's default), ``make
+cluster-cts CLUSTER_THREADS=8``: synthesis 137 s, floorplan 17 s, placement
+820 s, scan 27 s, trees 1,144 s, repair 823 s, reports 261 s.
+
+- Placement: -42.6 ps, TNS -119.4 ps, 15 endpoints at SS (placement
+  parasitics); strip utilisation 35.5 %.
+- Clock stage: setup -155.0 ps, TNS -1,038.5 ps, 20 endpoints at SS; hold
+  +4.8 ps at FF. Tile clk pins 582.1 ps mean at SS, 9.1 ps skew (9.3 ps at
+  FF); the tile view's clock-to-register latency 222.8 ps; top registers
+  753.0 to 852.5 ps (99.4 ps spread) at SS, 90.5 ps at FF; tiles'
+  registers 11.4 ps after the top's mean at SS.
+- Worst endpoints at SS: ``u_tile_r3c1/cfg_we`` -155.0 ps, ``u_scol``'s
+  gate enable -139.1 ps and ``read_q`` -97.0 to -121.7 ps,
+  ``u_tile_r3c3/scan_in[0]`` -89.5 ps, sequencer fetch -5.2 to -11.8 ps:
+  the same paths as with the clock-treed tile's views, within a few ps.
+
+Not routed in this session; ``build/cgra_cluster/route/`` still holds run
+cluster-013's first pass.

@@ -107,20 +107,20 @@ Figures (ps)
   path in each (``u_fetch.u_context.g_entry[15].u_word.word[7]`` to
   ``b_stall``'s ``SI``). The clock at the tile pins comes later and slower
   up each spine in this estimate.
-- With the signed-off tile's Liberty the top view reads ``cfg_we`` to tile
-  r3c1 at +78.9 ps at SS, where the clock stage, with the clock-treed
-  tile's views, read -152.2 ps; the worst setup of the top view is now in
-  the sequencer (``u_seq/u_store`` to ``u_seq/u_fetch/address[2]``,
-  -84.2 ps).
+- The top view reads ``cfg_we`` to tile r3c1 at +78.9 ps at SS, where the
+  clock stage read -152.2 ps. The difference is the estimate's clock, not
+  the tile's views: run cluster-014's clock stage, with the signed-off
+  tile's views, reads the same path at -155.0 ps. The top view's worst
+  setup is in the sequencer (``u_seq/u_store`` to
+  ``u_seq/u_fetch/address[2]``, -84.2 ps).
 
 What follows
 ------------
 
 - The flat estimate of a top with its tree needs the clock stage's clock
   RC and trunk delays before its hold figures mean anything.
-- The cluster's stages should read the signed-off tile's views: the
-  clock-treed tile's views put its input budgets about 230 ps off on
-  ``cfg_we``.
+- The cluster's stages read the signed-off tile's views from run
+  cluster-014 on.
 - Flat timing on both levels' final netlists and SPEF still waits for the
   cluster's route.
 

@@ -40,3 +40,4 @@ cluster-013,cgra_cluster,08dd82d,cts,-152.2,-1006.0,5.0,,,,027-cluster-padding.r
 cluster-013,cgra_cluster,08dd82d,global-route,-121.7,,-102.6,0,,,027-cluster-padding.rst
 flat-002,flat,4527135,flat-estimate,-84.2,-12643.1,-169.8,,,,028-flat-final-tile.rst
 cluster-013,cgra_cluster,08dd82d,route-first-pass-3-iterations,,,,0,10421,,027-cluster-padding.rst
+cluster-014,cgra_cluster,ee89146,cts,-155.0,-1038.5,4.8,,,,027-cluster-padding.rst

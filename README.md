@@ -35,7 +35,7 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 | compute clock, tile | 1.0172 ns at SS | setup WNS +21.3 ps at SS, +101.6 ps at TT, +139.2 ps at FF in both modes (sign-off PASS) | tile-019 |
 | hold, tile | >= 0 at SS, TT, FF | +10.3 / +5.6 / +1.3 ps at SS / TT / FF (sign-off); -2.2 ps at FF before 194 launch registers went from LVT to RVT | tile-019 |
 | tile routing | no marker | no router or DRC marker in sign-off; no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads, tile-017); the ECO changes no wire | tile-017, tile-019 |
-| compute clock, cluster | 1.0172 ns at SS | placed at density 0.45 with legalisation padding: WNS -18.7 ps, TNS -161.0 ps; after the clock stage -152.2 ps, TNS -1,006.0 ps, hold +5.0 ps at FF; global route -121.7 ps, hold -102.6 ps (estimates, clock-treed tile's views, cluster-013). With the signed-off tile's views the worst tile input, `cfg_we` of r3c1, reads +78.9 ps against -152.2 ps (top view of flat-002, estimate) | cluster-013, flat-002 |
+| compute clock, cluster | 1.0172 ns at SS | placed at density 0.45 with legalisation padding: WNS -18.7 ps, TNS -161.0 ps; after the clock stage -152.2 ps, TNS -1,006.0 ps, hold +5.0 ps at FF; global route -121.7 ps, hold -102.6 ps (estimates, clock-treed tile's views, cluster-013). With the signed-off tile's views: placed -42.6 ps, TNS -119.4 ps; clock stage -155.0 ps, TNS -1,038.5 ps, hold +4.8 ps at FF (cluster-014) | cluster-013, cluster-014 |
 | cluster routing | no marker | 10,421 markers after three detailed-routing iterations, 9,400 in the east strip around the sequencer's program store (cluster-011: 11,717 after two) | cluster-013 |
 | cluster register tree | | top registers 814.6 to 950.9 ps at SS (136.3 ps spread), 85.1 ps at FF; tile clk pins 10.3 ps skew at SS (placement parasitics, estimate; cluster-011: 93.9 and 80.4 ps) | cluster-013 |
 | throughput | <= 2.0 cycles per RE | 1.930 over 8 RBs, each with a new channel (RTL bench, plain workload; model 1.930) | bench `case=workload` at 25e4211 |
@@ -187,13 +187,12 @@ Open:
   feed points, power on the workload and the whole `signoff` run of the
   cluster follow the route.
 - Cluster timing after the clock stage: -152.2 ps at SS (run cluster-013,
-  clock-treed tile's views). Worst: `cfg_we` to tile r3c1 (-152.2 ps; with
-  the signed-off tile's views +78.9 ps, flat-002's top view), `u_scol`'s
+  clock-treed tile's views; -155.0 ps with the signed-off tile's views,
+  run cluster-014). Worst: `cfg_we` to tile r3c1 (-152.2 ps), `u_scol`'s
   output gate enable and read pointer from `m_axis_tready` (-125.7 and
   -100.2 ps: 410 ps of input budget, then a clock gate 270 ps early in the
-  tree), the tile chains' scan input to r3c3 (-84.8 ps). The cluster's
-  stages still read the clock-treed tile's views, and repair hold at FF
-  only.
+  tree), the tile chains' scan input to r3c3 (-84.8 ps). The clock stage
+  repairs hold at FF only.
 - Flat timing: run flat-002 (signed-off tile, clock-treed top, estimate)
   reads hold misses at the top and across the levels at SS and FF (worst
   -169.8 ps at FF) and, inside the copies, hold at SS from +19.1 ps in row
