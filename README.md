@@ -121,7 +121,9 @@ tile-017 by the routing stage of commit ac0c614; ECO of commit 44eca24,
 final stage and GDS of commit 7b1d5f4; sign-off PASS) and cluster-011
 (placement of commit 8d11aa7, routing of commit 2909d3e), cluster-012 and
 cluster-013 (placement, clock stage and a three-iteration routing pass of
-commit 08dd82d), flat-002 (flat timing of commit 4527135, estimate). The project's own open items and
+commit 08dd82d), cluster-014 (the same to the clock stage with the
+signed-off tile's views, commit ee89146), flat-002 (flat timing of commit
+4527135, estimate). The project's own open items and
 the sign-off items that fail are listed with their reasons in
 `signoff/pending`.
 
