@@ -125,7 +125,8 @@ Figures of that run (``report.json``, recorded in ``runs/signoff.csv``):
 - Utilisation 61.84 %, 23,413 placed cells, cell area 3,505.8 um2, SLVT 0
   (5,665 LVT, 17,748 RVT cells by the final stage's census).
 - Die 77.76 x 77.76 um, core 75.6 x 75.6 um.
-- IR drop 0.221 % (1.39 mV), both rails alike in the flow's own report.
+- IR drop 0.221 % (1.39 mV, sign-off's figure); the flow's final-stage
+  report reads 0.83 % on VDD and on VSS alike, with its own feed model.
 - Power 8.12 mW at SS on the bench workload (leakage 0.17 mW, clock
   1.49 mW).
 - Clock insertion 240.6 ps SS / 177.6 ps TT / 141.8 ps FF, skew 62.2 ps,
