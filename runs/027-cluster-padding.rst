@@ -137,5 +137,5 @@ cluster-cts CLUSTER_THREADS=8``: synthesis 137 s, floorplan 17 s, placement
   ``u_tile_r3c3/scan_in[0]`` -89.5 ps, sequencer fetch -5.2 to -11.8 ps:
   the same paths as with the clock-treed tile's views, within a few ps.
 
-Not routed in this session; ``build/cgra_cluster/route/`` still holds run
+Not routed; ``build/cgra_cluster/route/`` still holds run
 cluster-013's first pass.
