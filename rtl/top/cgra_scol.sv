@@ -24,9 +24,13 @@ module cgra_scol (
   logic [3:0]              read_q;
   logic [4:0]              count_q;
   logic                    load;
+  logic                    drain;
   logic                    out_valid_q;
+  logic                    skid_valid_q;
   logic [128:0]            out_q;
+  logic [128:0]            skid_q;
   logic                    out_clk;
+  logic                    skid_clk;
   logic [DEPTH-1:0]        read_select;
   logic [128:0]            head_beat;
 
@@ -50,8 +54,14 @@ module cgra_scol (
     assign beat_q[i] = beat;
   end
 
-  // the output register takes the next beat when it is empty or taken
-  assign load = count_q != 5'd0 && (!out_valid_q || m_axis_tready);
+  // Output register and skid register. m_axis_tready reaches only these two stages: the FIFO's read
+  // side and the clock gates' enables come from registers. With the port's 410 ps outside budget, the
+  // pin into the output register's clock gate missed by 139.1 ps and into the read pointer by
+  // 121.7 ps at SS (run cluster-014, clock stage).
+  // A beat leaves the FIFO when the skid register is empty; it goes to the output register when that
+  // is empty or taken (drain), else to the skid register.
+  assign load = count_q != 5'd0 && !skid_valid_q;
+  assign drain = !out_valid_q || m_axis_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,6 +69,7 @@ module cgra_scol (
       read_q <= '0;
       count_q <= '0;
       out_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
     end else begin
       if (collect) begin
         write_q <= write_q + 4'd1;
@@ -67,10 +78,11 @@ module cgra_scol (
         read_q <= read_q + 4'd1;
       end
       count_q <= count_q + 5'(collect) - 5'(load);
-      if (load) begin
-        out_valid_q <= 1'b1;
-      end else if (m_axis_tready) begin
-        out_valid_q <= 1'b0;
+      if (drain) begin
+        out_valid_q <= skid_valid_q || load;
+        skid_valid_q <= 1'b0;
+      end else if (load) begin
+        skid_valid_q <= 1'b1;
       end
       // The pin clears valid at once, two cycles ahead of the unit reset
       if (!port_rst_n) begin
@@ -79,11 +91,20 @@ module cgra_scol (
     end
   end
 
+  // The output register's gate opens on registered terms only; m_axis_tready selects inside it.
   cgra_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (skid_valid_q || load),
+    .test_mode (test_mode),
+    .gated_clk (out_clk)
+  );
+
+  // The skid register takes every beat that leaves the FIFO; skid_valid_q says whether it holds one.
+  cgra_clock_gate u_skid_gate (
     .clk       (clk),
     .enable    (load),
     .test_mode (test_mode),
-    .gated_clk (out_clk)
+    .gated_clk (skid_clk)
   );
 
   // the head beat as a one-hot AND-OR, fewer cells than a mux tree
@@ -100,7 +121,13 @@ module cgra_scol (
   end
 
   always_ff @(posedge out_clk) begin
-    out_q <= head_beat;
+    if (drain) begin
+      out_q <= skid_valid_q ? skid_q : head_beat;
+    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= head_beat;
   end
 
   assign m_axis_tdata = out_q[127:0];
