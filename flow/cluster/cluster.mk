@@ -32,11 +32,13 @@ cluster-floorplan: cluster-synth
 	    -- $(CLUSTER_ENV) CLUSTER_NETLIST=$(CLUSTER_BUILD)/synth/cgra_cluster.v $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/floorplan.tcl
 
 # Placement, then its reports and picture; the picture needs the GUI's renderer, offscreen.
+# CLUSTER_PLACE_DENSITY is the global placer's target density in the strips.
+CLUSTER_PLACE_DENSITY ?= 0.45
 cluster-place: cluster-floorplan
 	$(CLUSTER_STAGE) cluster-place --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/floorplan/cgra_cluster.odb $(CLUSTER_SETUP) $(CLUSTER_FLOW)/place.tcl $(CLUSTER_FLOW)/route_resources.tcl $(CLUSTER_FLOW)/tile_nets.tcl flow/common/scan_swap.tcl \
 	    --out $(CLUSTER_BUILD)/place/cgra_cluster.odb \
-	    -- $(CLUSTER_ENV) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/place.tcl
+	    -- $(CLUSTER_ENV) CLUSTER_PLACE_DENSITY=$(CLUSTER_PLACE_DENSITY) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/place.tcl
 	$(CLUSTER_STAGE) cluster-place-reports --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/place/cgra_cluster.odb $(CLUSTER_SETUP) \
 	        $(addprefix $(CLUSTER_FLOW)/,place_report.tcl keepout.tcl image.tcl) \

@@ -8,7 +8,13 @@ set tile_grid_y 2.16
 
 # Strips and margins (um)
 set south_strip 25.0
-set east_strip 45.0
+# East strip: 90 um. At 45 um the sequencer (14,251 cells, most of them its 128 x 48 program store and
+# its read selection) lay 45 um wide and about 200 um tall, and after three detailed-routing
+# iterations 9,400 of the 10,421 markers lay there, M2 and M3 end-of-line, spacing and shorts
+# (run cluster-013). At 90 um it places as a block about 80 x 120 um with room to the north, the
+# global route's wire length falls 4 % (903,349 to 866,345 um, probes on the placements of
+# cluster-014 and of this width), and the die stays within the aspect limit (430 x 367 um, 1.17).
+set east_strip 90.0
 set edge_margin 4.32
 set macro_halo 1.08
 set sram_halo 2.16

@@ -44,7 +44,8 @@ global_connect
 # its routability mode reads held-back resources (route_resources.tcl).
 source $flow_dir/route_resources.tcl
 hold_back_routing $cluster_placement_adjustments
-set placement_density 0.45
+# CLUSTER_PLACE_DENSITY (cluster.mk) sets the target; the wide east strip leaves room below 0.45.
+set placement_density $::env(CLUSTER_PLACE_DENSITY)
 set_placement_padding -global -left $legalisation_padding -right $legalisation_padding
 global_placement -timing_driven -routability_driven -density $placement_density \
   -pad_left $legalisation_padding -pad_right $legalisation_padding
