@@ -231,10 +231,16 @@ Output FIFO
 ``cgra_scol`` writes the four words of ``lnk_e_o`` of tiles r0c3 to r3c3 and the
 step's ``last`` bit into one of 16 beats (one clock gate per beat) at the end
 of the collect cycle. An output register behind the FIFO drives
-``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tvalid``; it loads the next
-beat when it is empty or taken, so ``m_axis_tvalid`` never falls without a
-transfer. The stall decision reads the count of the 16 beats; the output
-register is not counted.
+``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tvalid``, with a skid register
+beside it. A beat leaves the FIFO when the skid register is empty; it goes to
+the output register when that is empty or taken, else to the skid register,
+and the skid register's beat follows into the output register when that
+drains. ``m_axis_tvalid`` never falls without a transfer. ``m_axis_tready``
+reaches only the output and skid registers: the FIFO's read side and the
+clock gates' enables come from registers, since the port's outside budget
+(410 ps) left too little of the cycle for the read pointer and a clock gate's
+enable (run cluster-014). The stall decision reads the count of the 16 beats;
+the output and skid registers are not counted.
 
 Pilot memories
 --------------

@@ -97,6 +97,9 @@ if {$repair && ($setup_before < 0 || $hold_before < $hold_margin)} {
   set masters_before [instance_masters]
   set places_before [net_pin_places]
   global_route -start_incremental
+  # Slew and capacitance first: on the three-iteration route of run cluster-013 (its SPEF, SS), gates
+  # sized for placement estimates drove routed loads at up to 348 ps slew (an AND3x1 into 22 fF).
+  repair_design -verbose
   repair_timing -setup -hold -hold_margin $hold_margin -verbose
   legalise_new_cells $masters_before $displacement_limit
   set unrouted [unroute_changed_nets $places_before]
