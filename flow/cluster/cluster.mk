@@ -129,6 +129,7 @@ CLUSTER_ROUTE_SETUP := $(CLUSTER_BUILD)/platform.tcl $(CLUSTER_SDC) $(CLUSTER_FL
 cluster-route: cluster-cts
 	$(CLUSTER_STAGE) cluster-route --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/cts/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route.tcl $(CLUSTER_FLOW)/route_resources.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
+	        flow/common/eco.tcl flow/common/reroute.tcl \
 	        $(CLUSTER_FLOW)/keepout.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/route/cgra_cluster.odb \
 	    -- $(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route.tcl

@@ -7,6 +7,8 @@ source $flow_dir/geometry.tcl
 source $flow_dir/keepout.tcl
 source $flow_dir/eco.tcl
 source $project_dir/flow/common/load.tcl
+source $project_dir/flow/common/eco.tcl
+source $project_dir/flow/common/reroute.tcl
 set out_dir $::env(CLUSTER_BUILD)/route
 file mkdir $out_dir/reports
 
@@ -51,16 +53,24 @@ report_worst_slack -min
 # (as the tile's first pass did): the uncapped route of run cluster-008 had no result after 80 min.
 set drc_report $out_dir/reports/drc.rpt
 file delete $drc_report
-set route_options {}
+# Otherwise the router runs at most route_iterations iterations, and the markers left then go by
+# rip-up and reroute of the nets that they name (flow/common/reroute.tcl), in capped rounds: the
+# tile converged in nine iterations (run tile-017), and an uncapped run gives no figure until it ends.
+set route_iterations 16
+set clean_rounds 4
+set round_iterations 6
 set first_pass [expr {[info exists ::env(CLUSTER_ROUTE_ITERATIONS)] && $::env(CLUSTER_ROUTE_ITERATIONS) ne ""}]
-if {$first_pass} {
-  lappend route_options -droute_end_iter [expr {$::env(CLUSTER_ROUTE_ITERATIONS) - 1}]
-}
-detailed_route -output_drc $drc_report -verbose 1 {*}$route_options
+set route_cap [expr {$first_pass ? $::env(CLUSTER_ROUTE_ITERATIONS) : $route_iterations}]
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter [expr {$route_cap - 1}]
 # Keep the route before any check: run cluster-010 lost 100 min of routing to a failed count check
 write_db $out_dir/cgra_cluster_detailed.odb
 set markers [route_markers $drc_report $first_pass]
-puts "route: $markers markers after detailed route"
+puts "route: $markers markers after $route_cap detailed-routing iterations at most"
+if {$markers > 0 && !$first_pass} {
+  lassign [reroute_marked_nets $drc_report $clean_rounds $round_iterations] markers drc_report
+  puts "route: $markers markers after rip-up and reroute, see $drc_report"
+  write_db $out_dir/cgra_cluster_detailed.odb
+}
 if {$markers > 0 && $first_pass} {
   puts "route: first pass of $::env(CLUSTER_ROUTE_ITERATIONS) iterations keeps $markers markers"
   write_db $out_dir/cgra_cluster_first_pass.odb
@@ -107,10 +117,15 @@ if {$repair && ($setup_before < 0 || $hold_before < $hold_margin)} {
   puts "route: repair touched $unrouted nets, routed again"
   file delete $drc_report
   # A first pass gives the repair's route one iteration: it keeps the first route's markers anyway
-  set repair_route_options [expr {$first_pass ? {-droute_end_iter 0} : {}}]
-  detailed_route -output_drc $drc_report -verbose 1 {*}$repair_route_options
+  set repair_iterations [expr {$first_pass ? 1 : $route_iterations}]
+  # An incremental route on a routed block can stop on DRT-1231 at a pin it did not touch (run tile-018)
+  detailed_route_past_lost_access [list -output_drc $drc_report -verbose 1 -droute_end_iter [expr {$repair_iterations - 1}]]
   set markers [route_markers $drc_report $first_pass]
   puts "route: $markers markers after the repair's detailed route"
+  if {$markers > 0 && !$first_pass} {
+    lassign [reroute_marked_nets $drc_report $clean_rounds $round_iterations] markers drc_report
+    puts "route: $markers markers after the repair's rip-up and reroute, see $drc_report"
+  }
   if {$markers > 0 && !$first_pass} {
     write_db $out_dir/cgra_cluster_failed.odb
     error "route: $markers markers remain after the repair, see $drc_report"
