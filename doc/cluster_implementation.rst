@@ -222,9 +222,9 @@ in R0, so that every link pin faces its neighbour's mirror pin across a
 channel. A south strip runs under the array along the whole die, and an east
 strip runs up the array's east side to the keep-out in the north-east corner.
 The top's own cells are placed in the strips only. The outline follows from
-the tile's abstract (75.6 x 75.6 um, views of run tile-005) and
+the tile's abstract (77.76 x 77.76 um, views of run tile-019) and
 the sizes below. Each size is the floorplan stage's own and is written to
-``floorplan/reports/floorplan.rpt``; the values are those of run cluster-003.
+``floorplan/reports/floorplan.rpt``; the values are those of run cluster-015.
 
 .. list-table::
    :header-rows: 1
@@ -234,11 +234,11 @@ the sizes below. Each size is the floorplan stage's own and is written to
      - value
      - derivation
    * - tile pitch, x
-     - 83.808 um
+     - 85.968 um
      - tile + 8 um, rounded up to 0.432 um, a whole number of sites
        (0.054 um) and of M1, M3 (0.036 um) and M5 (0.048 um) tracks
    * - tile pitch, y
-     - 84.240 um
+     - 86.400 um
      - tile + 8 um, rounded up to 2.16 um, a whole number of rows (0.27 um)
        and M4 tracks (0.048 um)
    * - channels
@@ -252,23 +252,24 @@ the sizes below. Each size is the floorplan stage's own and is written to
      - 25.920 um
      - 25 um rounded up to 2.16 um
    * - east strip
-     - 45.360 um
-     - 45 um rounded up to 0.432 um
+     - 90.288 um
+     - 90 um rounded up to 0.432 um; at 45 um the sequencer lay 200 um tall
+       and kept 9,400 of the 10,421 routing markers of run cluster-013
    * - die
-     - 376.704 x 358.560 um
-     - margin, array and strip in each axis; aspect 1.051 (limit 1.3)
+     - 430.272 x 367.200 um
+     - margin, array and strip in each axis; aspect 1.172 (limit 1.3)
    * - core
      - die less 1.08 um a side
      - keeps every rail inside the die
    * - keep-out
      - 40 x 40 um
-     - the die's north-east corner, x from 336.704 um, y from 318.560 um
+     - the die's north-east corner, x from 390.272 um, y from 327.200 um
 
 The two pilot SRAMs stand at the east strip's south end, flush with the
 core's east edge, in R0, so that their pins (all on the west edge, M4) face
 the array: ``u_pilot0`` at y = 2.16 um and ``u_pilot1`` at y = 47.52 um, which
-leaves 27 um of rows between the array's east edge and the SRAMs' pins for
-the read path and the pilot memories' hold buffers.
+leaves 72 um of rows between the array's east edge and the SRAMs' pins for
+the read path, the pilot memories' hold buffers and the sequencer.
 
 Rows exist only in the strips and margins. The floorplan cuts them 1.08 um
 clear of the array (which blocks the channels), 2.16 um clear of the SRAMs,
