@@ -22,8 +22,10 @@ proc hold_back_routing {adjustments} {
 # The placer's routability mode reads half the tile's figures; on the spread placement of run
 # cluster-011 it found nothing to inflate.
 set cluster_placement_adjustments {M2 0.30 M3 0.20 M4 0.10 M5 0.10}
-# The global router holds back less: with the placer's figures the global route of run
-# cluster-011's clock-treed design had 1,210 overflow after two congestion iterations (vertical,
-# the sequencer's nets in the east strip 120 to 240 um up) and had not converged after 19 (about
-# 35 min); with these it converged after 8 (probes on the same database).
-set cluster_routing_adjustments {M2 0.20 M3 0.10 M4 0.05 M5 0.05}
+# The global router holds back the tile's figures, which its detailed routing converged with
+# (run tile-017). On the 45 um east strip they overflowed 16,203 edges after three congestion
+# iterations, in the sequencer's region and over column 3 beside it (probe on run cluster-014's
+# clock stage), and with less held back (M2 0.20, M3 0.10, M4 and M5 0.05) the detailed router
+# left 9,400 markers there after three iterations (run cluster-013). On the 90 um strip they route
+# with no overflow (probes on the trees of runs cluster-015 and cluster-016).
+set cluster_routing_adjustments {M2 0.55 M3 0.45 M4 0.15 M5 0.15}
