@@ -44,7 +44,7 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 | top cells | planned 28,000 (ceiling) | 26,110 (Yosys, tiles and SRAMs as black boxes, estimate) | top RTL synthesis |
 | tile utilisation | 60 % | 61.84 % routed (sign-off figure) | tile-019 |
 | SLVT share | <= 32 % per level | tile 0 % routed (5,665 LVT, 17,748 RVT cells); cluster 0 % placed | tile-019, cluster-005, `scripts/check_slvt.py` |
-| die aspect | <= 1.3 | 1.049 (385.344 x 367.200 um) | cluster-009 |
+| die aspect | <= 1.3 | 1.172 (430.272 x 367.200 um, 90 um east strip) | cluster-015 |
 | tile die, core | | 77.76 x 77.76 um, core 75.6 x 75.6 um (sign-off) | tile-019 |
 | channels between tiles | <= 10 um | 8.208 and 8.640 um, no cell inside | cluster-003, `scripts/check_channels.py` |
 | north-east keep-out 40 x 40 um | empty on every layer | empty in the placed database | cluster-003, `scripts/check_keepout.sh` |
@@ -128,7 +128,12 @@ the sign-off items that fail are listed with their reasons in
 `signoff/pending`.
 
 RTL freeze: commit 25e4211 (tile and cluster RTL). Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Changes since the freeze:
+commit a01ce1b (`cgra_scol`: `m_axis_tready` reaches only the output and
+skid registers; reason: run cluster-014's clock-stage report, -139.1 ps from
+the port into the output register's clock gate and -121.7 ps into the read
+pointer; cluster bench passes at 1.93 cycles per RE, coverage 99.7 % lines
+and 99.6 % branches, mutants 100 % and control mutants 95 %).
 
 Closed:
 - Specification, interface and review table; reference model with unit
