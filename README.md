@@ -8,7 +8,7 @@ distribution and collection, and an APB3 register block. It targets ASAP7 at
 983.04 MHz (SS, 0.63 V, 100 C; hold also at FF). The tile is hardened once
 and placed sixteen times.
 
-![Placed cluster, run cluster-013: sixteen tiles, the pilot SRAMs in the east strip, the sequencer spread up the east strip, the rest of the top's logic in the south strip](runs/cluster-013-place.png)
+![Placed cluster, run cluster-015: sixteen tiles, the 90 um east strip with the pilot SRAMs, the sequencer (green) and the stream collection (cyan), the rest of the top's logic in the south strip](runs/cluster-015-place.png)
 
 ![Signed-off tile, run tile-019: 75.6 x 75.6 um core, routed without a marker, M5 stripes at a 5.4 um pitch](runs/tile-019-final.png)
 
@@ -18,11 +18,12 @@ exist at full size. The tile's whole `signoff` run passes: SIGNOFF PASS,
 26 checks (run tile-019: routing converged in nine detailed-routing
 iterations, hold repaired by swapping 194 launch registers from LVT to RVT
 with no new cell and no routing, GDS written from a DEF with one statement
-per wire segment). The cluster has been rebuilt with its strips' cells
-legalised with the tile's one-site padding and routed for three
-detailed-routing iterations (run cluster-013: 10,421 markers, 9,400 around
-the sequencer's program store); its converged route, final files, whole
-`signoff` run and flat timing on final data are still to come.
+per wire segment). The cluster, rebuilt with a 90 um east strip, routes
+without a marker: eight detailed-routing iterations (run cluster-015,
+17,841 markers after the first, none after the eighth, 1 h 16 min on 14
+threads), where the 45 um strip had kept 10,421 after three (run
+cluster-013). Its timing after routing, final files, whole `signoff` run
+and flat timing on final data are still to come.
 
 ## Targets and measured results
 
@@ -36,7 +37,7 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 | hold, tile | >= 0 at SS, TT, FF | +10.3 / +5.6 / +1.3 ps at SS / TT / FF (sign-off); -2.2 ps at FF before 194 launch registers went from LVT to RVT | tile-019 |
 | tile routing | no marker | no router or DRC marker in sign-off; no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads, tile-017); the ECO changes no wire | tile-017, tile-019 |
 | compute clock, cluster | 1.0172 ns at SS | placed at density 0.45 with legalisation padding: WNS -18.7 ps, TNS -161.0 ps; after the clock stage -152.2 ps, TNS -1,006.0 ps, hold +5.0 ps at FF; global route -121.7 ps, hold -102.6 ps (estimates, clock-treed tile's views, cluster-013). With the signed-off tile's views: placed -42.6 ps, TNS -119.4 ps; clock stage -155.0 ps, TNS -1,038.5 ps, hold +4.8 ps at FF (cluster-014) | cluster-013, cluster-014 |
-| cluster routing | no marker | 10,421 markers after three detailed-routing iterations, 9,400 in the east strip around the sequencer's program store (cluster-011: 11,717 after two) | cluster-013 |
+| cluster routing | no marker | no marker after eight detailed-routing iterations (17,841 / 2,236 / 1,396 / 47 / 4 / 3 / 3 / 0), 90 um east strip; global route with the tile's held-back figures, no overflow (cluster-015). The 45 um strip kept 10,421 after three, 9,400 around the sequencer's program store (cluster-013) | cluster-015 |
 | cluster register tree | | top registers 814.6 to 950.9 ps at SS (136.3 ps spread), 85.1 ps at FF; tile clk pins 10.3 ps skew at SS (placement parasitics, estimate; cluster-011: 93.9 and 80.4 ps) | cluster-013 |
 | throughput | <= 2.0 cycles per RE | 1.930 over 8 RBs, each with a new channel (RTL bench, plain workload; model 1.930) | bench `case=workload` at 25e4211 |
 | 4x4 back-substitution cycles | equal to the model | 110 on the RTL, 110 in the model | bench `case=backsub` at 25e4211 |
