@@ -54,8 +54,15 @@ of one of its inputs changed (``flow/common/stage.py``; stamps in
        (``cts.tcl``, ``trunk.tcl``, ``clock_report.tcl``)
    * - ``cluster-route``
      - ``route/cgra_cluster.odb``, ``route/reports/``
-     - global and detailed routing, fill, repair on extracted parasitics
-       (``route.tcl``, ``eco.tcl``)
+     - global and detailed routing, capped at 16 iterations, then rip-up and
+       reroute of the marked nets (``route.tcl``)
+   * - ``cluster-eco``
+     - ``eco/cgra_cluster.odb``, ``eco/reports/``
+     - repair on extracted parasitics in up to two rounds, the touched nets
+       routed again, then fill (``route_eco.tcl``, ``eco.tcl``); in a process
+       of its own, since removing the fillers for a repair in the routing
+       stage's process took over 25 min in the router's callbacks (run
+       cluster-015)
    * - ``cluster-final``
      - ``final/`` (database, DEF, netlist, SPEF, GDS), ``final/reports/``
      - final files, GDS merge, clock figures and pictures (``final.tcl``,
@@ -727,9 +734,9 @@ about 80 minutes on 4 threads, with no routed database.
 
 For a first pass, ``CLUSTER_ROUTE_ITERATIONS=n`` caps the detailed router at
 n iterations and keeps its markers (the database is written, and the stage
-reports the count), and ``CLUSTER_ROUTE_REPAIR=0`` leaves out the repair on
-extracted parasitics, whose detailed route would work through every marked
-region again. ``CLUSTER_ROUTE_THREADS`` sets the stage's threads. Run
+reports the count), and ``CLUSTER_ECO_ROUNDS=0`` leaves out the ECO stage's
+repair on extracted parasitics, whose detailed route would work through
+every marked region again. ``CLUSTER_ROUTE_THREADS`` sets the stage's threads. Run
 cluster-010's first iteration took about 80 minutes on 6 threads, on a
 machine shared with the tile's routing (record *Runs cluster-009 and
 cluster-010*).

@@ -109,19 +109,20 @@ cluster-cts: cluster-scan
 	         REPORT_CORNER=slow $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/port_clock_report.tcl && \
 	         REPORT_CORNER=fast $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/port_clock_report.tcl"
 
-# Global and detailed routing, fill, repair on extracted parasitics with only the touched nets routed again.
+# Global and detailed routing; then (cluster-eco) repair on extracted parasitics with only the touched nets
+# routed again, and fill.
 # CLUSTER_ROUTE_VIEWS gives the tile's Liberty views from routing on (default: those of the clock stage), so
 # that the routed tile's views replace the clock-treed tile's without building the trees again.
 # CLUSTER_ROUTE_ITERATIONS caps the detailed router for a first pass that keeps its markers;
-# CLUSTER_ROUTE_REPAIR=0 leaves out the repair on extracted parasitics in such a pass.
+# CLUSTER_ECO_ROUNDS=0 leaves out the repair (report only).
 .PHONY: cluster-route cluster-final
 
 CLUSTER_ROUTE_VIEWS ?= $(CLUSTER_TIMING_VIEWS)
 CLUSTER_ROUTE_ITERATIONS ?=
-CLUSTER_ROUTE_REPAIR ?= 1
+CLUSTER_ECO_ROUNDS ?= 2
 CLUSTER_ROUTE_ENV := env CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) OMP_NUM_THREADS=$(CLUSTER_ROUTE_THREADS) \
-    CLUSTER_TIMING_VIEWS=$(CLUSTER_ROUTE_VIEWS) CLUSTER_ROUTE_ITERATIONS=$(CLUSTER_ROUTE_ITERATIONS) \
-    CLUSTER_ROUTE_REPAIR=$(CLUSTER_ROUTE_REPAIR)
+    CLUSTER_TIMING_VIEWS=$(CLUSTER_ROUTE_VIEWS) CLUSTER_ROUTE_ITERATIONS=$(CLUSTER_ROUTE_ITERATIONS)
+CLUSTER_ECO_ENV := $(CLUSTER_ROUTE_ENV) CLUSTER_ECO_ROUNDS=$(CLUSTER_ECO_ROUNDS)
 CLUSTER_ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(CLUSTER_ROUTE_THREADS) -exit
 CLUSTER_ROUTE_SETUP := $(CLUSTER_BUILD)/platform.tcl $(CLUSTER_SDC) $(CLUSTER_FLOW)/corners.tcl $(CLUSTER_FLOW)/geometry.tcl \
     $(addprefix $(CLUSTER_ROUTE_VIEWS)/,cgra_tile_ss.lib cgra_tile_ff.lib)
@@ -134,13 +135,23 @@ cluster-route: cluster-cts
 	    --out $(CLUSTER_BUILD)/route/cgra_cluster.odb \
 	    -- $(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route.tcl
 
+# Repair on extracted parasitics with the touched nets routed again, then fill
+.PHONY: cluster-eco
+cluster-eco: cluster-route
+	$(CLUSTER_STAGE) cluster-eco --build $(CLUSTER_BUILD) \
+	    --in $(CLUSTER_BUILD)/route/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route_eco.tcl $(CLUSTER_FLOW)/eco.tcl \
+	        $(CLUSTER_FLOW)/keepout.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl flow/common/reports.tcl \
+	        flow/common/load.tcl \
+	    --out $(CLUSTER_BUILD)/eco/cgra_cluster.odb \
+	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route_eco.tcl
+
 # Final database, DEF, netlist, SPEF per corner, GDS with the tile's and the kit's layouts, clock figures
 # from the extracted parasitics, and the pictures of placement, clock tree and routing
 CLUSTER_TILE_GDS ?= build/cgra_tile/6_final.gds
 
-cluster-final: cluster-route
+cluster-final: cluster-eco
 	$(CLUSTER_STAGE) cluster-final --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/route/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
+	    --in $(CLUSTER_BUILD)/eco/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
 	        $(CLUSTER_FLOW)/gds.sh $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/stage_image.tcl \
 	        flow/common/load.tcl scripts/check_keepout_gds.py scripts/def_split_wires.py \
 	    --out $(addprefix $(CLUSTER_BUILD)/final/,cgra_cluster.odb cgra_cluster.def cgra_cluster.v cgra_cluster_slow.spef \

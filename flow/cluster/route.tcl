@@ -79,62 +79,9 @@ if {$markers > 0 && $first_pass} {
   error "route: $markers markers remain, see $drc_report"
 }
 
-# Fill after routing: fillers only, since a decap's metal can break spacing to a routed wire.
-# Both threshold flavours: the clock tree's LVT buffers need LVT fillers beside them (with RVT
-# fillers alone the filler placement stopped on DPL-0050, run cluster-011).
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-# Fillers take every free site: no padding
-set_placement_padding -global -left 0 -right 0
-filler_placement $fillers
-global_connect
-
-# Repair on extracted parasitics, rerouting only the nets that the repair touched
-set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-set corners {slow fast}
-extract_into_corners $rules $out_dir/cgra_cluster.spef $corners
-set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "route: extracted, setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
-set hold_margin 2.0
-set displacement_limit 50
-# CLUSTER_ROUTE_REPAIR = 0 skips the repair for a first pass whose route keeps markers: its detailed
-# route would work through every marked region again (about 100 min an iteration at 5 threads, run cluster-010)
-set repair [expr {![info exists ::env(CLUSTER_ROUTE_REPAIR)] || $::env(CLUSTER_ROUTE_REPAIR) ne "0"}]
-if {!$repair} { puts "route: no repair in this pass (CLUSTER_ROUTE_REPAIR=0)" }
-if {$repair && ($setup_before < 0 || $hold_before < $hold_margin)} {
-  remove_fillers
-  set_placement_padding -global -left $legalisation_padding -right $legalisation_padding
-  set masters_before [instance_masters]
-  set places_before [net_pin_places]
-  global_route -start_incremental
-  # Slew and capacitance first: on the three-iteration route of run cluster-013 (its SPEF, SS), gates
-  # sized for placement estimates drove routed loads at up to 348 ps slew (an AND3x1 into 22 fF).
-  repair_design -verbose
-  repair_timing -setup -hold -hold_margin $hold_margin -verbose
-  legalise_new_cells $masters_before $displacement_limit
-  set unrouted [unroute_changed_nets $places_before]
-  global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
-  puts "route: repair touched $unrouted nets, routed again"
-  file delete $drc_report
-  # A first pass gives the repair's route one iteration: it keeps the first route's markers anyway
-  set repair_iterations [expr {$first_pass ? 1 : $route_iterations}]
-  # An incremental route on a routed block can stop on DRT-1231 at a pin it did not touch (run tile-018)
-  detailed_route_past_lost_access [list -output_drc $drc_report -verbose 1 -droute_end_iter [expr {$repair_iterations - 1}]]
-  set markers [route_markers $drc_report $first_pass]
-  puts "route: $markers markers after the repair's detailed route"
-  if {$markers > 0 && !$first_pass} {
-    lassign [reroute_marked_nets $drc_report $clean_rounds $round_iterations] markers drc_report
-    puts "route: $markers markers after the repair's rip-up and reroute, see $drc_report"
-  }
-  if {$markers > 0 && !$first_pass} {
-    write_db $out_dir/cgra_cluster_failed.odb
-    error "route: $markers markers remain after the repair, see $drc_report"
-  }
-  set_placement_padding -global -left 0 -right 0
-  filler_placement $fillers
-  global_connect
-  extract_into_corners $rules $out_dir/cgra_cluster.spef $corners
-}
+# Fill, extraction and repair follow in the ECO stage (route_eco.tcl), in a process of its own:
+# removing the fillers again for a repair here took over 25 min in the router's callbacks, one
+# instance at a time (run cluster-015, stopped), so the fillers now come after the repair.
 
 # Checks and figures
 check_antennas -report_file $out_dir/reports/antennas.rpt
@@ -144,15 +91,7 @@ if {[dict get $keepout cells] || [dict get $keepout pins] || [dict get $keepout 
   write_db $out_dir/cgra_cluster_failed.odb
   error "route: the keep-out is not empty: $keepout"
 }
-report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end > $out_dir/reports/setup_endpoints.rpt
-report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end > $out_dir/reports/hold_endpoints.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/electrical.rpt
 set summary [open $out_dir/reports/summary.rpt w]
-puts $summary [format "setup_wns_slow_ps_before_repair %.1f" $setup_before]
-puts $summary [format "hold_wns_fast_ps_before_repair %.1f" $hold_before]
-puts $summary [format "setup_wns_slow_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $summary [format "setup_tns_slow_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $summary [format "hold_wns_fast_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $summary "drc_markers $markers"
 puts $summary "keepout $keepout"
 close $summary

@@ -91,7 +91,7 @@ when the contents of its inputs change):
 | `make tile-scan-test`, `tile-scan-selftest` | the tile's chain flush test, and the same on a broken chain (must fail) |
 | `make cluster-synth`, `cluster-floorplan`, `cluster-place` | the cluster's stages to placement |
 | `make cluster-scan`, `cluster-cts` | the cluster's chains and its clock trunk and trees |
-| `make cluster-route`, `cluster-final` | the cluster's routing, ECO, fill, final files and GDS merged with the tile's (not yet run to the end); `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ROUTE_REPAIR=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS` and `CLUSTER_ROUTE_THREADS` set the tile views and threads from routing on |
+| `make cluster-route`, `cluster-eco`, `cluster-final` | the cluster's routing (16 detailed-routing iterations at most, then rip-up and reroute), repair on extracted parasitics and fill, final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS` and `CLUSTER_ROUTE_THREADS` set the tile views and threads from routing on |
 | `make signoff` | both levels to GDS, `signoff run --record` at the tile, then at the cluster, then flat timing and the clock report |
 | `make flat-timing`, `clock-levels` | flat timing across both levels, and the clock report across levels |
 
