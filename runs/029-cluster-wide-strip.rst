@@ -139,3 +139,29 @@ were skipped).
   M3 184,409, M4 193,469, M5 119,569, M6 82,741, M7 316,043 um.
 - Extracted (before the routing repair): setup WNS -116.6 ps at SS, hold
   WNS -54.0 ps at FF.
+
+Scan flush (cluster-015)
+------------------------
+
+``make cluster-scan-test CLUSTER_THREADS=7``: the nine chains of cluster-015's
+scan-inserted netlist with the routed tile's netlist (run tile-019) in all
+sixteen copies: 26,739 shift cycles, 169,264 bits compared, 0 mismatches,
+PASS (Verilator, 198 s of simulation).
+
+Routing stage split
+-------------------
+
+The routing stage of commit cdcc97b went on, after the detailed route, to
+place fillers, extract (setup -116.6 ps at SS, hold -54.0 ps at FF) and
+repair; its repair began by removing the fillers again, and after 25 min it
+was still in the detailed router's callbacks, one instance at a time
+(backtrace: ``dpl::Opendp::removeFillers``, ``dbInst::destroy``,
+``drt::DesignCallBack::inDbITermPostDisconnect``). It was stopped. Commit
+19f8582 ends the routing stage with the routed database and moves repair
+and fill to an ECO stage of their own (``flow/cluster/route_eco.tcl``, as
+the tile's). The routing stage of commit 19f8582 runs the same global and
+detailed route as that of commit cdcc97b on the same inputs; the database
+that cdcc97b's stage wrote right after its detailed route
+(``route/cgra_cluster_detailed.odb``) was taken as the new stage's output,
+with its stamp written for the new stage's inputs, instead of routing again
+for 1 h 20 min. A rebuild from a clean checkout routes it again.
