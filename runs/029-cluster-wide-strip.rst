@@ -165,3 +165,30 @@ that cdcc97b's stage wrote right after its detailed route
 (``route/cgra_cluster_detailed.odb``) was taken as the new stage's output,
 with its stamp written for the new stage's inputs, instead of routing again
 for 1 h 20 min. A rebuild from a clean checkout routes it again.
+
+ECO stage (cluster-015, stopped)
+--------------------------------
+
+``make cluster-eco CLUSTER_THREADS=7 CLUSTER_ROUTE_THREADS=14`` at commit
+19f8582 (log kept beside the run, figures below from it):
+
+- Round 0, extracted: setup WNS -116.6 ps, TNS -5,279.7 ps at SS; hold
+  WNS -54.0 ps, TNS -14,226.7 ps at FF. Worst setup: the sequencer's
+  ``capture_column`` through ``u_prcp`` into ``u_apb_regs/pivot_error_q``
+  (-116.6 ps) and ``u_sdist`` into the column launch registers'
+  ``bc_sample`` (-96.0 ps and less), each with the launch clock 80 ps after
+  the capture clock. Worst hold: broadcast and ``cfg_wdata`` inputs of tile
+  r3c3 (-54.0 ps).
+- Repair: 124 slew violations (37 cells resized, 133 buffers); setup on
+  150 endpoints reached +0.013 ps in the repair's own reckoning (210 cells
+  resized, 165 of them to a faster Vt; 1 cloned); hold on 1,065 endpoints
+  with 1,987 hold buffers, leaving -5.4 ps at ``u_tile_r3c3/scan_in[2]``.
+- Incremental route of the 3,861 changed nets: the router stopped once on
+  DRT-1231 at a program-store flop's SE pin, whose five nets were routed
+  again; then 16 iterations: 9,231 / 892 / 689 / 441 / 438 and 438 eleven
+  times more (47 min). Of the 438 markers, 105 are M2 shorts and 90 M2
+  end-of-line keep-out; they lie at x 360 to 420 um and y 40 to 140 um,
+  between the sequencer and the SRAMs' pins, where the hold buffers of the
+  SRAM inputs stand, and 335 name a sequencer net.
+- The first rip-up round's first iteration left 3,646 markers (17 min).
+  The stage was stopped there, with no ECO database, to land the work.

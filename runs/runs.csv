@@ -41,3 +41,10 @@ cluster-013,cgra_cluster,08dd82d,global-route,-121.7,,-102.6,0,,,027-cluster-pad
 flat-002,flat,4527135,flat-estimate,-84.2,-12643.1,-169.8,,,,028-flat-final-tile.rst
 cluster-013,cgra_cluster,08dd82d,route-first-pass-3-iterations,,,,0,10421,,027-cluster-padding.rst
 cluster-014,cgra_cluster,ee89146,cts,-155.0,-1038.5,4.8,,,,027-cluster-padding.rst
+cluster-015,cgra_cluster,a01ce1b,place,-315.4,-364.9,,,,,029-cluster-wide-strip.rst
+cluster-016,cgra_cluster,a01ce1b,place,-35.7,-316.0,,,,,029-cluster-wide-strip.rst
+cluster-015,cgra_cluster,a01ce1b,cts,-77.7,-210.8,4.8,,,,029-cluster-wide-strip.rst
+cluster-016,cgra_cluster,a01ce1b,cts,-115.9,-271.7,4.9,,,,029-cluster-wide-strip.rst
+cluster-015,cgra_cluster,cdcc97b,global-route,-68.7,,-37.3,0,,,029-cluster-wide-strip.rst
+cluster-015,cgra_cluster,cdcc97b,route-extracted,-116.6,-5279.7,-54.0,,0,,029-cluster-wide-strip.rst
+cluster-015,cgra_cluster,19f8582,eco-incremental-route,,,,,438,,029-cluster-wide-strip.rst

@@ -22,8 +22,11 @@ per wire segment). The cluster, rebuilt with a 90 um east strip, routes
 without a marker: eight detailed-routing iterations (run cluster-015,
 17,841 markers after the first, none after the eighth, 1 h 16 min on 14
 threads), where the 45 um strip had kept 10,421 after three (run
-cluster-013). Its timing after routing, final files, whole `signoff` run
-and flat timing on final data are still to come.
+cluster-013). Extracted, it reads -116.6 ps setup at SS and -54.0 ps hold
+at FF; its ECO (1,987 hold buffers, 210 resized cells) routed again with
+438 markers beside the SRAMs and was stopped in its first rip-up round.
+Final files, the whole `signoff` run and flat timing on final data are
+still to come.
 
 ## Targets and measured results
 
@@ -36,9 +39,9 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 | compute clock, tile | 1.0172 ns at SS | setup WNS +21.3 ps at SS, +101.6 ps at TT, +139.2 ps at FF in both modes (sign-off PASS) | tile-019 |
 | hold, tile | >= 0 at SS, TT, FF | +10.3 / +5.6 / +1.3 ps at SS / TT / FF (sign-off); -2.2 ps at FF before 194 launch registers went from LVT to RVT | tile-019 |
 | tile routing | no marker | no router or DRC marker in sign-off; no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads, tile-017); the ECO changes no wire | tile-017, tile-019 |
-| compute clock, cluster | 1.0172 ns at SS | placed at density 0.45 with legalisation padding: WNS -18.7 ps, TNS -161.0 ps; after the clock stage -152.2 ps, TNS -1,006.0 ps, hold +5.0 ps at FF; global route -121.7 ps, hold -102.6 ps (estimates, clock-treed tile's views, cluster-013). With the signed-off tile's views: placed -42.6 ps, TNS -119.4 ps; clock stage -155.0 ps, TNS -1,038.5 ps, hold +4.8 ps at FF (cluster-014) | cluster-013, cluster-014 |
+| compute clock, cluster | 1.0172 ns at SS | 90 um east strip (cluster-015): placed -315.4 ps (the estimate's long wire to r3c1, +176.1 ps on routed data), clock stage -77.7 ps, TNS -210.8 ps, hold +4.8 ps at FF; global route -68.7 ps, hold -37.3 ps; routed and extracted -116.6 ps, TNS -5,279.7 ps at SS, hold -54.0 ps, TNS -14,226.7 ps at FF, before any repair. 45 um strip: placed at density 0.45 with legalisation padding: WNS -18.7 ps, TNS -161.0 ps; after the clock stage -152.2 ps, TNS -1,006.0 ps, hold +5.0 ps at FF; global route -121.7 ps, hold -102.6 ps (estimates, clock-treed tile's views, cluster-013). With the signed-off tile's views: placed -42.6 ps, TNS -119.4 ps; clock stage -155.0 ps, TNS -1,038.5 ps, hold +4.8 ps at FF (cluster-014) | cluster-015, cluster-013, cluster-014 |
 | cluster routing | no marker | no marker after eight detailed-routing iterations (17,841 / 2,236 / 1,396 / 47 / 4 / 3 / 3 / 0), 90 um east strip; global route with the tile's held-back figures, no overflow (cluster-015). The 45 um strip kept 10,421 after three, 9,400 around the sequencer's program store (cluster-013) | cluster-015 |
-| cluster register tree | | top registers 814.6 to 950.9 ps at SS (136.3 ps spread), 85.1 ps at FF; tile clk pins 10.3 ps skew at SS (placement parasitics, estimate; cluster-011: 93.9 and 80.4 ps) | cluster-013 |
+| cluster register tree | | top registers 674.2 to 762.5 ps at SS (88.3 ps spread), 65.9 ps at FF; tile clk pins 9.1 ps skew at SS (placement parasitics, estimate; cluster-015). cluster-013: 136.3 and 85.1 ps | cluster-015 |
 | throughput | <= 2.0 cycles per RE | 1.930 over 8 RBs, each with a new channel (RTL bench, plain workload; model 1.930) | bench `case=workload` at 25e4211 |
 | 4x4 back-substitution cycles | equal to the model | 110 on the RTL, 110 in the model | bench `case=backsub` at 25e4211 |
 | tile cells | about 26,000 (ceiling 52,000) | 23,413 placed, 22,165 at synthesis; `RF_DEPTH` = 32 | tile-017 |
@@ -123,8 +126,10 @@ final stage and GDS of commit 7b1d5f4; sign-off PASS) and cluster-011
 (placement of commit 8d11aa7, routing of commit 2909d3e), cluster-012 and
 cluster-013 (placement, clock stage and a three-iteration routing pass of
 commit 08dd82d), cluster-014 (the same to the clock stage with the
-signed-off tile's views, commit ee89146), flat-002 (flat timing of commit
-4527135, estimate). The project's own open items and
+signed-off tile's views, commit ee89146), cluster-015 and cluster-016 (the
+90 um east strip, RTL of commit a01ce1b, to the clock stage; cluster-015
+routed at commit cdcc97b and its ECO of commit 19f8582 stopped), flat-002
+(flat timing of commit 4527135, estimate). The project's own open items and
 the sign-off items that fail are listed with their reasons in
 `signoff/pending`.
 
@@ -174,6 +179,10 @@ Closed:
   M2: the global route of the clock-treed design has no overflow and the
   first detailed-routing iteration leaves 38,172 markers against 56,705
   (run cluster-011).
+- Cluster routing without a marker on the 90 um east strip: eight
+  detailed-routing iterations, 1 h 16 min on 14 threads (run cluster-015),
+  and its chains flushed: 169,264 bits over nine chains, no mismatch, with
+  the routed tile's netlist in all sixteen copies.
 - Flat timing across both levels and the clock report across levels, as
   scripts with a self-test; run on placed data (flat-001, estimate).
 
@@ -184,23 +193,25 @@ Open:
   tile needs more margin there. Incremental routing after hold buffers did
   not come clean (run tile-018: 23 shorts beside the new buffers' pins,
   reproduced exactly by rip-up and reroute).
-- Cluster routing: 10,421 markers after three detailed-routing iterations,
-  9,400 of them in the east strip around the sequencer's program store
-  (run cluster-013, cells legalised with one site of padding; run
-  cluster-011 without it: 11,717 after two). The store's cells are not
-  crowded (about 1.8 cells per um2 against the tile's 4.1); its 128 x 48
-  array and 128-input read selection, laid along a 45 um strip, need room
-  in two dimensions. The flow has no stage yet that continues a capped
-  pass from its written database. Final database, GDS, IR drop from the
-  feed points, power on the workload and the whole `signoff` run of the
-  cluster follow the route.
-- Cluster timing after the clock stage: -152.2 ps at SS (run cluster-013,
-  clock-treed tile's views; -155.0 ps with the signed-off tile's views,
-  run cluster-014). Worst: `cfg_we` to tile r3c1 (-152.2 ps), `u_scol`'s
-  output gate enable and read pointer from `m_axis_tready` (-125.7 and
-  -100.2 ps: 410 ps of input budget, then a clock gate 270 ps early in the
-  tree), the tile chains' scan input to r3c3 (-84.8 ps). The clock stage
-  repairs hold at FF only.
+- Cluster ECO: after run cluster-015's clean route, the repair (1,987
+  hold buffers, 210 resized cells) and the incremental route of its 3,861
+  nets left 438 markers after 16 iterations, M2 shorts and end-of-line
+  keep-out between the sequencer and the SRAMs' pins (x 360 to 420 um, y 40
+  to 140 um); its first rip-up round read 3,646 after one iteration and the
+  stage was stopped. The tile met the same limit with hold buffers (run
+  tile-018) and took its hold from register Vt swaps instead; the cluster's
+  hold misses at FF (-54.0 ps, tile r3c3's broadcast inputs) and the SRAM
+  inputs' hold need room or another remedy there. Final database, GDS, IR
+  drop from the feed points, power on the workload and the whole `signoff`
+  run of the cluster follow the ECO.
+- Cluster timing on routed data (run cluster-015, extracted, before
+  repair): -116.6 ps at SS, the sequencer through `u_prcp` into
+  `u_apb_regs` and `u_sdist` into the column launch registers, each with
+  the launch clock about 80 ps after the capture clock (the top registers
+  spread 88.3 ps at SS at the clock stage). `cfg_we` to r3c1, the worst
+  path of every estimate, meets with +176.1 ps on routed data (run
+  cluster-013's route): the estimates give its 265 um rise the default
+  signal RC.
 - Flat timing: run flat-002 (signed-off tile, clock-treed top, estimate)
   reads hold misses at the top and across the levels at SS and FF (worst
   -169.8 ps at FF) and, inside the copies, hold at SS from +19.1 ps in row
@@ -215,7 +226,8 @@ Open:
   is not measured. Measured parts: the tile to its clock tree in 10 min,
   its detailed route in 5 h 06 min (10 threads, tile-017), its ECO 93 s,
   final stage 282 s, views 114 s and sign-off 12 min (tile-019); the
-  cluster to its clock stage in 50 min (4 threads: placement 10 min, trees
-  18 min, repair 13 min, reports 3 min) and three detailed-routing
-  iterations in 2 h 11 min with the global route (8 threads, cluster-013);
+  cluster to its clock stage in 40 min (7 threads: placement 8 min, trees
+  18 min, repair 5 min, reports 4 min, cluster-015), its global route in 2
+  min 28 s and detailed route in 1 h 16 min (14 threads, cluster-015), its
+  ECO's repair and incremental route over 1 h before it was stopped;
   flat timing 1 h (2 sessions, flat-002).
