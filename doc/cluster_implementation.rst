@@ -688,9 +688,15 @@ Over the tiles only M6 and M7 are free, since the tile's abstract blocks M1
 to M5. The channels hold no cells, so every wire through them is a
 top-level net between tile pins or over the array.
 
-The global router holds back 20 % of M2, 10 % of M3 and 5 % of M4 and M5
-(``flow/cluster/route_resources.tcl``), and an overflow stops the stage.
-With the placer's figures (30 %, 20 %, 10 %, 10 %) the global route of run
+The global router holds back the tile's figures, 55 % of M2, 45 % of M3 and
+15 % of M4 and M5 (``flow/cluster/route_resources.tcl``), and an overflow
+stops the stage. On the 90 um east strip they route without overflow and
+the detailed router ends without a marker after eight iterations (run
+cluster-015); on the 45 um strip they overflowed 16,203 edges in the
+sequencer's region and over column 3 beside it (probe on run cluster-014's
+clock stage), and with 20 %, 10 %, 5 % and 5 % held back the detailed
+router left 9,400 markers there after three iterations (run cluster-013).
+Earlier, with the placer's figures (30 %, 20 %, 10 %, 10 %) the global route of run
 cluster-011's clock-treed design had 1,210 overflow after two congestion
 iterations, vertical in the east strip 120 to 240 um up on the sequencer's
 nets, and had not converged after 19 (about 35 min); with the router's it
@@ -713,10 +719,13 @@ runs the stage's global route on any database with overflow allowed, and
 ``scripts/congestion_regions.py`` sums its congestion report by region. Only the trunk keeps a non-default rule: the tree builder
 gives each of its 358 root nets a double-spacing rule, which the global
 router took off again one net at a time, each in an extra iteration of
-about a minute. The detailed router must end with no marker; otherwise the
-stage stops and keeps ``route/cgra_cluster_failed.odb``. Fillers (``FILLER`` and
-``FILLERxp5``) then fill the rows; decaps are left out, because their metal
-can break the spacing to a routed wire.
+about a minute. The detailed router runs 16 iterations at most; markers left then go
+by up to four rounds of rip-up and reroute of the nets they name, and any
+marker after that stops the stage, keeping ``route/cgra_cluster_failed.odb``.
+The ECO stage (``route_eco.tcl``) repairs on extracted parasitics, routes
+the touched nets again, and then fills the rows with fillers (``FILLER``
+and ``FILLERxp5``, both Vt flavours); decaps are left out, because their
+metal can break the spacing to a routed wire.
 
 The stage then extracts the parasitics with the platform's rules, which
 sign-off uses for ASAP7 too, and repairs setup at SS and hold at FF with a
