@@ -78,9 +78,9 @@ unconstrained endpoints, unmatched constraints, illegal placement and
 unconnected supplies, the floorplan, utilisation and SLVT checks on the
 placed tile, the tile's views from its placed database, the cluster's
 synthesis on them, and `signoff run --early` at both levels. It ends with the
-line `ci: N passed, N failed`. It took 32 minutes with `THREADS=4` on a
-15-core machine shared with a cluster run (16 passed, 0 failed, at
-commit ee89146); later commits change documents and records only.
+line `ci: N passed, N failed`. It took 28 minutes with `THREADS=8` on a
+15-core machine (16 passed, 0 failed, at commit bc0333e); later commits
+change documents and records only.
 
 Flow targets, one database per stage under `build/` (a stage runs again only
 when the contents of its inputs change):
