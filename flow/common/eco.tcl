@@ -111,9 +111,13 @@ proc fill_rows {fill_cells} {
         set box [$row getBBox]
         set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
     }
+    # Macros (the cluster's tiles and SRAMs) stand outside the rows, so they do not count
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
         set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
     set dbu [$block getDbUnitsPerMicron]
