@@ -131,7 +131,7 @@ cluster-route: cluster-cts
 	$(CLUSTER_STAGE) cluster-route --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/cts/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route.tcl $(CLUSTER_FLOW)/route_resources.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
 	        flow/common/eco.tcl flow/common/reroute.tcl \
-	        $(CLUSTER_FLOW)/keepout.tcl flow/common/load.tcl \
+	        $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/route/cgra_cluster.odb \
 	    -- $(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route.tcl
 
@@ -140,7 +140,7 @@ cluster-route: cluster-cts
 cluster-eco: cluster-route
 	$(CLUSTER_STAGE) cluster-eco --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/route/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route_eco.tcl $(CLUSTER_FLOW)/eco.tcl \
-	        $(CLUSTER_FLOW)/keepout.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl flow/common/reports.tcl \
+	        $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl flow/common/reports.tcl \
 	        flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster.odb \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route_eco.tcl

@@ -5,6 +5,7 @@ set project_dir [file dirname [file dirname $flow_dir]]
 source $flow_dir/corners.tcl
 source $flow_dir/geometry.tcl
 source $flow_dir/keepout.tcl
+source $flow_dir/keepout_routed.tcl
 source $flow_dir/eco.tcl
 source $project_dir/flow/common/load.tcl
 source $project_dir/flow/common/eco.tcl
@@ -85,7 +86,7 @@ if {$markers > 0 && $first_pass} {
 
 # Checks and figures
 check_antennas -report_file $out_dir/reports/antennas.rpt
-set keepout [keepout_contents]
+set keepout [keepout_routed_contents]
 puts "route: keep-out contents $keepout"
 if {[dict get $keepout cells] || [dict get $keepout pins] || [dict get $keepout wires] || [dict get $keepout supply]} {
   write_db $out_dir/cgra_cluster_failed.odb

@@ -6,6 +6,7 @@ set project_dir [file dirname [file dirname $flow_dir]]
 source $flow_dir/corners.tcl
 source $flow_dir/geometry.tcl
 source $flow_dir/keepout.tcl
+source $flow_dir/keepout_routed.tcl
 source $project_dir/flow/common/load.tcl
 source $project_dir/flow/common/reports.tcl
 source $project_dir/flow/common/eco.tcl
@@ -90,7 +91,7 @@ check_placement -verbose
 
 # Checks and figures
 set antenna_nets [check_antennas -report_file $out_dir/reports/antennas.rpt]
-set keepout [keepout_contents]
+set keepout [keepout_routed_contents]
 puts "eco: keep-out contents $keepout, $antenna_nets nets with antenna violations"
 if {[dict get $keepout cells] || [dict get $keepout pins] || [dict get $keepout wires] || [dict get $keepout supply]} {
   write_db $out_dir/cgra_cluster_failed.odb
