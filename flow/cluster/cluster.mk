@@ -169,3 +169,10 @@ cluster-final: cluster-eco
 	             $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/clock_report.tcl && \
 	         IMAGE_STAGE=final IMAGE_VIEW=clock $(CLUSTER_ROUTE_OPENROAD) -gui $(CLUSTER_FLOW)/stage_image.tcl && \
 	         IMAGE_STAGE=final IMAGE_VIEW=route $(CLUSTER_ROUTE_OPENROAD) -gui $(CLUSTER_FLOW)/stage_image.tcl"
+
+# The project's own check of the clock trunk at its drawn width (the kit's extraction rules know only the
+# minimum width): clock figures and worst slacks with the trunk nets extracted at the rule's width
+.PHONY: cluster-trunk-check
+cluster-trunk-check:
+	env CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_TIMING_VIEWS=$(CLUSTER_ROUTE_VIEWS) OMP_NUM_THREADS=$(CLUSTER_THREADS) \
+	    sh $(CLUSTER_FLOW)/trunk_wide_check.sh $(CLUSTER_BUILD)

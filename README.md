@@ -96,6 +96,7 @@ when the contents of its inputs change):
 | `make cluster-scan`, `cluster-cts` | the cluster's chains and its clock trunk and trees |
 | `make cluster-route`, `cluster-eco`, `cluster-final` | the cluster's routing (16 detailed-routing iterations at most, then rip-up and reroute), repair on extracted parasitics and fill, final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS` and `CLUSTER_ROUTE_THREADS` set the tile views and threads from routing on |
 | `make signoff` | both levels to GDS, `signoff run --record` at the tile, then at the cluster, then flat timing and the clock report |
+| `make cluster-trunk-check` | the cluster's clock figures and worst slacks with the trunk nets extracted at their drawn width (the kit's rules know only the minimum width) |
 | `make flat-timing`, `clock-levels` | flat timing across both levels, and the clock report across levels |
 
 The tile's first pass (run tile-013) ran the committed stages with the
@@ -129,7 +130,8 @@ commit 08dd82d), cluster-014 (the same to the clock stage with the
 signed-off tile's views, commit ee89146), cluster-015 and cluster-016 (the
 90 um east strip, RTL of commit a01ce1b, to the clock stage; cluster-015
 routed at commit cdcc97b and its ECO of commit 19f8582 stopped), flat-002
-(flat timing of commit 4527135, estimate). The project's own open items and
+(flat timing of commit 4527135, estimate); cluster-015's final stage
+and first whole sign-off run (record 030). The project's own open items and
 the sign-off items that fail are listed with their reasons in
 `signoff/pending`.
 
@@ -187,6 +189,17 @@ Closed:
   scripts with a self-test; run on placed data (flat-001, estimate).
 
 Open:
+- First whole cluster sign-off run (record 030; run cluster-015's routed
+  database, ECO without repair, final stage and GDS at commit b4f0dc0 and
+  later; signoff stopped in `drc`): PASS in 14 checks; FAIL in gatesim and
+  equiv because the clock stage hung the SRAMs' clock pins on gated leaf
+  nets (a flow bug, next pass), slack (setup -116.6 ps SS, hold -54.0 ps
+  FF), clocks (clock-pin slew 104.2 ps at TT, port skew 52.3 ps), electrical,
+  grid (trunk buffers' supply pins), lvs (untapped n-wells), rtl and
+  structure; power and ir could not run. Tile clk pins spread 121.0 ps at SS
+  on the final SPEF, because the kit's extraction rules give the 0.544 um
+  trunk minimum-width resistance; at the drawn width 58.0 ps, all of it
+  r3c3, whose spine detours on M2 and M3 (`make cluster-trunk-check`).
 - Tile hold at FF is +1.3 ps in sign-off (run tile-019), on input-port
   paths that no register swap reaches; flat timing can read hold inside a
   block 4 to 6 ps worse, so the flat run on final data decides whether the
