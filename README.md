@@ -190,8 +190,8 @@ Closed:
 
 Open:
 - First whole cluster sign-off run (record 030; run cluster-015's routed
-  database, ECO without repair, final stage and GDS at commit b4f0dc0 and
-  later; signoff stopped in `drc`): PASS in 14 checks; FAIL in gatesim and
+  database, ECO without repair, final stage and GDS at commit 5f62812 and
+  its flow; signoff stopped in `drc`): PASS in 14 checks; FAIL in gatesim and
   equiv because the clock stage hung the SRAMs' clock pins on gated leaf
   nets (a flow bug, next pass), slack (setup -116.6 ps SS, hold -54.0 ps
   FF), clocks (clock-pin slew 104.2 ps at TT, port skew 52.3 ps), electrical,
