@@ -53,9 +53,12 @@ of one of its inputs changed (``flow/common/stage.py``; stamps in
      - register trees, clock trunk, balance, repair at SS and FF
        (``cts.tcl``, ``trunk.tcl``, ``clock_report.tcl``)
    * - ``cluster-route``
-     - ``route/cgra_cluster.odb``, ``route/reports/``
-     - global and detailed routing, capped at 16 iterations, then rip-up and
-       reroute of the marked nets (``route.tcl``)
+     - ``route/cgra_cluster_trunk.odb``, ``route/cgra_cluster_global.odb``,
+       ``route/cgra_cluster.odb``, ``route/reports/``
+     - the clock trunk routed alone (``route_trunk.tcl``); global routing
+       with repair at SS and FF (``route_global.tcl``); detailed routing,
+       capped at 16 iterations, then rip-up and reroute of the marked nets
+       (``route.tcl``)
    * - ``cluster-eco``
      - ``eco/cgra_cluster.odb``, ``eco/reports/``
      - repair on extracted parasitics in up to two rounds, the touched nets
@@ -587,9 +590,35 @@ that ``clock_tree_synthesis`` builds from the ``clk`` and ``pclk`` ports
 the clock net. The builder balances the 170 gated branches only in a tree it
 builds whole; with ``-clk_nets`` on a tap net it would leave them
 unbalanced. The trunk then joins the ``clk`` port net. Each SRAM's ``clk``
-pin goes on the leaf net of the register tree whose driver is nearest, so
-that it is clocked with the flops that feed it rather than on a tree of its
-own. ``pclk`` has a tree of its own for its 88 flops.
+pin goes on the nearest leaf net of ``clk``'s tree that passes no clock
+gate, so that it is clocked with the flops that feed it rather than on a
+tree of its own (``flow/cluster/clock_trace.tcl``): the trace follows the
+leaf's drivers up to the ``clk`` port through non-inverting buffers only.
+Run cluster-015 took the nearest leaf net of any kind; both SRAMs landed on
+gated branches (a pilot memory's hold clock and a program-store step
+clock), and the final netlist failed sign-off's gate-level simulation and
+equivalence. The clock stage stops if the trace finds no gated leaf (it
+would then accept anything) or if an SRAM pin ends off the ungated tree,
+and the repair step and the routing stages check the pins again.
+``pclk`` has a tree of its own for its 88 flops.
+
+The builder's leaf clusters hold at most 12 sinks within 25 um (its
+defaults are 20 and 50 um). Where the sequencer packs densely, legalisation
+still leaves leaves longer than that: a program-store leaf buffer drove 13
+flops spread over 22 x 42 um from 20 um beside them, 117.1 ps of clock
+slew at SS on placement parasitics, against sign-off's 60 ps at TT (run
+cluster-015 routed reached 104.2 ps at TT on 407 store flops). After the
+builder, ``flow/cluster/leaf_split.tcl`` splits every leaf whose sinks span
+more than 30 um at the median of its longer side, each half behind a new
+``BUFx4`` at its sinks' centre; the balance step then evens out the added
+level.
+
+The trunk's buffers and the balance's delay buffers get their supply pins
+(``global_connect``) before they are marked ``dont_touch``, which
+``global_connect`` skips: in run cluster-015 the 32 supply pins of the
+trunk's buffers stayed on no net and failed sign-off's grid check. Each
+clock stage counts the supply pins on no net (``supply_check.tcl``) and
+stops on any.
 
 The top's registers are balanced to the tiles' registers, which see the
 clock the tile's Liberty view's clock-to-register latency after their pin
@@ -679,8 +708,24 @@ before this step and keeps the 232.7 ps spread.
 Routing
 -------
 
-``make cluster-route`` routes the design with its trees
-(``flow/cluster/route.tcl``). Signals and clocks use M2 to M7, with M1 for
+``make cluster-route`` runs three stages. ``route_trunk.tcl`` routes the
+clock trunk's nets alone (global route of those nets, then detailed route;
+any marker stops it) and writes ``route/cgra_cluster_trunk.odb``: routed
+with every other net (run cluster-015), column 3's spine left M7 at y 198
+um and reached tile r3c3 on M2, M3 and M4 around r3c3's ``cfg_wdata`` and
+``cfg_addr`` wires, 58.0 ps late at the drawn width; routed alone, the
+spines run straight on M7 (probe on the same clock stage: no marker after
+five iterations). ``route_global.tcl`` then routes every net globally with
+the trunk's wires kept (the stage stops if their lengths change), and
+repairs slew, capacitance, setup at SS (20 ps margin) and hold at FF (15 ps
+margin) on global-route parasitics, with the global route finished
+incrementally around the repair; the margins cover the gap between the
+global-route and the extracted figures of run cluster-015 (47.9 ps of setup,
+16.7 ps of hold). Repair after the detailed route (run cluster-015's ECO,
+1,987 hold buffers) routed again with 438 markers beside the SRAMs, so the
+repair now comes before it and the ECO stage is left with what extraction
+still finds. ``route.tcl`` then routes the repaired design in detail
+from that stage's guides. Signals and clocks use M2 to M7, with M1 for
 the cells' pin access only (the clock stage's estimates still read clocks on
 M4 to M7); M8 and M9 carry only the supply
 grid, and the keep-out's obstructions on every layer keep wires out of it.

@@ -17,10 +17,18 @@ lib = { slow = "$tile_lib_views/cgra_tile_ss.lib", fast = "$tile_lib_views/cgra_
 gds = "build/cgra_tile/6_final.gds"
 
 [[inserted]]
-ports = ["scan_in*", "scan_out*"]
+# the tiles' scan inputs: the RTL ties them, the chains rewire them (run cluster-015: equiv found 64 of them changed)
+ports = ["scan_in*", "scan_out*", "u_tile_r*/scan_in"]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the functional mode holds scan_en and test_mode at 0"
+
+# specification: Interface, ports (apb_paddr: bits [1:0] are ignored); Cluster micro-architecture,
+# stream distribution (s_axis_tlast is not used)
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "s_axis_tlast"]
+reason = "the specification leaves them unread: APB accesses are word accesses, and the program, not tlast, delimits a section"
 
 # flow: the chains' lockup latches (Cluster implementation, Scan chains)
 [[allow]]

@@ -76,8 +76,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # The top's registers, macros left out
 set register_arrivals {}
+set register_slew 0.0
+set register_slew_pin ""
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
   lappend register_arrivals [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  set vertex [lindex [$pin vertices] 0]
+  set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+  if {$slew > $register_slew} {
+    set register_slew $slew
+    set register_slew_pin [get_full_name $pin]
+  }
 }
 lassign [spread $register_arrivals] top_mean top_earliest top_latest
 puts $report [format "top_registers %d" [llength $register_arrivals]]
@@ -85,6 +93,8 @@ puts $report [format "top_insertion_%s_ps %.1f" $corner $top_mean]
 puts $report [format "top_earliest_%s_ps %.1f" $corner $top_earliest]
 puts $report [format "top_latest_%s_ps %.1f" $corner $top_latest]
 puts $report [format "top_skew_%s_ps %.1f" $corner [expr {$top_latest - $top_earliest}]]
+# Worst clock slew at the top's register clock pins (sign-off's clock slew limit is 60 ps at TT)
+puts $report [format "top_register_slew_%s_ps %.1f %s" $corner $register_slew $register_slew_pin]
 puts $report [format "tiles_after_top_%s_ps %.1f" $corner [expr {$tile_mean + $tile_latency - $top_mean}]]
 close $report
 puts [format "clock report: %s %s: tile pins %.1f ps (%.1f to %.1f, skew %.1f, slew %.1f), tile registers %.1f ps,\

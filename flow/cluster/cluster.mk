@@ -90,12 +90,12 @@ CLUSTER_BACK_SETUP := $(CLUSTER_BUILD)/platform.tcl $(CLUSTER_SDC) $(CLUSTER_FLO
 cluster-cts: cluster-scan
 	$(CLUSTER_STAGE) cluster-cts-tree --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/scan/cgra_cluster.odb $(CLUSTER_BACK_SETUP) $(CLUSTER_FLOW)/cts.tcl $(CLUSTER_FLOW)/trunk.tcl \
-	        $(CLUSTER_FLOW)/leaf_balance.tcl flow/common/load.tcl \
+	        $(CLUSTER_FLOW)/leaf_balance.tcl $(CLUSTER_FLOW)/leaf_split.tcl $(CLUSTER_FLOW)/clock_trace.tcl $(CLUSTER_FLOW)/supply_check.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/cts/cgra_cluster_tree.odb \
 	    -- $(CLUSTER_BACK_ENV) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/cts.tcl
 	$(CLUSTER_STAGE) cluster-cts --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/cts/cgra_cluster_tree.odb $(CLUSTER_BACK_SETUP) $(CLUSTER_FLOW)/cts_repair.tcl \
-	        $(CLUSTER_FLOW)/trunk.tcl flow/common/load.tcl \
+	        $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/clock_trace.tcl $(CLUSTER_FLOW)/supply_check.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/cts/cgra_cluster.odb \
 	    -- $(CLUSTER_BACK_ENV) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/cts_repair.tcl
 	$(CLUSTER_STAGE) cluster-cts-reports --build $(CLUSTER_BUILD) \
@@ -109,7 +109,8 @@ cluster-cts: cluster-scan
 	         REPORT_CORNER=slow $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/port_clock_report.tcl && \
 	         REPORT_CORNER=fast $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/port_clock_report.tcl"
 
-# Global and detailed routing; then (cluster-eco) repair on extracted parasitics with only the touched nets
+# The clock trunk routed alone, then global routing with repair before detailed routing, then detailed
+# routing; then (cluster-eco) repair on extracted parasitics with only the touched nets
 # routed again, and fill.
 # CLUSTER_ROUTE_VIEWS gives the tile's Liberty views from routing on (default: those of the clock stage), so
 # that the routed tile's views replace the clock-treed tile's without building the trees again.
@@ -128,9 +129,21 @@ CLUSTER_ROUTE_SETUP := $(CLUSTER_BUILD)/platform.tcl $(CLUSTER_SDC) $(CLUSTER_FL
     $(addprefix $(CLUSTER_ROUTE_VIEWS)/,cgra_tile_ss.lib cgra_tile_ff.lib)
 
 cluster-route: cluster-cts
+	$(CLUSTER_STAGE) cluster-route-trunk --build $(CLUSTER_BUILD) \
+	    --in $(CLUSTER_BUILD)/cts/cgra_cluster.odb $(CLUSTER_BUILD)/platform.tcl $(CLUSTER_FLOW)/corners.tcl $(CLUSTER_FLOW)/geometry.tcl \
+	        $(addprefix $(CLUSTER_ROUTE_VIEWS)/,cgra_tile_ss.lib cgra_tile_ff.lib) \
+	        $(CLUSTER_FLOW)/route_trunk.tcl $(CLUSTER_FLOW)/route_resources.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/load.tcl \
+	    --out $(CLUSTER_BUILD)/route/cgra_cluster_trunk.odb \
+	    -- $(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route_trunk.tcl
+	$(CLUSTER_STAGE) cluster-route-global --build $(CLUSTER_BUILD) \
+	    --in $(CLUSTER_BUILD)/route/cgra_cluster_trunk.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route_global.tcl $(CLUSTER_FLOW)/route_resources.tcl \
+	        $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/supply_check.tcl $(CLUSTER_FLOW)/clock_trace.tcl \
+	        flow/common/eco.tcl flow/common/load.tcl \
+	    --out $(CLUSTER_BUILD)/route/cgra_cluster_global.odb \
+	    -- $(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route_global.tcl
 	$(CLUSTER_STAGE) cluster-route --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/cts/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route.tcl $(CLUSTER_FLOW)/route_resources.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
-	        flow/common/eco.tcl flow/common/reroute.tcl \
+	    --in $(CLUSTER_BUILD)/route/cgra_cluster_global.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route.tcl $(CLUSTER_FLOW)/eco.tcl \
+	        $(CLUSTER_FLOW)/trunk.tcl flow/common/eco.tcl flow/common/reroute.tcl \
 	        $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/route/cgra_cluster.odb \
 	    -- $(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route.tcl

@@ -5,6 +5,8 @@ set project_dir [file dirname [file dirname $flow_dir]]
 source $flow_dir/corners.tcl
 source $flow_dir/geometry.tcl
 source $flow_dir/trunk.tcl
+source $flow_dir/clock_trace.tcl
+source $flow_dir/supply_check.tcl
 source $project_dir/flow/common/load.tcl
 set out_dir $::env(CLUSTER_BUILD)/cts
 file mkdir $out_dir/reports
@@ -58,12 +60,29 @@ proc legalise_new_cells {places_before displacement_limit} {
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 repair_clock_inverters
+# Leaf clusters of at most 12 sinks within 25 um (the builder's defaults are 20 and 50 um): with the
+# defaults the program store's leaf nets, routed partly on M2 and M3, reached 104.2 ps of slew at its
+# flops at TT against the 60 ps limit (run cluster-015, sign-off clocks check, 407 pins).
+set sink_cluster_size 12
+set sink_cluster_diameter 25
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load \
+  -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
   -buf_list $clock_buffers -root_buf $clock_root_buffer
 report_cts -out_file $out_dir/reports/tree.txt
 
-# SRAM clock pins on the leaf net whose driver is nearest
+# Long leaves split (leaf_split.tcl); the new buffers are legalised with the trees below
+source $flow_dir/leaf_split.tcl
+set leaf_span_limit 30.0
+set leaf_split_master BUFx4_ASAP7_75t_R
+set leaf_split_depth 1
+puts "cts: [split_long_leaves $leaf_span_limit $leaf_split_master $leaf_split_depth] buffers split long clock leaves"
+
+# SRAM clock pins on the nearest leaf net of clk's tree that passes no clock gate (clock_trace.tcl),
+# each behind a buffer of its own placed beside the pin, outside the SRAM's halo
+set sram_clock_buffer BUFx8_ASAP7_75t_R
+set sram_buffer_offset 3.0
 set leaf_nets {}
+set gated_leaf_nets {}
 foreach net [$block getNets] {
   set tree_driver 0
   set flop_loads 0
@@ -72,9 +91,18 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal] && [string match clkbuf* $name]} { set tree_driver 1 }
     if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr flop_loads }
   }
-  if {$tree_driver && $flop_loads} { lappend leaf_nets $net }
+  if {!$tree_driver || !$flop_loads} continue
+  if {[clock_net_ungated_from $net clk]} {
+    lappend leaf_nets $net
+  } else {
+    lappend gated_leaf_nets $net
+  }
 }
-puts "cts: [llength $leaf_nets] leaf nets of the register tree"
+puts "cts: [llength $leaf_nets] ungated and [llength $gated_leaf_nets] gated or pclk leaf nets of the register trees"
+# The trace must tell the two apart: the program store's step registers sit behind clock gates
+if {[llength $leaf_nets] == 0 || [llength $gated_leaf_nets] == 0} {
+  error "cts: the clock trace found [llength $leaf_nets] ungated and [llength $gated_leaf_nets] gated leaf nets; both kinds exist"
+}
 foreach iterm $macros {
   if {[[[$iterm getInst] getMaster] getName] ne "fakeram_256x64"} continue
   set pin_box [$iterm getBBox]
@@ -91,10 +119,25 @@ foreach iterm $macros {
       }
     }
   }
-  if {$best eq ""} { error "cts: no leaf clock net for [[$iterm getInst] getName]" }
-  $iterm connect $best
-  puts [format "cts: %s/clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  if {$best eq ""} { error "cts: no ungated leaf clock net for [[$iterm getInst] getName]" }
+  # A buffer of its own beside the pin: the nearest ungated leaf driver lay 86.0 um from
+  # u_pilot1's pin, and the pin read 260.0 ps of slew at SS with the leaf's wire on it (probe on the
+  # clock stage's placement parasitics)
+  set sram_name [[$iterm getInst] getName]
+  set buffer_name clock_sram_[string map {/ _ . _} $sram_name]
+  set master [[ord::get_db] findMaster $sram_clock_buffer]
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  $buffer setLocation [expr {[$pin_box xMin] - [ord::microns_to_dbu $sram_buffer_offset] - [$master getWidth]}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block ${buffer_name}_net]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  puts [format "cts: %s/clk behind %s on %s, leaf driver %.1f um away" $sram_name $buffer_name [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+set off_clock [srams_off_ungated_clock clk]
+if {[llength $off_clock]} { error "cts: SRAM clock pins off clk's ungated tree: $off_clock" }
 
 # Legal places for the trees before they are measured; later legalisations move only what comes after
 legalise_new_cells $places_before $displacement_limit
@@ -177,6 +220,13 @@ for {set step 0} {$step < $balance_steps} {incr step} {
   }
 }
 if {abs($offset) > $balance_tolerance} { puts "cts: WARNING: balance left $offset ps after $balance_steps steps" }
+
+# Supply pins of the trunk and delay buffers before dont_touch, which global_connect skips: run
+# cluster-015's 32 trunk-buffer supply pins stayed on no net and failed sign-off's grid check.
+puts "cts: [llength [unconnected_supply_pins]] supply pins on no net before global_connect"
+global_connect
+set unconnected [unconnected_supply_pins]
+if {[llength $unconnected]} { error "cts: supply pins on no net: [lrange $unconnected 0 9]" }
 
 # Keep the trunk from repair
 foreach net $trunk_nets { $net setDoNotTouch 1 }

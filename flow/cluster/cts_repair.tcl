@@ -5,6 +5,8 @@ set project_dir [file dirname [file dirname $flow_dir]]
 source $flow_dir/corners.tcl
 source $flow_dir/geometry.tcl
 source $flow_dir/trunk.tcl
+source $flow_dir/supply_check.tcl
+source $flow_dir/clock_trace.tcl
 source $project_dir/flow/common/load.tcl
 set out_dir $::env(CLUSTER_BUILD)/cts
 
@@ -53,6 +55,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 check_placement -verbose
 global_connect
+set unconnected [unconnected_supply_pins]
+if {[llength $unconnected]} { error "cts: supply pins on no net after repair: [lrange $unconnected 0 9]" }
+set off_clock [srams_off_ungated_clock clk]
+if {[llength $off_clock]} { error "cts: SRAM clock pins off clk's ungated tree after repair: $off_clock" }
 
 # Figures
 estimate_parasitics -placement

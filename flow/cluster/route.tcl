@@ -7,14 +7,15 @@ source $flow_dir/geometry.tcl
 source $flow_dir/keepout.tcl
 source $flow_dir/keepout_routed.tcl
 source $flow_dir/eco.tcl
+source $flow_dir/trunk.tcl
 source $project_dir/flow/common/load.tcl
 source $project_dir/flow/common/eco.tcl
 source $project_dir/flow/common/reroute.tcl
 set out_dir $::env(CLUSTER_BUILD)/route
 file mkdir $out_dir/reports
 
-# Design with its trees, constraints against the tree's mean arrival
-read_db $::env(CLUSTER_BUILD)/cts/cgra_cluster.odb
+# Design repaired at global route with its guides (route_global.tcl)
+read_db $::env(CLUSTER_BUILD)/route/cgra_cluster_global.odb
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 free_test_pins
@@ -23,31 +24,8 @@ source $platform(SET_RC_TCL)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Signals and clocks on M2 to M7 with M1 for pin access; M8 and M9 carry only the supply grid.
-# Held to M4 and up, each clock pin needed a via stack through M2 and M3 beside the signals'
-# pin access: 7,817 of the 40,658 listed markers of run cluster-010 involved a clock net, most
-# in the program store's flops. The tile's routing stage allows its clocks on M2 for the same
-# reason. The clock stage's estimates still read M4 to M7.
 set_routing_layers -signal M2-M7 -clock M2-M7
-
-# The tree builder gives each of its 358 root nets a double-spacing rule, which the global router
-# then took off one net at a time (GRT-0273) in extra iterations of about a minute each (run
-# cluster-008). Only the trunk keeps its rule.
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} { $net setNonDefaultRule NULL }
-}
-
-# Resources held back as the placer read them (route_resources.tcl)
-source $flow_dir/route_resources.tcl
-hold_back_routing $cluster_routing_adjustments
-
-# Global route; an overflow stops the stage.
-global_route -congestion_report_file $out_dir/reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
-puts "route: after global route"
-report_worst_slack -max
-report_worst_slack -min
+set trunk_wires_before [trunk_wire_lengths]
 
 # Detailed route to no marker; a marker stops the stage, keeping its database.
 # CLUSTER_ROUTE_ITERATIONS caps the router's iterations for a first pass that keeps its markers
@@ -84,6 +62,12 @@ if {$markers > 0 && $first_pass} {
 # removing the fillers again for a repair here took over 25 min in the router's callbacks, one
 # instance at a time (run cluster-015, stopped), so the fillers now come after the repair.
 
+# The trunk kept as routed first, or the change is reported (the router may rip up a trunk net at a marker)
+set trunk_wires_after [trunk_wire_lengths]
+if {$trunk_wires_after ne $trunk_wires_before} {
+  puts "route: WARNING: the trunk's wires changed in detailed routing: $trunk_wires_before -> $trunk_wires_after"
+}
+
 # Checks and figures
 check_antennas -report_file $out_dir/reports/antennas.rpt
 set keepout [keepout_routed_contents]
@@ -93,6 +77,7 @@ if {[dict get $keepout cells] || [dict get $keepout pins] || [dict get $keepout 
   error "route: the keep-out is not empty: $keepout"
 }
 set summary [open $out_dir/reports/summary.rpt w]
+puts $summary "trunk_wires_um $trunk_wires_after"
 puts $summary "drc_markers $markers"
 puts $summary "keepout $keepout"
 close $summary

@@ -1,0 +1,57 @@
+# Cluster clock trunk, routed alone before every other net
+
+# Routed with everything else (run cluster-015), column 3's spine left M7 at y 198 um and reached
+# tile r3c3 on M2, M3 and M4 around r3c3's cfg_wdata and cfg_addr wires, 58.0 ps late at the drawn
+# width (make cluster-trunk-check). The trunk's nets routed alone, then kept as initial routes of the
+# full route, run straight on M7 (probe on run cluster-015's clock stage: 0 markers after five
+# iterations, 18 min on 4 threads).
+
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname [file dirname $flow_dir]]
+source $flow_dir/corners.tcl
+source $flow_dir/geometry.tcl
+source $flow_dir/trunk.tcl
+source $flow_dir/eco.tcl
+source $project_dir/flow/common/load.tcl
+set out_dir $::env(CLUSTER_BUILD)/route
+file mkdir $out_dir/reports
+
+read_db $::env(CLUSTER_BUILD)/cts/cgra_cluster.odb
+source $platform(SET_RC_TCL)
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# The trunk keeps its wide rule; the global router holds back what the full route will
+source $flow_dir/route_resources.tcl
+hold_back_routing $cluster_routing_adjustments
+
+set trunk [trunk_nets]
+if {[llength $trunk] < 7} { error "route trunk: found [llength $trunk] trunk nets, expected at least 7" }
+foreach net $trunk {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} { error "route trunk: [$net getName] lacks the clock_trunk rule" }
+}
+set names [lmap net $trunk { $net getName }]
+puts "route trunk: [llength $names] nets: $names"
+set_nets_to_route $names
+global_route -congestion_report_file $out_dir/reports/trunk_congestion.rpt -verbose
+
+# The trunk must come out clean: a marker stops the stage
+set trunk_iterations 16
+set drc_report $out_dir/reports/trunk_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter [expr {$trunk_iterations - 1}]
+set markers [route_markers $drc_report]
+puts "route trunk: $markers markers"
+if {$markers > 0} { error "route trunk: $markers markers, see $drc_report" }
+
+# Every trunk net routed, and no other net
+set routed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getName] ni $names} { error "route trunk: [$net getName] was routed too" }
+  incr routed
+}
+if {$routed != [llength $names]} { error "route trunk: $routed of [llength $names] trunk nets routed" }
+
+write_db $out_dir/cgra_cluster_trunk.odb
