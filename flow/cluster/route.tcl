@@ -8,6 +8,7 @@ source $flow_dir/keepout.tcl
 source $flow_dir/keepout_routed.tcl
 source $flow_dir/eco.tcl
 source $flow_dir/trunk.tcl
+source $flow_dir/trunk_wires.tcl
 source $project_dir/flow/common/load.tcl
 source $project_dir/flow/common/eco.tcl
 source $project_dir/flow/common/reroute.tcl
@@ -25,7 +26,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M2-M7
-set trunk_wires_before [trunk_wire_lengths]
+set trunk_wires_before [trunk_wire_signatures]
 
 # Detailed route to no marker; a marker stops the stage, keeping its database.
 # CLUSTER_ROUTE_ITERATIONS caps the router's iterations for a first pass that keeps its markers
@@ -63,7 +64,7 @@ if {$markers > 0 && $first_pass} {
 # instance at a time (run cluster-015, stopped), so the fillers now come after the repair.
 
 # The trunk kept as routed first, or the change is reported (the router may rip up a trunk net at a marker)
-set trunk_wires_after [trunk_wire_lengths]
+set trunk_wires_after [trunk_wire_signatures]
 if {$trunk_wires_after ne $trunk_wires_before} {
   puts "route: WARNING: the trunk's wires changed in detailed routing: $trunk_wires_before -> $trunk_wires_after"
 }
@@ -77,7 +78,7 @@ if {[dict get $keepout cells] || [dict get $keepout pins] || [dict get $keepout 
   error "route: the keep-out is not empty: $keepout"
 }
 set summary [open $out_dir/reports/summary.rpt w]
-puts $summary "trunk_wires_um $trunk_wires_after"
+puts $summary "trunk_wires $trunk_wires_after"
 puts $summary "drc_markers $markers"
 puts $summary "keepout $keepout"
 close $summary

@@ -6,6 +6,7 @@ source $flow_dir/corners.tcl
 source $flow_dir/geometry.tcl
 source $flow_dir/eco.tcl
 source $flow_dir/trunk.tcl
+source $flow_dir/trunk_wires.tcl
 source $flow_dir/supply_check.tcl
 source $flow_dir/clock_trace.tcl
 source $project_dir/flow/common/load.tcl
@@ -42,8 +43,8 @@ foreach net [$block getNets] {
 source $flow_dir/route_resources.tcl
 hold_back_routing $cluster_routing_adjustments
 
-# Global route; an overflow stops the stage. The trunk's routed wires stay as they are.
-set trunk_wires_before [trunk_wire_lengths]
+# Global route; an overflow stops the stage. The trunk's routed wires must stay as they are.
+set trunk_wires_before [trunk_wire_signatures]
 global_route -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 
 # Global-route parasitics. The trunk's routed wires take the layers' resistance, M7's 12.5 ohm/um at
@@ -80,7 +81,7 @@ set unconnected [unconnected_supply_pins]
 if {[llength $unconnected]} { error "route: supply pins on no net after repair: [lrange $unconnected 0 9]" }
 set off_clock [srams_off_ungated_clock clk]
 if {[llength $off_clock]} { error "route: SRAM clock pins off clk's ungated tree: $off_clock" }
-set trunk_wires_after [trunk_wire_lengths]
+set trunk_wires_after [trunk_wire_signatures]
 if {$trunk_wires_after ne $trunk_wires_before} {
   error "route: the trunk's wires changed in global routing: $trunk_wires_before -> $trunk_wires_after"
 }

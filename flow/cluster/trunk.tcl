@@ -221,14 +221,3 @@ proc trunk_nets {} {
   }
   return $nets
 }
-
-# Routed wire length (um) of each trunk net, as a list of name and length; a net without wires reads 0
-proc trunk_wire_lengths {} {
-  set lengths {}
-  foreach net [trunk_nets] {
-    set wire [$net getWire]
-    set length [expr {$wire eq "NULL" ? 0.0 : [ord::dbu_to_microns [$wire getLength]]}]
-    lappend lengths [$net getName] [format %.3f $length]
-  }
-  return $lengths
-}
