@@ -70,6 +70,29 @@ set gr_buffer_percent 50
 set_placement_padding -global -left $legalisation_padding -right $legalisation_padding
 set masters_before [instance_masters]
 global_route -start_incremental
+
+# Balance again on the routed trunk: the clock stage balanced the top's registers to the tiles with
+# the trunk's wires estimated at the wide rule, but its root and level nets route on M2 (first trunk
+# routes of run cluster-017), so the tiles' registers come later than the clock stage measured. Delay
+# buffers go in front of the register tree's root, as in the clock stage, until the two lie within
+# balance_tolerance at SS; the routed trunk cannot take delay, so tiles that come early only warn.
+set tile_latency [tile_clock_latency $::env(CLUSTER_TIMING_VIEWS)/cgra_tile_ss.lib]
+set register_delay_master BUFx12f_ASAP7_75t_R
+set balance_tolerance 8.0
+set balance_steps 32
+set clock_net [[$block findBTerm clk] getNet]
+for {set step 0} {$step < $balance_steps} {incr step} {
+  route_parasitics
+  set offset [trunk_offset slow $tile_latency]
+  puts [format "route: balance step %d, tiles' registers %.1f ps after the top's at SS" $step $offset]
+  if {$offset <= $balance_tolerance} break
+  set register_roots [lsearch -all -inline -not -exact [lmap iterm [$clock_net getITerms] {
+    expr {[[$iterm getInst] getName] eq "clock_trunk_root" ? "" : $iterm}}] ""]
+  delay_in_front $register_roots $register_delay_master clock_route_delay_$step
+}
+if {$offset < -$balance_tolerance} { puts "route: WARNING: the tiles' registers come $offset ps after the top's" }
+lappend gr_figures $offset
+
 repair_design -verbose
 repair_timing -setup -setup_margin $gr_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $gr_hold_margin -max_buffer_percent $gr_buffer_percent -verbose
@@ -96,6 +119,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 lappend gr_figures [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 set summary [open $out_dir/reports/global_summary.rpt w]
-puts $summary [format "global_route_setup_ps %.1f\nglobal_route_hold_ps %.1f\nrepaired_setup_ps %.1f\nrepaired_hold_ps %.1f" {*}$gr_figures]
+puts $summary [format "global_route_setup_ps %.1f\nglobal_route_hold_ps %.1f\ntiles_after_top_balanced_ps %.1f\nrepaired_setup_ps %.1f\nrepaired_hold_ps %.1f" {*}$gr_figures]
 close $summary
 write_db $out_dir/cgra_cluster_global.odb

@@ -20,10 +20,18 @@ read_db $::env(CLUSTER_BUILD)/cts/cgra_cluster.odb
 source $platform(SET_RC_TCL)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M2-M7
-
-# The trunk keeps its wide rule; the global router holds back what the full route will
 source $flow_dir/route_resources.tcl
-hold_back_routing $cluster_routing_adjustments
+
+# The layers of the trunk's horizontal nets. The global router, routing the trunk into an empty die,
+# takes the lowest layer with room: the root and level nets run 87 to 172 um on minimum-width M2, about
+# 46 ohm/um, whether M2 is held back as in the full route (55 %) or nearly all (90 %) (trunk routes of
+# run cluster-017). Held to M6 and M7 it stopped on GRT-0228 and GRT-0229 (edge usage over its limit
+# beside the SRAMs' pins, as a layer range for all nets or for clock nets), and with M2 and M4 both
+# nearly all held back it overflowed at the cells' pins. The routing stage balances the top's
+# registers again on the routed trunk (route_global.tcl). M2 stays held back at 90 %: it moved
+# nothing, and it is the setting that routed run cluster-017's trunk.
+set trunk_m2_adjustment 0.9
+hold_back_routing [dict replace $cluster_routing_adjustments M2 $trunk_m2_adjustment]
 
 set trunk [trunk_nets]
 if {[llength $trunk] < 7} { error "route trunk: found [llength $trunk] trunk nets, expected at least 7" }
