@@ -725,7 +725,21 @@ global-route and the extracted figures of run cluster-015 (47.9 ps of setup,
 1,987 hold buffers) routed again with 438 markers beside the SRAMs, so the
 repair now comes before it and the ECO stage is left with what extraction
 still finds. ``route.tcl`` then routes the repaired design in detail
-from that stage's guides. Signals and clocks use M2 to M7, with M1 for
+from that stage's guides.
+
+Routed alone into an empty die, the trunk's spines run straight on M7, but
+the global router takes the lowest free layer for the horizontal root and
+level nets: in run cluster-017 they ran 171.9, 85.9 and 87.2 um on
+minimum-width M2. Held to M6 and M7 by a layer range, for all nets or for
+clock nets, the global router stopped on GRT-0228 and GRT-0229 (edge usage
+over its limit beside the SRAMs' pins); with M2 and M4 held back at 95 % it
+overflowed at the cells' pins, and with M2 held back at 90 % it still took
+M2. Before the repair, ``route_global.tcl`` balances the top's registers to
+the tiles again on global-route parasitics, by delay buffers in front of the
+register tree's root while the tiles come late; in run cluster-017 the
+tiles' registers came 57.5 ps before the top's there, and no buffer went
+in. Extracted, they came 74.4 ps after (record 031), so the estimate at
+global route does not yet predict the extracted clock arrivals. Signals and clocks use M2 to M7, with M1 for
 the cells' pin access only (the clock stage's estimates still read clocks on
 M4 to M7); M8 and M9 carry only the supply
 grid, and the keep-out's obstructions on every layer keep wires out of it.

@@ -48,3 +48,7 @@ cluster-016,cgra_cluster,a01ce1b,cts,-115.9,-271.7,4.9,,,,029-cluster-wide-strip
 cluster-015,cgra_cluster,cdcc97b,global-route,-68.7,,-37.3,0,,,029-cluster-wide-strip.rst
 cluster-015,cgra_cluster,cdcc97b,route-extracted,-116.6,-5279.7,-54.0,,0,,029-cluster-wide-strip.rst
 cluster-015,cgra_cluster,19f8582,eco-incremental-route,,,,,438,,029-cluster-wide-strip.rst
+cluster-017,cgra_cluster,5e0e201,place,-391.6,-571.0,,,,,031-cluster-clock-route-rework.rst
+cluster-017,cgra_cluster,5e0e201,cts,-276.0,-449.2,4.7,,,,031-cluster-clock-route-rework.rst
+cluster-017,cgra_cluster,7bf23e3,global-route-repaired,-206.0,-219.7,14.4,0,,,031-cluster-clock-route-rework.rst
+cluster-017,cgra_cluster,7bf23e3,route-extracted,-51.4,-729.5,-48.6,,0,8241.0,031-cluster-clock-route-rework.rst

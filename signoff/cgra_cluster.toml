@@ -17,9 +17,10 @@ lib = { slow = "$tile_lib_views/cgra_tile_ss.lib", fast = "$tile_lib_views/cgra_
 gds = "build/cgra_tile/6_final.gds"
 
 [[inserted]]
-# the tiles' scan inputs: the RTL ties them, the chains rewire them (run cluster-015: equiv found 64 of them changed)
-ports = ["scan_in*", "scan_out*", "u_tile_r*/scan_in"]
-hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+# the tiles' scan inputs: the RTL ties them to 0, the chains rewire them (run cluster-015: equiv named
+# 64 of them); with scan_en at 0 a tile reads scan_in only into its flops' scan data inputs
+hold = { scan_en = 0, test_mode = 0, "cgra_tile/scan_in" = 0 }
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the functional mode holds scan_en and test_mode at 0"
 

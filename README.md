@@ -19,14 +19,15 @@ exist at full size. The tile's whole `signoff` run passes: SIGNOFF PASS,
 iterations, hold repaired by swapping 194 launch registers from LVT to RVT
 with no new cell and no routing, GDS written from a DEF with one statement
 per wire segment). The cluster, rebuilt with a 90 um east strip, routes
-without a marker: eight detailed-routing iterations (run cluster-015,
-17,841 markers after the first, none after the eighth, 1 h 16 min on 14
-threads), where the 45 um strip had kept 10,421 after three (run
-cluster-013). Extracted, it reads -116.6 ps setup at SS and -54.0 ps hold
-at FF; its ECO (1,987 hold buffers, 210 resized cells) routed again with
-438 markers beside the SRAMs and was stopped in its first rip-up round.
-Final files, the whole `signoff` run and flat timing on final data are
-still to come.
+without a marker: eight detailed-routing iterations (run cluster-015),
+six with the clock trunk routed first (run cluster-017). Run cluster-015's
+final data went through a first whole `signoff` run (record 030); run
+cluster-017, rebuilt on a new machine with the clock-treed tile's views
+(the routed tile takes five hours and was not rebuilt there), carries that
+run's fixes: its final data pass gate-level simulation, equivalence,
+structure and the supply grid in a partial `signoff` run, and still miss
+slack (setup -51.4 ps at SS, hold -48.6 ps at FF), clock slew and port skew,
+and electrical slew (record 031).
 
 ## Targets and measured results
 
@@ -39,15 +40,16 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 | compute clock, tile | 1.0172 ns at SS | setup WNS +21.3 ps at SS, +101.6 ps at TT, +139.2 ps at FF in both modes (sign-off PASS) | tile-019 |
 | hold, tile | >= 0 at SS, TT, FF | +10.3 / +5.6 / +1.3 ps at SS / TT / FF (sign-off); -2.2 ps at FF before 194 launch registers went from LVT to RVT | tile-019 |
 | tile routing | no marker | no router or DRC marker in sign-off; no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads, tile-017); the ECO changes no wire | tile-017, tile-019 |
-| compute clock, cluster | 1.0172 ns at SS | 90 um east strip (cluster-015): placed -315.4 ps (the estimate's long wire to r3c1, +176.1 ps on routed data), clock stage -77.7 ps, TNS -210.8 ps, hold +4.8 ps at FF; global route -68.7 ps, hold -37.3 ps; routed and extracted -116.6 ps, TNS -5,279.7 ps at SS, hold -54.0 ps, TNS -14,226.7 ps at FF, before any repair. 45 um strip: placed at density 0.45 with legalisation padding: WNS -18.7 ps, TNS -161.0 ps; after the clock stage -152.2 ps, TNS -1,006.0 ps, hold +5.0 ps at FF; global route -121.7 ps, hold -102.6 ps (estimates, clock-treed tile's views, cluster-013). With the signed-off tile's views: placed -42.6 ps, TNS -119.4 ps; clock stage -155.0 ps, TNS -1,038.5 ps, hold +4.8 ps at FF (cluster-014) | cluster-015, cluster-013, cluster-014 |
-| cluster routing | no marker | no marker after eight detailed-routing iterations (17,841 / 2,236 / 1,396 / 47 / 4 / 3 / 3 / 0), 90 um east strip; global route with the tile's held-back figures, no overflow (cluster-015). The 45 um strip kept 10,421 after three, 9,400 around the sequencer's program store (cluster-013) | cluster-015 |
-| cluster register tree | | top registers 674.2 to 762.5 ps at SS (88.3 ps spread), 65.9 ps at FF; tile clk pins 9.1 ps skew at SS (placement parasitics, estimate; cluster-015). cluster-013: 136.3 and 85.1 ps | cluster-015 |
+| compute clock, cluster | 1.0172 ns at SS | clock-treed tile's views (cluster-017): placed -391.6 ps, clock stage -276.0 ps (both the estimate's long wire to r3c1's `cfg_we`), hold +4.7 ps at FF; global route -457.8 ps, hold -37.1 ps, after repair there -206.0 ps (`cfg_we`; next -13.8 ps), hold +14.4 ps; routed and extracted -51.4 ps, TNS -729.5 ps at SS, hold -48.6 ps at FF (sign-off, no repair after routing). 90 um east strip with the signed-off tile's views (cluster-015): routed and extracted -116.6 ps at SS, hold -54.0 ps at FF, before any repair. Earlier estimates: records 029 and 027 | cluster-017, cluster-015 |
+| cluster routing | no marker | the trunk alone first: 0 markers after five iterations, spines straight on M7; then no marker after six detailed-routing iterations (18,764 / 1,861 / 926 / 19 / 3 / 0, 43 min on 14 threads) after repair at global route (cluster-017). Without the trunk first: eight iterations (17,841 to 0), column 3's spine detoured on M2 to M4 (cluster-015) | cluster-017, cluster-015 |
+| cluster register tree | | top registers 83.5 ps spread at SS, 82.7 ps at FF on placement parasitics; routed and extracted 137.6 ps at SS and 130.0 ps at FF; worst register clock slew 72.8 ps at TT (sign-off, 63 pins over 60 ps; 104.2 ps and 407 pins in cluster-015) (cluster-017) | cluster-017 |
+| tile clock pins (trunk) | 15 ps skew at SS (plan) | 16.6 ps at SS and FF at the trunk's drawn width (`make cluster-trunk-check`); 100.9 ps at SS as the kit's extraction reads it (minimum-width resistance for the 0.544 um wires). cluster-015: 58.0 ps drawn (r3c3's detour), 121.0 ps extracted | cluster-017, cluster-015 |
 | throughput | <= 2.0 cycles per RE | 1.930 over 8 RBs, each with a new channel (RTL bench, plain workload; model 1.930) | bench `case=workload` at 25e4211 |
 | 4x4 back-substitution cycles | equal to the model | 110 on the RTL, 110 in the model | bench `case=backsub` at 25e4211 |
 | tile cells | about 26,000 (ceiling 52,000) | 23,413 placed, 22,165 at synthesis; `RF_DEPTH` = 32 | tile-017 |
 | top cells | planned 28,000 (ceiling) | 26,110 (Yosys, tiles and SRAMs as black boxes, estimate) | top RTL synthesis |
 | tile utilisation | 60 % | 61.84 % routed (sign-off figure) | tile-019 |
-| SLVT share | <= 32 % per level | tile 0 % routed (5,665 LVT, 17,748 RVT cells); cluster 0 % placed | tile-019, cluster-005, `scripts/check_slvt.py` |
+| SLVT share | <= 32 % per level | tile 0 % routed (5,665 LVT, 17,748 RVT cells); cluster 0 % routed (6,113 LVT, 39,843 RVT of 45,956 cells) | tile-019, cluster-017, `scripts/check_slvt.py` |
 | die aspect | <= 1.3 | 1.172 (430.272 x 367.200 um, 90 um east strip) | cluster-015 |
 | tile die, core | | 77.76 x 77.76 um, core 75.6 x 75.6 um (sign-off) | tile-019 |
 | channels between tiles | <= 10 um | 8.208 and 8.640 um, no cell inside | cluster-003, `scripts/check_channels.py` |
@@ -189,17 +191,32 @@ Closed:
   scripts with a self-test; run on placed data (flat-001, estimate).
 
 Open:
-- First whole cluster sign-off run (record 030; run cluster-015's routed
-  database, ECO without repair, final stage and GDS at commit 5f62812 and
-  its flow; signoff stopped in `drc`): PASS in 14 checks; FAIL in gatesim and
-  equiv because the clock stage hung the SRAMs' clock pins on gated leaf
-  nets (a flow bug, next pass), slack (setup -116.6 ps SS, hold -54.0 ps
-  FF), clocks (clock-pin slew 104.2 ps at TT, port skew 52.3 ps), electrical,
-  grid (trunk buffers' supply pins), lvs (untapped n-wells), rtl and
-  structure; power and ir could not run. Tile clk pins spread 121.0 ps at SS
-  on the final SPEF, because the kit's extraction rules give the 0.544 um
-  trunk minimum-width resistance; at the drawn width 58.0 ps, all of it
-  r3c3, whose spine detours on M2 and M3 (`make cluster-trunk-check`).
+- Cluster sign-off. Run cluster-017 (record 031; clock-treed tile's views,
+  final data without repair after routing, GDS without the tile's layout):
+  PASS gatesim, equiv, structure, placement, macros, grid, parasitics;
+  FAIL slack (setup -51.4 ps at SS, hold -48.6 ps at FF on row 3's tile
+  inputs), clocks (clock-pin slew 72.8 ps at TT on 63 program-store pins;
+  port skew 62.4 ps at `u_scol/m_axis_tvalid`), electrical (327 pins over
+  320 ps at SS); power and ir need the tile's GDS; lvs, drc, rtl and the
+  project checks not run. The routed tile (run tile-019) is to be rebuilt
+  first (about five hours of detailed routing on 10 threads).
+- Clock trunk in sign-off's view: the kit's extraction rules hold one
+  width per metal, so the spines' 0.544 um wires (DR-9's fix) read
+  minimum-width resistance and the tile clk pins spread 100.9 ps at SS,
+  against 16.6 ps at the drawn width (`make cluster-trunk-check`). Listed
+  as a 'tool:' row in `signoff/pending`; the trunk check stands in. The
+  trunk's root and level nets route on minimum-width M2 (87 to 172 um):
+  held to M6 and M7 the global router stopped (GRT-0228, GRT-0229).
+- Register-tree skew on routed data: 137.6 ps at SS, 130.0 ps at FF
+  (cluster-017), against 83.5 and 82.7 ps on the clock stage's estimate,
+  which takes clock wires on M5 while the leaves route on M2 and M3; the
+  tiles' registers came 74.4 ps after the top's at SS, where the global
+  route's estimate had them 57.5 ps before. A balance that delays the
+  trunk's root as well as the register tree's is written for the routing
+  stage and not yet run.
+- Well taps: run cluster-015's lvs found 2,240 n-wells without a tap, 140
+  in each tile (e.g. at tile x 37.58 um), though the tile's own lvs passes;
+  not analysed.
 - Tile hold at FF is +1.3 ps in sign-off (run tile-019), on input-port
   paths that no register swap reaches; flat timing can read hold inside a
   block 4 to 6 ps worse, so the flat run on final data decides whether the
@@ -236,11 +253,12 @@ Open:
   apart from the channels; the layer figures act on both.
 - Flat timing on final netlists and SPEF of both levels.
 - `make signoff` (both levels from a clean checkout): its expected run time
-  is not measured. Measured parts: the tile to its clock tree in 10 min,
-  its detailed route in 5 h 06 min (10 threads, tile-017), its ECO 93 s,
-  final stage 282 s, views 114 s and sign-off 12 min (tile-019); the
-  cluster to its clock stage in 40 min (7 threads: placement 8 min, trees
-  18 min, repair 5 min, reports 4 min, cluster-015), its global route in 2
-  min 28 s and detailed route in 1 h 16 min (14 threads, cluster-015), its
-  ECO's repair and incremental route over 1 h before it was stopped;
-  flat timing 1 h (2 sessions, flat-002).
+  is not measured. Measured parts: the tile to its clock tree and its
+  clock-treed views in 3 min 54 s (10 threads, cluster-017's machine), its
+  detailed route in 5 h 06 min (10 threads, tile-017), its ECO 93 s, final
+  stage 282 s, views 114 s and sign-off 12 min (tile-019); the cluster to
+  its scan chains in 5 min 35 s and its clock stage in 11 min 30 s (7
+  threads), the trunk's route 220 s, global route with repair 264 s and
+  detailed route 43 min (14 threads), ECO without repair 132 s, final stage
+  309 s (cluster-017); a partial cluster sign-off 814 s (6 jobs, without
+  lvs, drc and rtl); flat timing 1 h (2 sessions, flat-002).
