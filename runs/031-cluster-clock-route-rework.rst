@@ -166,3 +166,19 @@ alone after its configuration was corrected (45 s). Excerpt:
 - ERROR power and ir: ``build/cgra_tile/6_final.gds`` does not exist (the
   tile was not routed on this machine).
 - Not run: lvs, drc (the GDS lacks the tile), rtl, and the project checks.
+
+Flat timing's top SPEF
+----------------------
+Run flat-003 (record 030) stopped on 41,626 of the top's drivers without
+parasitics. OpenSTA alone, with the cluster-017 final netlist and SPEF:
+
+- the flow's SPEF (``*DIVIDER /``) and sign-off's (``parasitics/SS.spef``,
+  ``*DIVIDER |``, read with the netlist ``layout/final.v``) leave 338
+  drivers without parasitics (nets without loads) when read with OpenSTA's
+  default divider;
+- sign-off's SPEF read with the divider it declares, as
+  ``flat_timing_load.tcl`` did, leaves 37,050 (and 6,075 partly
+  annotated): its names keep the netlist's escaped ``/``.
+
+``flat_timing_load.tcl`` now reads every SPEF with OpenSTA's divider. Flat
+timing was not run again: it needs the routed tile's final netlist and SPEF.

@@ -99,27 +99,17 @@ proc ::flat::find_tiles {} {
     ::flat::note "[llength $tiles] copies of $flat(tile_cell): [lindex $tiles 0] to [lindex $tiles end]"
 }
 
-# One SPEF, read with its own hierarchy divider
+# One SPEF, read with STA's own divider. Sign-off's SPEF declares *DIVIDER | while its names keep
+# the flat netlist's escaped '/' names; read with '|' as the divider, 37,050 of the top's drivers found
+# no parasitics in run cluster-017's sign-off SPEF (run flat-003 stopped on 41,626 so on run
+# cluster-015's), and with '/' all but the 338 drivers without loads did, as with the flow's SPEF.
 proc ::flat::read_one_spef {spef {path ""}} {
     ::flat::need_file $spef
-    set divider /
-    set channel [open $spef]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-            break
-        }
-        if {[string match {\*D_NET*} $line]} {
-            break
-        }
-    }
-    close $channel
-    sta::set_path_divider $divider
     if {$path eq ""} {
         read_spef $spef
     } else {
         read_spef -path $path $spef
     }
-    sta::set_path_divider /
 }
 
 # Parasitics of the view; the tile's SPEF goes into each copy
