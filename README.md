@@ -123,7 +123,10 @@ the GDS step now stops on it.
 ## Status
 
 Figures above come from the commits and runs named in the table; the
-README states them as of 22 December 2026: runs tile-019 (routing of run
+README states them as of 22 December 2026: run cluster-017 (clock stage
+of commit 5e0e201, routing of commit 7bf23e3, ECO without repair and final
+stage of that flow, partial sign-off with the configuration of commit
+43d8415; record 031), runs tile-019 (routing of run
 tile-017 by the routing stage of commit ac0c614; ECO of commit 44eca24,
 final stage and GDS of commit 7b1d5f4; sign-off PASS) and cluster-011
 (placement of commit 8d11aa7, routing of commit 2909d3e), cluster-012 and
@@ -189,6 +192,15 @@ Closed:
   the routed tile's netlist in all sixteen copies.
 - Flat timing across both levels and the clock report across levels, as
   scripts with a self-test; run on placed data (flat-001, estimate).
+- Cluster clock stage and routing reworked (run cluster-017, record 031):
+  SRAM clock pins on `clk`'s ungated tree behind their own buffers, so the
+  final netlist passes gate-level simulation (18 of 18) and equivalence;
+  the trunk's supply pins connected (sign-off grid passes); long clock
+  leaves split; the trunk routed first, so the spines run straight on M7
+  (16.6 ps between tile clk pins at the drawn width, against 58.0 ps in
+  cluster-015); repair at global route, after which the detailed route
+  converges in six iterations; the three inputs that the specification
+  leaves unread listed, so sign-off's structure check passes.
 
 Open:
 - Cluster sign-off. Run cluster-017 (record 031; clock-treed tile's views,
