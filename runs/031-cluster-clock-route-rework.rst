@@ -182,3 +182,37 @@ parasitics. OpenSTA alone, with the cluster-017 final netlist and SPEF:
 
 ``flat_timing_load.tcl`` now reads every SPEF with OpenSTA's divider. Flat
 timing was not run again: it needs the routed tile's final netlist and SPEF.
+
+ECO with repair (run cluster-017, stopped)
+------------------------------------------
+``make cluster-eco CLUSTER_ECO_ROUNDS=1`` on the routed database (14
+threads; a first start with 8 threads was stopped at once, since the thread
+count is part of the routing stages' command lines and their stamps; the
+trunk's stage ran again on 14 threads and wrote the same database, so the
+later routing stages were skipped):
+
+- Round 0, extracted: setup -46.7 ps, TNS -698.8 ps at SS; hold -70.3 ps,
+  TNS -16,467.5 ps at FF.
+- Repair: 108 slew violations (45 cells resized, 114 buffers); setup on 53
+  endpoints, +0.077 ps in the repair's own reckoning (41 cells resized, 35
+  of them to a faster Vt; 6 pin swaps); hold on 1,509 endpoints with 1,948
+  hold buffers, -3.3 ps left at ``u_tile_r3c2/scan_in[2]``; 3,502 nets to
+  route again.
+- Incremental route: the first attempt stopped after its first iteration on
+  DRT-1231 at a program-store flop's SE pin (five nets routed again, as in
+  run cluster-015); then 12,082 / 5,869 / 12,485 markers after iterations 0
+  to 2. Stopped as diverging (about 35 min); the final data above are those
+  of the ECO stage without repair.
+
+Trunk parasitics at global route (probe)
+----------------------------------------
+``route_global.tcl`` with the trunk's nets extracted before the global route
+(only they are routed then) and their SPEF read over the global-route
+estimate, in a copy of the build folder: the tile clk pins read 554.4 to
+653.7 ps at SS (99.3 ps, against 100.9 ps extracted in the final data), but
+the SPEF took the estimate off the other nets, and the top's registers then
+read 332.8 ps before the tiles'. The balance step then stopped on ODB-0370:
+its list of register-tree roots took the clock stage's first trunk delay
+buffer (``dont_touch``) for one; the committed stage now leaves out every
+``clock_trunk_*`` and ``clock_spine_*`` instance (in run cluster-017 the step
+added nothing, so its result is unchanged). Not adopted.

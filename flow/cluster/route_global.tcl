@@ -86,8 +86,10 @@ for {set step 0} {$step < $balance_steps} {incr step} {
   set offset [trunk_offset slow $tile_latency]
   puts [format "route: balance step %d, tiles' registers %.1f ps after the top's at SS" $step $offset]
   if {$offset <= $balance_tolerance} break
+  # The clk port net drives the register tree's root and the head of the trunk, which is its root
+  # or the first of the clock stage's trunk delay buffers (dont_touch, ODB-0370 if moved)
   set register_roots [lsearch -all -inline -not -exact [lmap iterm [$clock_net getITerms] {
-    expr {[[$iterm getInst] getName] eq "clock_trunk_root" ? "" : $iterm}}] ""]
+    expr {[regexp {^clock_(trunk|spine)_} [[$iterm getInst] getName]] ? "" : $iterm}}] ""]
   delay_in_front $register_roots $register_delay_master clock_route_delay_$step
 }
 if {$offset < -$balance_tolerance} { puts "route: WARNING: the tiles' registers come $offset ps after the top's" }

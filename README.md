@@ -223,9 +223,15 @@ Open:
   (cluster-017), against 83.5 and 82.7 ps on the clock stage's estimate,
   which takes clock wires on M5 while the leaves route on M2 and M3; the
   tiles' registers came 74.4 ps after the top's at SS, where the global
-  route's estimate had them 57.5 ps before. A balance that delays the
-  trunk's root as well as the register tree's is written for the routing
-  stage and not yet run.
+  route's estimate had them 57.5 ps before, so the routing stage's second
+  balance (delays in front of the register tree only while the tiles come
+  late) added nothing. Reading the trunk's own extraction over the global
+  route's estimate gave the tile pins' spread (99.3 ps) but took the
+  estimate off every other net (probe, record 031), so it is not used.
+- Repair after routing: run cluster-017's ECO round (1,948 hold buffers,
+  114 slew buffers, 86 resized cells, 3,502 nets routed again) diverged in
+  the detailed router (12,082 / 5,869 / 12,485 markers after iterations 0
+  to 2) and was stopped; its final data carry no repair after routing.
 - Well taps: run cluster-015's lvs found 2,240 n-wells without a tap, 140
   in each tile (e.g. at tile x 37.58 um), though the tile's own lvs passes;
   not analysed.
