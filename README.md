@@ -80,9 +80,9 @@ unconstrained endpoints, unmatched constraints, illegal placement and
 unconnected supplies, the floorplan, utilisation and SLVT checks on the
 placed tile, the tile's views from its placed database, the cluster's
 synthesis on them, and `signoff run --early` at both levels. It ends with the
-line `ci: N passed, N failed`. It took 28 minutes with `THREADS=8` on a
-15-core machine (16 passed, 0 failed, at commit bc0333e); later commits
-change documents and records only.
+line `ci: N passed, N failed`. It took 20 minutes with `THREADS=12` on a
+15-core machine (16 passed, 0 failed, at commit ff6535e, from a clean
+clone with an empty HOME); later commits change documents only.
 
 Flow targets, one database per stage under `build/` (a stage runs again only
 when the contents of its inputs change):
@@ -96,7 +96,7 @@ when the contents of its inputs change):
 | `make tile-scan-test`, `tile-scan-selftest` | the tile's chain flush test, and the same on a broken chain (must fail) |
 | `make cluster-synth`, `cluster-floorplan`, `cluster-place` | the cluster's stages to placement |
 | `make cluster-scan`, `cluster-cts` | the cluster's chains and its clock trunk and trees |
-| `make cluster-route`, `cluster-eco`, `cluster-final` | the cluster's routing (16 detailed-routing iterations at most, then rip-up and reroute), repair on extracted parasitics and fill, final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS` and `CLUSTER_ROUTE_THREADS` set the tile views and threads from routing on |
+| `make cluster-route`, `cluster-eco`, `cluster-final` | the cluster's routing: the clock trunk alone, global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute), repair on extracted parasitics and fill, final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS` and `CLUSTER_ROUTE_THREADS` set the tile views and threads from routing on |
 | `make signoff` | both levels to GDS, `signoff run --record` at the tile, then at the cluster, then flat timing and the clock report |
 | `make cluster-trunk-check` | the cluster's clock figures and worst slacks with the trunk nets extracted at their drawn width (the kit's rules know only the minimum width) |
 | `make flat-timing`, `clock-levels` | flat timing across both levels, and the clock report across levels |
