@@ -123,7 +123,12 @@ CLUSTER_ROUTE_ITERATIONS ?=
 CLUSTER_ECO_ROUNDS ?= 2
 CLUSTER_ROUTE_ENV := env CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) OMP_NUM_THREADS=$(CLUSTER_ROUTE_THREADS) \
     CLUSTER_TIMING_VIEWS=$(CLUSTER_ROUTE_VIEWS) CLUSTER_ROUTE_ITERATIONS=$(CLUSTER_ROUTE_ITERATIONS)
-CLUSTER_ECO_ENV := $(CLUSTER_ROUTE_ENV) CLUSTER_ECO_ROUNDS=$(CLUSTER_ECO_ROUNDS)
+# The ECO's threads apart from the routing stages', so that it can run beside another job without
+# invalidating those stages
+CLUSTER_ECO_THREADS ?= $(CLUSTER_ROUTE_THREADS)
+CLUSTER_ECO_ENV := env CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) OMP_NUM_THREADS=$(CLUSTER_ECO_THREADS) \
+    CLUSTER_TIMING_VIEWS=$(CLUSTER_ROUTE_VIEWS) CLUSTER_ECO_ROUNDS=$(CLUSTER_ECO_ROUNDS)
+CLUSTER_ECO_OPENROAD := openroad -no_init -no_splash -threads $(CLUSTER_ECO_THREADS) -exit
 CLUSTER_ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(CLUSTER_ROUTE_THREADS) -exit
 CLUSTER_ROUTE_SETUP := $(CLUSTER_BUILD)/platform.tcl $(CLUSTER_SDC) $(CLUSTER_FLOW)/corners.tcl $(CLUSTER_FLOW)/geometry.tcl \
     $(addprefix $(CLUSTER_ROUTE_VIEWS)/,cgra_tile_ss.lib cgra_tile_ff.lib)
@@ -154,9 +159,9 @@ cluster-eco: cluster-route
 	$(CLUSTER_STAGE) cluster-eco --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/route/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route_eco.tcl $(CLUSTER_FLOW)/eco.tcl \
 	        $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl flow/common/reports.tcl \
-	        flow/common/load.tcl \
+	        flow/common/load.tcl flow/common/vt_swap.tcl $(CLUSTER_FLOW)/trunk.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster.odb \
-	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route_eco.tcl
+	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/route_eco.tcl
 
 # Final database, DEF, netlist, SPEF per corner, GDS with the tile's and the kit's layouts, clock figures
 # from the extracted parasitics, and the pictures of placement, clock tree and routing

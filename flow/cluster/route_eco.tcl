@@ -1,5 +1,11 @@
-# Cluster ECO on the routed database: repair on extracted parasitics, the touched nets routed
-# again, then fill. The tile's ECO stage (flow/tile/eco.tcl) works the same way.
+# Cluster ECO on the routed database: repair on extracted parasitics, then fill.
+#
+# Each round first swaps threshold flavours, which needs no routing (the kit's LVT and RVT cells
+# share one layout): setup paths to LVT, then the launch registers of hold misses to RVT, as the
+# tile's ECO does. What is left gets buffers and sizes, and then every signal net but the clock
+# trunk is routed again from its guides. An incremental route of only the touched nets diverged
+# here (run cluster-017: 3,502 nets, 12,082 / 5,869 / 12,485 markers, twice stopped on DRT-1231
+# at untouched scan pins), while the full route of the same design converged in six iterations.
 
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $flow_dir]]
@@ -11,6 +17,8 @@ source $project_dir/flow/common/load.tcl
 source $project_dir/flow/common/reports.tcl
 source $project_dir/flow/common/eco.tcl
 source $project_dir/flow/common/reroute.tcl
+source $project_dir/flow/common/vt_swap.tcl
+source $flow_dir/trunk.tcl
 # extract_into_corners: extraction in a child process, which keeps the router's patches
 source $flow_dir/eco.tcl
 set out_dir $::env(CLUSTER_BUILD)/eco
@@ -18,6 +26,7 @@ file mkdir $out_dir/reports
 
 # Routed design with its trees, constraints against the tree's mean arrival
 read_db $::env(CLUSTER_BUILD)/route/cgra_cluster.odb
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 free_test_pins
@@ -27,13 +36,17 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_placement_padding -global -left $legalisation_padding -right $legalisation_padding
 
-# Read again in a new process, the detailed router judges finished wires by the rules that steered
-# them (the tile's routed clock nets: 587 markers, run tile-019's ECO). The trunk keeps its wires,
-# which dont_touch keeps from repair.
-puts "eco: non-default rules taken off [drop_nondefault_rules] nets"
+# Every net but the trunk is routed again from its guides after a repair, so the non-default rules
+# stay: the trunk, routed in a process of its own, kept its rule through the routing stage's full
+# route without a marker (run cluster-017). dont_touch keeps the trunk from repair.
+set trunk_names [lmap net [trunk_nets] { $net getName }]
+if {[llength $trunk_names] < 7} { error "eco: found [llength $trunk_names] trunk nets, expected at least 7" }
 
 # Rounds of repair. CLUSTER_ECO_ROUNDS = 0 reports only.
-set hold_margin 2.0
+# Margins: a full route again moves slack by a few ps (within 7 ps on a top in the kit's closing
+# notes); the flow's own FF figure read 21.7 ps worse than sign-off's on run cluster-017.
+set hold_margin 5.0
+set setup_margin 10.0
 set eco_rounds 2
 if {[info exists ::env(CLUSTER_ECO_ROUNDS)] && $::env(CLUSTER_ECO_ROUNDS) ne ""} {
   set eco_rounds $::env(CLUSTER_ECO_ROUNDS)
@@ -44,32 +57,57 @@ set reroute_iterations 6
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef $out_dir/cgra_cluster.spef
 set figures {}
-for {set round 0} {1} {incr round} {
-  extract_into_corners $rules $spef {slow fast}
+
+# Slack figures after a step, printed and kept for the summary
+proc eco_figures {step} {
   lassign [slack_figures slow max] setup setup_total
   lassign [slack_figures fast min] hold hold_total
-  puts "eco: after round $round, setup WNS $setup ps TNS $setup_total ps at SS, hold WNS $hold ps TNS $hold_total ps at FF"
-  lappend figures [list $round $setup $setup_total $hold $hold_total]
-  if {$setup >= 0 && $hold >= $hold_margin} break
+  puts "eco: after $step, setup WNS $setup ps TNS $setup_total ps at SS, hold WNS $hold ps TNS $hold_total ps at FF"
+  lappend ::figures [list $step $setup $setup_total $hold $hold_total]
+  return [list $setup $hold]
+}
+
+for {set round 0} {1} {incr round} {
+  extract_into_corners $rules $spef {slow fast}
+  lassign [eco_figures "extraction $round"] setup hold
+  if {$setup >= 0 && $hold >= 0} break
   if {$round == $eco_rounds} {
     puts "eco: timing still open after $eco_rounds rounds"
     break
   }
-  set nets_before [net_signatures]
+
+  # Threshold swaps on the same wires: setup paths to LVT first, then hold misses' launch registers
+  # back to RVT where setup allows (flow/common/vt_swap.tcl)
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -verbose
+  lassign [swap_hold_launches $hold_margin] kept taken_back
+  puts "eco: round [expr {$round + 1}], $kept launch registers to RVT, $taken_back taken back"
+  lassign [eco_figures "swaps [expr {$round + 1}]"] setup hold
+  if {$setup >= 0 && $hold >= 0} break
+
+  # Buffers and sizes, legalised with every unchanged cell held in place
   set masters_before [instance_masters]
   global_route -start_incremental
   # Slew and capacitance first: on the three-iteration route of run cluster-013 (its SPEF, SS),
   # gates sized for placement estimates drove routed loads at up to 348 ps slew.
   repair_design -verbose
-  repair_timing -setup -hold -hold_margin $hold_margin -verbose
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
   set locked [legalise_changed_cells $masters_before]
   puts "eco: round [expr {$round + 1}], $locked cells held in place"
-  set changed [destroy_changed_wires $nets_before]
-  puts "eco: round [expr {$round + 1}], $changed nets to route again"
   global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_[expr {$round + 1}].rpt
+
+  # Every signal net but the trunk loses its wires and is routed again from its guides
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getName] in $trunk_names} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+  puts "eco: round [expr {$round + 1}], $unrouted nets to route again, the trunk's [llength $trunk_names] kept"
   set drc_report $out_dir/reports/drc_[expr {$round + 1}].rpt
   file delete $drc_report
-  # An incremental route on a routed block can stop on DRT-1231 at a pin it did not touch (run tile-018)
   set attempts [detailed_route_past_lost_access [list -output_drc $drc_report -verbose 1 \
     -droute_end_iter [expr {$route_iterations - 1}]]]
   set markers [count_drc_markers $drc_report]
@@ -79,6 +117,7 @@ for {set round 0} {1} {incr round} {
     write_db $out_dir/cgra_cluster_failed.odb
     error "eco: $markers markers remain, see $drc_report"
   }
+  write_db $out_dir/cgra_cluster_round_[expr {$round + 1}].odb
 }
 file delete $spef
 
@@ -99,8 +138,8 @@ if {[dict get $keepout cells] || [dict get $keepout pins] || [dict get $keepout 
 }
 set summary [open $out_dir/reports/summary.rpt w]
 foreach entry $figures {
-  lassign $entry round setup setup_total hold hold_total
-  puts $summary "round $round setup_wns_slow_ps $setup setup_tns_slow_ps $setup_total hold_wns_fast_ps $hold hold_tns_fast_ps $hold_total"
+  lassign $entry step setup setup_total hold hold_total
+  puts $summary "[string map {" " _} $step] setup_wns_slow_ps $setup setup_tns_slow_ps $setup_total hold_wns_fast_ps $hold hold_tns_fast_ps $hold_total"
 }
 puts $summary "antenna_nets $antenna_nets"
 puts $summary "keepout $keepout"
