@@ -2,9 +2,11 @@
 include = ["signoff/cgra_cluster.limits.toml", "flow/cluster/feed_points.toml"]
 design = "design.json"
 
-# flow: the tile's timing views; -D tile_lib_views=FOLDER times a newer tile with the same ports
+# flow: the tile's timing views; -D tile_lib_views=FOLDER times a newer tile with the same ports;
+# -D cluster_build=FOLDER judges a cluster built in another folder (CLUSTER_BUILD)
 [vars]
 tile_lib_views = "build/cgra_tile/views"
+cluster_build = "build/cgra_cluster"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -39,9 +41,9 @@ reason = "lockup latches where a scan chain leaves the tiles' clock trunk for th
 
 # flow
 [files]
-synth = "build/cgra_cluster/synth/cgra_cluster.v"
-odb = "build/cgra_cluster/final/cgra_cluster.odb"
-gds = "build/cgra_cluster/final/cgra_cluster.gds"
+synth = "$cluster_build/synth/cgra_cluster.v"
+odb = "$cluster_build/final/cgra_cluster.odb"
+gds = "$cluster_build/final/cgra_cluster.gds"
 
 # flow: the APB bridge's four-phase handshake between pclk and clk (Specification, APB3 interface)
 [[crossing]]

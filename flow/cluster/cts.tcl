@@ -70,11 +70,16 @@ clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets 
   -buf_list $clock_buffers -root_buf $clock_root_buffer
 report_cts -out_file $out_dir/reports/tree.txt
 
-# Long leaves split (leaf_split.tcl); the new buffers are legalised with the trees below
+# Long leaves split (leaf_split.tcl); the new buffers are legalised with the trees below.
+# With halves of up to 30 um behind a BUFx4 (one level), run cluster-017's worst 24 register clock
+# pins (85.6 to 111.9 ps at SS on its final SPEF, 72.8 ps at TT in sign-off against 60) all hung on
+# split leaves of 6 to 9 flops spanning 54 to 77 um (half-perimeter with the buffer). The kit's
+# slew at TT is about 0.65 of SS there, so the target is about 80 ps at SS: a BUFx8, halves of at
+# most 20 um, up to two levels.
 source $flow_dir/leaf_split.tcl
-set leaf_span_limit 30.0
-set leaf_split_master BUFx4_ASAP7_75t_R
-set leaf_split_depth 1
+set leaf_span_limit 20.0
+set leaf_split_master BUFx8_ASAP7_75t_R
+set leaf_split_depth 2
 puts "cts: [split_long_leaves $leaf_span_limit $leaf_split_master $leaf_split_depth] buffers split long clock leaves"
 
 # SRAM clock pins on the nearest leaf net of clk's tree that passes no clock gate (clock_trace.tcl),
