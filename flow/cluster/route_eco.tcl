@@ -77,16 +77,22 @@ for {set round 0} {1} {incr round} {
   }
 
   # Threshold swaps on the same wires: setup paths to LVT first, then hold misses' launch registers
-  # back to RVT where setup allows (flow/common/vt_swap.tcl)
+  # back to RVT where setup allows (flow/common/vt_swap.tcl). The global router's incremental mode
+  # starts first: a swap marks the cell's nets dirty in it (a swap before it crashed in
+  # GlobalRouter::addDirtyNet, run cluster-018).
+  global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -verbose
   lassign [swap_hold_launches $hold_margin] kept taken_back
   puts "eco: round [expr {$round + 1}], $kept launch registers to RVT, $taken_back taken back"
   lassign [eco_figures "swaps [expr {$round + 1}]"] setup hold
-  if {$setup >= 0 && $hold >= 0} break
+  if {$setup >= 0 && $hold >= 0} {
+    # Swaps move no pin: the guides of the nets they marked are routed again, the wires stay
+    global_route -end_incremental
+    break
+  }
 
   # Buffers and sizes, legalised with every unchanged cell held in place
   set masters_before [instance_masters]
-  global_route -start_incremental
   # Slew and capacitance first: on the three-iteration route of run cluster-013 (its SPEF, SS),
   # gates sized for placement estimates drove routed loads at up to 348 ps slew.
   repair_design -verbose
