@@ -74,12 +74,15 @@ report_cts -out_file $out_dir/reports/tree.txt
 # With halves of up to 30 um behind a BUFx4 (one level), run cluster-017's worst 24 register clock
 # pins (85.6 to 111.9 ps at SS on its final SPEF, 72.8 ps at TT in sign-off against 60) all hung on
 # split leaves of 6 to 9 flops spanning 54 to 77 um (half-perimeter with the buffer). The kit's
-# slew at TT is about 0.65 of SS there, so the target is about 80 ps at SS: a BUFx8, halves of at
-# most 20 um, up to two levels.
+# slew at TT is about 0.65 of SS there, so the target is about 80 ps at SS: a BUFx8 and halves of
+# 20 um. One level: with two (probe on run cluster-017's placement, placement parasitics) the worst
+# register slew fell from 94.9 to 49.3 ps at SS, but 2,654 buffers went in and the top registers'
+# spread rose from 83.5 to 104.8 ps, since the balance only adds delay and the twice-split leaves
+# came latest.
 source $flow_dir/leaf_split.tcl
 set leaf_span_limit 20.0
 set leaf_split_master BUFx8_ASAP7_75t_R
-set leaf_split_depth 2
+set leaf_split_depth 1
 puts "cts: [split_long_leaves $leaf_span_limit $leaf_split_master $leaf_split_depth] buffers split long clock leaves"
 
 # SRAM clock pins on the nearest leaf net of clk's tree that passes no clock gate (clock_trace.tcl),

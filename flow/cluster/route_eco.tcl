@@ -1,8 +1,8 @@
 # Cluster ECO on the routed database: repair on extracted parasitics, then fill.
 #
 # Each round first swaps threshold flavours, which needs no routing (the kit's LVT and RVT cells
-# share one layout): setup paths to LVT, then the launch registers of hold misses to RVT, as the
-# tile's ECO does. What is left gets buffers and sizes, and then every signal net but the clock
+# share one layout): setup paths' cells to LVT, then the launch registers of hold misses to RVT, as
+# the tile's ECO does (flow/common/vt_swap.tcl). What is left gets buffers and sizes, and then every signal net but the clock
 # trunk is routed again from its guides. An incremental route of only the touched nets diverged
 # here (run cluster-017: 3,502 nets, 12,082 / 5,869 / 12,485 markers, twice stopped on DRT-1231
 # at untouched scan pins), while the full route of the same design converged in six iterations.
@@ -81,7 +81,8 @@ for {set round 0} {1} {incr round} {
   # starts first: a swap marks the cell's nets dirty in it (a swap before it crashed in
   # GlobalRouter::addDirtyNet, run cluster-018).
   global_route -start_incremental
-  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -verbose
+  lassign [swap_setup_paths $setup_margin] kept taken_back
+  puts "eco: round [expr {$round + 1}], $kept setup-path cells to LVT, $taken_back taken back"
   lassign [swap_hold_launches $hold_margin] kept taken_back
   puts "eco: round [expr {$round + 1}], $kept launch registers to RVT, $taken_back taken back"
   lassign [eco_figures "swaps [expr {$round + 1}]"] setup hold

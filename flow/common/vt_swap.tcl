@@ -63,3 +63,62 @@ proc swap_hold_launches {margin_ps} {
     }
     return [list $kept $taken_back]
 }
+
+# Setup repair without new cells: the combinational cells of each path below margin_ps at the slow
+# corner go from RVT to LVT (registers keep their flavour, which the hold swaps above set). A
+# path's swaps that take the worst hold slack below zero (or below its value before, if that was
+# already negative) are taken back. OpenROAD's own threshold move (repair_timing -sequence vt_swap)
+# crashed in the global router's callback on the cluster's routed database (run cluster-018).
+set ::vt_setup_from _R
+set ::vt_setup_to _L
+
+# Swaps cells on setup paths; returns the number of swaps kept and the number taken back
+proc swap_setup_paths {margin_ps} {
+    set db [ord::get_db]
+    set hold_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+    set seen [dict create]
+    set kept 0
+    set taken_back 0
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $::vt_swap_endpoints \
+                          -endpoint_path_count 1 -slack_max $margin_ps] {
+        set swapped {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} {
+                continue
+            }
+            set db_inst [sta::sta_to_db_inst $inst]
+            if {$db_inst eq "NULL" || [dict exists $seen [$db_inst getName]] || [$db_inst isDoNotTouch]} {
+                continue
+            }
+            dict set seen [$db_inst getName] 1
+            set master [$db_inst getMaster]
+            if {[$master isBlock] || [$master isSequential]} {
+                continue
+            }
+            set from [$master getName]
+            if {![string match "*$::vt_setup_from" $from]} {
+                continue
+            }
+            set twin [$db findMaster [string range $from 0 end-[string length $::vt_setup_from]]$::vt_setup_to]
+            if {$twin eq "NULL"} {
+                continue
+            }
+            $db_inst swapMaster $twin
+            lappend swapped [list $db_inst $master]
+        }
+        if {![llength $swapped]} {
+            continue
+        }
+        if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_floor} {
+            foreach entry $swapped {
+                lassign $entry db_inst master
+                $db_inst swapMaster $master
+            }
+            incr taken_back [llength $swapped]
+        } else {
+            incr kept [llength $swapped]
+        }
+    }
+    return [list $kept $taken_back]
+}
