@@ -170,10 +170,11 @@ CLUSTER_TILE_GDS ?= build/cgra_tile/6_final.gds
 cluster-final: cluster-eco
 	$(CLUSTER_STAGE) cluster-final --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/eco/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
-	        $(CLUSTER_FLOW)/gds.sh $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/stage_image.tcl \
+	        $(CLUSTER_FLOW)/gds.sh $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/port_clock_report.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/stage_image.tcl \
 	        flow/common/load.tcl scripts/check_keepout_gds.py scripts/def_split_wires.py \
 	    --out $(addprefix $(CLUSTER_BUILD)/final/,cgra_cluster.odb cgra_cluster.def cgra_cluster.v cgra_cluster_slow.spef \
 	        cgra_cluster_fast.spef cgra_cluster.gds reports/keepout_gds.txt reports/clock_slow.txt reports/clock_fast.txt \
+	        reports/port_clock_slow.txt reports/port_clock_fast.txt \
 	        reports/route.png) \
 	    -- $(CLUSTER_ROUTE_ENV) QT_QPA_PLATFORM=offscreen sh -c \
 	        "$(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/final.tcl && \
@@ -185,6 +186,10 @@ cluster-final: cluster-eco
 	             $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/clock_report.tcl && \
 	         REPORT_STAGE=final REPORT_CORNER=fast REPORT_PARASITICS=$(CLUSTER_BUILD)/final/cgra_cluster_fast.spef \
 	             $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/clock_report.tcl && \
+	         REPORT_STAGE=final REPORT_CORNER=slow REPORT_PARASITICS=$(CLUSTER_BUILD)/final/cgra_cluster_slow.spef \
+	             $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/port_clock_report.tcl && \
+	         REPORT_STAGE=final REPORT_CORNER=fast REPORT_PARASITICS=$(CLUSTER_BUILD)/final/cgra_cluster_fast.spef \
+	             $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/port_clock_report.tcl && \
 	         IMAGE_STAGE=final IMAGE_VIEW=clock $(CLUSTER_ROUTE_OPENROAD) -gui $(CLUSTER_FLOW)/stage_image.tcl && \
 	         IMAGE_STAGE=final IMAGE_VIEW=route $(CLUSTER_ROUTE_OPENROAD) -gui $(CLUSTER_FLOW)/stage_image.tcl"
 
