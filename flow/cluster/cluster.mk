@@ -100,7 +100,7 @@ cluster-cts: cluster-scan
 	    -- $(CLUSTER_BACK_ENV) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/cts_repair.tcl
 	$(CLUSTER_STAGE) cluster-cts-reports --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/cts/cgra_cluster.odb $(CLUSTER_BACK_SETUP) $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/trunk.tcl \
-	        $(CLUSTER_FLOW)/port_clock_report.tcl \
+	        $(CLUSTER_FLOW)/port_clock_report.tcl $(CLUSTER_FLOW)/port_registers.tcl \
 	    --out $(CLUSTER_BUILD)/cts/reports/clock_slow.txt $(CLUSTER_BUILD)/cts/reports/clock_fast.txt \
 	        $(CLUSTER_BUILD)/cts/reports/port_clock_slow.txt $(CLUSTER_BUILD)/cts/reports/port_clock_fast.txt \
 	    -- $(CLUSTER_BACK_ENV) REPORT_STAGE=cts REPORT_PARASITICS=placement sh -c \
@@ -159,7 +159,7 @@ cluster-eco: cluster-route
 	$(CLUSTER_STAGE) cluster-eco --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/route/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route_eco.tcl $(CLUSTER_FLOW)/eco.tcl \
 	        $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl flow/common/reports.tcl \
-	        flow/common/load.tcl flow/common/vt_swap.tcl $(CLUSTER_FLOW)/trunk.tcl \
+	        flow/common/load.tcl flow/common/vt_swap.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/port_registers.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster.odb \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/route_eco.tcl
 
@@ -170,7 +170,7 @@ CLUSTER_TILE_GDS ?= build/cgra_tile/6_final.gds
 cluster-final: cluster-eco
 	$(CLUSTER_STAGE) cluster-final --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/eco/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
-	        $(CLUSTER_FLOW)/gds.sh $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/port_clock_report.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/stage_image.tcl \
+	        $(CLUSTER_FLOW)/gds.sh $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/port_clock_report.tcl $(CLUSTER_FLOW)/port_registers.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/stage_image.tcl \
 	        flow/common/load.tcl scripts/check_keepout_gds.py scripts/def_split_wires.py \
 	    --out $(addprefix $(CLUSTER_BUILD)/final/,cgra_cluster.odb cgra_cluster.def cgra_cluster.v cgra_cluster_slow.spef \
 	        cgra_cluster_fast.spef cgra_cluster.gds reports/keepout_gds.txt reports/clock_slow.txt reports/clock_fast.txt \

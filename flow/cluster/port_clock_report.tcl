@@ -7,6 +7,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set cluster_corners [list $::env(REPORT_CORNER)]
 source $flow_dir/corners.tcl
 source $flow_dir/trunk.tcl
+source $flow_dir/port_registers.tcl
 set corner $::env(REPORT_CORNER)
 set stage $::env(REPORT_STAGE)
 set parasitics $::env(REPORT_PARASITICS)
@@ -28,26 +29,8 @@ if {$parasitics eq "placement"} {
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
-# Find the capturing registers of input paths
-set register_cells [dict create]
-foreach cell [all_registers -cells] { dict set register_cells [get_full_name $cell] 1 }
-set port_registers [dict create]
-set input_ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
-  -endpoint_path_count 1 -unique_paths_to_endpoint]
-foreach end $input_ends {
-  if {[$end is_path_delay] || !([$end is_check] || [$end is_latch_check])} continue
-  set clock_path [$end target_clk_path]
-  if {$clock_path eq "NULL"} continue
-  dict set port_registers [get_full_name [$clock_path pin]] 1
-}
-
-# Find the launching registers of output paths
-foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-  if {[$pin is_top_level_port]} continue
-  if {![dict exists $register_cells [get_full_name [$pin instance]]]} continue
-  dict set port_registers [get_full_name $pin] 1
-}
-if {![dict size $port_registers]} { error "port clock report: no register on a port path" }
+# Port registers (port_registers.tcl)
+set port_registers [port_register_clock_pins]
 
 # Report each clock's port registers against the mean of all its registers
 set report [open $::env(CLUSTER_BUILD)/$stage/reports/port_clock_$corner.txt w]

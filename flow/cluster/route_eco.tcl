@@ -19,6 +19,7 @@ source $project_dir/flow/common/eco.tcl
 source $project_dir/flow/common/reroute.tcl
 source $project_dir/flow/common/vt_swap.tcl
 source $flow_dir/trunk.tcl
+source $flow_dir/port_registers.tcl
 # extract_into_corners: extraction in a child process, which keeps the router's patches
 source $flow_dir/eco.tcl
 set out_dir $::env(CLUSTER_BUILD)/eco
@@ -47,6 +48,10 @@ if {[llength $trunk_names] < 7} { error "eco: found [llength $trunk_names] trunk
 # notes); the flow's own FF figure read 21.7 ps worse than sign-off's on run cluster-017.
 set hold_margin 5.0
 set setup_margin 10.0
+# Port registers more than port_skew_margin before the mean clock arrival get a clock buffer
+# (sign-off's bar is 50.86 ps; run cluster-017 routed u_scol/m_axis_tvalid 62.4 ps early)
+set port_skew_margin 30.0
+set port_clock_buffer BUFx2_ASAP7_75t_R
 set eco_rounds 2
 if {[info exists ::env(CLUSTER_ECO_ROUNDS)] && $::env(CLUSTER_ECO_ROUNDS) ne ""} {
   set eco_rounds $::env(CLUSTER_ECO_ROUNDS)
@@ -92,8 +97,11 @@ for {set round 0} {1} {incr round} {
     break
   }
 
-  # Buffers and sizes, legalised with every unchanged cell held in place
+  # Buffers and sizes, legalised with every unchanged cell held in place. Port registers whose
+  # clock comes early get a buffer in front of it first, so that the repair sees their new arrival.
   set masters_before [instance_masters]
+  set delayed [delay_early_port_registers $port_skew_margin $port_clock_buffer]
+  puts "eco: round [expr {$round + 1}], $delayed port registers' clocks delayed"
   # Slew and capacitance first: on the three-iteration route of run cluster-013 (its SPEF, SS),
   # gates sized for placement estimates drove routed loads at up to 348 ps slew.
   repair_design -verbose
