@@ -79,16 +79,28 @@ proc swap_setup_paths {margin_ps} {
     set seen [dict create]
     set kept 0
     set taken_back 0
+    # The paths' cells are collected before any swap: a swap updates the timing graph, and a path
+    # found before it can no longer be expanded (an assertion in sta::Path::prevArc, run cluster-018)
+    set path_cells {}
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $::vt_swap_endpoints \
                           -endpoint_path_count 1 -slack_max $margin_ps] {
-        set swapped {}
+        set cells {}
         foreach point [get_property $path_end points] {
             set pin [get_property $point pin]
             if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} {
                 continue
             }
             set db_inst [sta::sta_to_db_inst $inst]
-            if {$db_inst eq "NULL" || [dict exists $seen [$db_inst getName]] || [$db_inst isDoNotTouch]} {
+            if {$db_inst ne "NULL"} {
+                lappend cells $db_inst
+            }
+        }
+        lappend path_cells $cells
+    }
+    foreach cells $path_cells {
+        set swapped {}
+        foreach db_inst $cells {
+            if {[dict exists $seen [$db_inst getName]] || [$db_inst isDoNotTouch]} {
                 continue
             }
             dict set seen [$db_inst getName] 1
