@@ -110,8 +110,9 @@ cluster-cts: cluster-scan
 	         REPORT_CORNER=fast $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/port_clock_report.tcl"
 
 # The clock trunk routed alone, then global routing with repair before detailed routing, then detailed
-# routing; then (cluster-eco) repair on extracted parasitics with only the touched nets
-# routed again, and fill.
+# routing; then (cluster-eco) repair on extracted parasitics: threshold swaps, then buffers and sizes with
+# every net but the trunk routed again (CLUSTER_ECO_ROUNDS rounds, default 1, each a whole detailed
+# route), threshold swaps on the last extraction, and fill.
 # CLUSTER_ROUTE_VIEWS gives the tile's Liberty views from routing on (default: those of the clock stage), so
 # that the routed tile's views replace the clock-treed tile's without building the trees again.
 # CLUSTER_ROUTE_ITERATIONS caps the detailed router for a first pass that keeps its markers;
@@ -120,7 +121,7 @@ cluster-cts: cluster-scan
 
 CLUSTER_ROUTE_VIEWS ?= $(CLUSTER_TIMING_VIEWS)
 CLUSTER_ROUTE_ITERATIONS ?=
-CLUSTER_ECO_ROUNDS ?= 2
+CLUSTER_ECO_ROUNDS ?= 1
 CLUSTER_ROUTE_ENV := env CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) OMP_NUM_THREADS=$(CLUSTER_ROUTE_THREADS) \
     CLUSTER_TIMING_VIEWS=$(CLUSTER_ROUTE_VIEWS) CLUSTER_ROUTE_ITERATIONS=$(CLUSTER_ROUTE_ITERATIONS)
 # The ECO's threads apart from the routing stages', so that it can run beside another job without
@@ -153,7 +154,7 @@ cluster-route: cluster-cts
 	    --out $(CLUSTER_BUILD)/route/cgra_cluster.odb \
 	    -- $(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route.tcl
 
-# Repair on extracted parasitics with the touched nets routed again, then fill
+# Repair on extracted parasitics, then fill (route_eco.tcl)
 .PHONY: cluster-eco
 cluster-eco: cluster-route
 	$(CLUSTER_STAGE) cluster-eco --build $(CLUSTER_BUILD) \

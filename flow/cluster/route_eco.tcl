@@ -52,7 +52,7 @@ set setup_margin 10.0
 # (sign-off's bar is 50.86 ps; run cluster-017 routed u_scol/m_axis_tvalid 62.4 ps early)
 set port_skew_margin 30.0
 set port_clock_buffer BUFx2_ASAP7_75t_R
-set eco_rounds 2
+set eco_rounds 1
 if {[info exists ::env(CLUSTER_ECO_ROUNDS)] && $::env(CLUSTER_ECO_ROUNDS) ne ""} {
   set eco_rounds $::env(CLUSTER_ECO_ROUNDS)
 }
@@ -76,8 +76,8 @@ for {set round 0} {1} {incr round} {
   extract_into_corners $rules $spef {slow fast}
   lassign [eco_figures "extraction $round"] setup hold
   if {$setup >= 0 && $hold >= 0} break
-  if {$round == $eco_rounds} {
-    puts "eco: timing still open after $eco_rounds rounds"
+  if {$eco_rounds == 0} {
+    puts "eco: report only"
     break
   }
 
@@ -94,6 +94,12 @@ for {set round 0} {1} {incr round} {
   if {$setup >= 0 && $hold >= 0} {
     # Swaps move no pin: the guides of the nets they marked are routed again, the wires stay
     global_route -end_incremental
+    break
+  }
+  # The last round swaps only: a round with buffers costs a whole detailed route
+  if {$round == $eco_rounds} {
+    global_route -end_incremental
+    puts "eco: timing still open after $eco_rounds rounds of buffers and the last swaps"
     break
   }
 
