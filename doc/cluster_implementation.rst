@@ -61,11 +61,13 @@ of one of its inputs changed (``flow/common/stage.py``; stamps in
        (``route.tcl``)
    * - ``cluster-eco``
      - ``eco/cgra_cluster.odb``, ``eco/reports/``
-     - repair on extracted parasitics in up to two rounds, the touched nets
-       routed again, then fill (``route_eco.tcl``, ``eco.tcl``); in a process
-       of its own, since removing the fillers for a repair in the routing
-       stage's process took over 25 min in the router's callbacks (run
-       cluster-015)
+     - repair on extracted parasitics: threshold swaps, then (one round by
+       default) buffers and sizes with every net but the trunk routed again,
+       then the swaps on the last extraction, then fill (``route_eco.tcl``,
+       ``eco.tcl``, ``port_registers.tcl``, ``flow/common/vt_swap.tcl``); in
+       a process of its own, since removing the fillers for a repair in the
+       routing stage's process took over 25 min in the router's callbacks
+       (run cluster-015)
    * - ``cluster-final``
      - ``final/`` (database, DEF, netlist, SPEF, GDS), ``final/reports/``
      - final files, GDS merge, clock figures and pictures (``final.tcl``,
@@ -609,9 +611,14 @@ flops spread over 22 x 42 um from 20 um beside them, 117.1 ps of clock
 slew at SS on placement parasitics, against sign-off's 60 ps at TT (run
 cluster-015 routed reached 104.2 ps at TT on 407 store flops). After the
 builder, ``flow/cluster/leaf_split.tcl`` splits every leaf whose sinks span
-more than 30 um at the median of its longer side, each half behind a new
-``BUFx4`` at its sinks' centre; the balance step then evens out the added
-level.
+more than 20 um at the median of its longer side, each half behind a new
+``BUFx8`` at its sinks' centre; the balance step then evens out the added
+level. With 30 um halves behind a ``BUFx4`` (run cluster-017) the 24 worst
+register clock pins of the final SPEF, 85.6 to 111.9 ps at SS, all hung on
+split leaves, and sign-off read 72.8 ps at TT on 63 pins; a second level of
+splitting lowered the worst slew further but added 2,654 buffers and
+widened the top registers' spread to 104.8 ps, since the balance only adds
+delay (record 032).
 
 The trunk's buffers and the balance's delay buffers get their supply pins
 (``global_connect``) before they are marked ``dont_touch``, which
@@ -781,20 +788,40 @@ router took off again one net at a time, each in an extra iteration of
 about a minute. The detailed router runs 16 iterations at most; markers left then go
 by up to four rounds of rip-up and reroute of the nets they name, and any
 marker after that stops the stage, keeping ``route/cgra_cluster_failed.odb``.
-The ECO stage (``route_eco.tcl``) repairs on extracted parasitics, routes
-the touched nets again, and then fills the rows with fillers (``FILLER``
-and ``FILLERxp5``, both Vt flavours); decaps are left out, because their
-metal can break the spacing to a routed wire.
+The ECO stage (``route_eco.tcl``) repairs on extracted parasitics and then
+fills the rows with fillers (``FILLER`` and ``FILLERxp5``, both Vt
+flavours); decaps are left out, because their metal can break the spacing
+to a routed wire.
 
-The stage then extracts the parasitics with the platform's rules, which
-sign-off uses for ASAP7 too, and repairs setup at SS and hold at FF with a
-2 ps hold margin if either misses. Only what the repair added or resized
-moves; the wires of every net whose pins changed are removed, the global
-route is finished incrementally, and the detailed router routes those nets
-again before the fillers and the extraction are redone. The stage ends with
-the antenna check (ASAP7's LEF has no antenna rules, so it reports nothing)
-and the keep-out count, which must be 0 for cells, pins, wires and supply
-shapes.
+Each round extracts the parasitics with the platform's rules, which
+sign-off uses for ASAP7 too, in a child process that works on a copy of the
+block (the extraction drops the router's patches from the block it runs
+on). If setup at SS or hold at FF misses:
+
+1. Threshold swaps, which need no routing, since the kit's LVT and RVT
+   cells share one layout: the combinational cells of every setup path
+   below a 10 ps margin go from RVT to LVT, each path's swaps taken back if
+   the worst hold slack falls (``swap_setup_paths``); then the launch
+   registers of hold paths below a 5 ps margin go from LVT to RVT, taken
+   back if setup falls (``swap_hold_launches``, as in the tile's ECO).
+   OpenROAD's own threshold move crashed in the global router's callback on
+   this database (run cluster-018).
+2. Port registers whose clock arrives more than 30 ps before the mean of
+   all registers at SS get a ``BUFx2`` in front of their clock pin
+   (``port_registers.tcl``): sign-off's port-skew bar is 50.86 ps, and run
+   cluster-017's routed tree brought ``u_scol/m_axis_tvalid`` 62.4 ps early.
+3. ``repair_design`` and ``repair_timing`` (setup margin 10 ps, hold margin
+   5 ps); what they added or resized is legalised with every other cell
+   locked; then every signal net but the trunk's loses its wires and the
+   detailed router routes them again from their guides, as in the routing
+   stage. Routing only the touched nets again diverged in run cluster-017
+   (3,502 nets, 12,082 / 5,869 / 12,485 markers).
+
+``CLUSTER_ECO_ROUNDS`` (default 1) rounds of buffers are run; the last
+extraction then gets the swaps once more, which change no wire. The stage
+ends with the antenna check (ASAP7's LEF has no antenna rules, so it
+reports nothing) and the keep-out count, which must be 0 for cells, pins,
+wires and supply shapes.
 
 Run cluster-008 reached the detailed route without overflow (15.8 % of the
 global router's resources), and was stopped in the detailed route after
@@ -804,7 +831,8 @@ For a first pass, ``CLUSTER_ROUTE_ITERATIONS=n`` caps the detailed router at
 n iterations and keeps its markers (the database is written, and the stage
 reports the count), and ``CLUSTER_ECO_ROUNDS=0`` leaves out the ECO stage's
 repair on extracted parasitics, whose detailed route would work through
-every marked region again. ``CLUSTER_ROUTE_THREADS`` sets the stage's threads. Run
+every marked region again. ``CLUSTER_ROUTE_THREADS`` sets the routing
+stages' threads and ``CLUSTER_ECO_THREADS`` the ECO stage's. Run
 cluster-010's first iteration took about 80 minutes on 6 threads, on a
 machine shared with the tile's routing (record *Runs cluster-009 and
 cluster-010*).

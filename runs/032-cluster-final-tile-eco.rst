@@ -1,0 +1,142 @@
+Record 032: the routed tile rebuilt, the cluster on its views, ECO by threshold swaps and a whole route
+=====================================================================================================
+
+The routed tile is rebuilt on this machine (run tile-020), and the cluster
+is built on its views for the first time since run cluster-015 (run
+cluster-019). The cluster's ECO stage is reworked after run cluster-017's
+incremental route diverged (record 031), and the clock stage's leaf split
+after sign-off's clock-slew item. Run cluster-018 tried the new stages on
+the clock-treed tile's views first.
+
+Run tile-020: the routed tile rebuilt
+-------------------------------------
+``make tile-views THREADS=10`` on the clock stage already built (tile flow
+unchanged since run tile-019), then ``signoff run signoff/cgra_tile.toml
+--record --out build/signoff/cgra_tile -j 4``:
+
+- Detailed route: 9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0
+  markers after iterations 0 to 8, exactly as run tile-017; 6,149 s in all
+  (1 h 42 min, against 5 h 06 min on the machine of run tile-017, shared
+  then with other runs). Rip-up and reroute 1 s (no marker), ECO 45 s (194
+  launch registers to RVT, hold -2.2 to +4.7 ps at FF by the stage's own
+  extraction), final stage 121 s, views 52 s (one corner a session).
+- Sign-off: **SIGNOFF PASS**, 26 checks passed, 494 s. Setup +21.3 ps at
+  SS, hold +1.3 ps at FF, power 8.12 mW at SS on the workload, 23,413 placed
+  cells, 155,598 um of wire: the figures of run tile-019, which
+  ``runs/signoff.csv`` holds unchanged.
+
+Clock stage: leaf split
+-----------------------
+Run cluster-017's sign-off failed the clock slew at TT on 63 program-store
+clock pins (72.8 ps against 60). Its final SPEF at SS (a probe reading every
+register clock pin's slew) put the 24 worst pins, 85.6 to 111.9 ps, all on
+leaves that the split had made: a ``BUFx4`` driving 6 to 9 flops over 54 to
+77 um of half-perimeter. At the kit's ratio there (72.8 ps at TT for
+111.9 ps at SS, about 0.65), 60 ps at TT is about 92 ps at SS.
+
+Probes on the clock stage, each from the same placement (placement
+parasitics, SS):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - leaf split
+     - 30 um, BUFx4, one level (cluster-017)
+     - 20 um, BUFx8, two levels
+     - 20 um, BUFx8, one level
+   * - buffers added by the split
+     - 1,020
+     - 2,654
+     - 1,164
+   * - worst top register clock slew
+     - 94.9 ps
+     - 49.3 ps
+     - 60.8 ps
+   * - top registers' spread
+     - 83.5 ps
+     - 104.8 ps
+     - 97.8 ps
+
+Two levels brought the twice-split leaves in last, which the balance (it
+only adds delay) could not take back; the stage now splits at 20 um behind
+a ``BUFx8``, one level (``flow/cluster/cts.tcl``).
+
+ECO stage
+---------
+``flow/cluster/route_eco.tcl``, each round on the kit's extraction (a child
+process extracts from a copy of the block):
+
+1. Threshold swaps, which need no routing (the kit's LVT and RVT cells share
+   one layout): the combinational cells of every setup path below 10 ps at
+   SS from RVT to LVT, a path's swaps taken back if the worst hold slack
+   falls (``swap_setup_paths``, ``flow/common/vt_swap.tcl``); then the
+   launch registers of hold misses below 5 ps at FF from LVT to RVT, taken
+   back if setup falls (``swap_hold_launches``, as in the tile's ECO).
+2. Port registers whose clock comes more than 30 ps before the mean of all
+   registers at SS get a ``BUFx2`` in front of their clock pin
+   (``flow/cluster/port_registers.tcl``; sign-off's port skew bar is
+   50.86 ps).
+3. ``repair_design`` and ``repair_timing`` (setup margin 10 ps, hold 5 ps),
+   new and resized cells legalised with every other cell locked, and every
+   signal net but the trunk's 17 routed again from its guides: run
+   cluster-017's incremental route of only the touched nets had diverged
+   (12,082 / 5,869 / 12,485 markers), while its full route of the same
+   design converged in six iterations.
+4. After the last round of buffers (``CLUSTER_ECO_ROUNDS``, default 1), the
+   swaps once more on the last extraction.
+
+Found on the way:
+
+- OpenROAD's own threshold move (``repair_timing -sequence vt_swap``)
+  crashed twice in ``grt::GlobalRouter::addDirtyNet`` from
+  ``dbInst::swapMaster``, with and without the global router's incremental
+  mode; a probe's direct ``swapMaster`` on the same database, with and
+  without it, did not. The project's own swap replaces it.
+- A timing path found before a swap cannot be expanded after it (an
+  assertion in ``sta::Path::prevArc``): the swap collects every path's cells
+  first.
+
+Run cluster-018: the new stages on the clock-treed tile's views
+---------------------------------------------------------------
+``make cluster-eco CLUSTER_TILE_VIEWS=build/cgra_tile/views_cts
+CLUSTER_THREADS=7 CLUSTER_ROUTE_THREADS=14 CLUSTER_ECO_THREADS=8``, from run
+cluster-017's placement (the clock stage ran again as it changed):
+
+- Clock stage (placement parasitics): setup -267.2 ps at SS (the long wire
+  to ``u_tile_r3c1/cfg_we``), hold +4.7 ps at FF; top registers 97.8 ps
+  spread at SS, 75.1 at FF; worst register clock slew 60.8 ps at SS.
+- Global route: no overflow (M2 20.2 %, M7 15.3 % used); after repair setup
+  -174.0 ps, hold +2.0 ps, 2,244 hold buffers (estimates).
+- Detailed route: 0 markers after five iterations (19,712 / 2,049 / 1,030 /
+  12 / 0), 3,006 s on 14 threads beside the tile's route. The trunk's wire
+  signatures changed slightly (a few more segments per net, no new layer;
+  printed as a warning).
+- ECO round 1: extraction setup -82.2 ps (TNS -764.1 ps) at SS, hold -60.2 ps
+  (TNS -5,412.0 ps) at FF; 276 setup-path cells to LVT took TNS to -78.3 ps
+  (WNS -73.2 ps), no hold launch register was LVT; 38 port registers' clocks
+  delayed (``u_scol/m_axis_tvalid`` 54.4 ps early, ``u_scol/skid_valid_q``
+  48.1 ps, 36 stream-distribution skid registers 30.6 to 32.3 ps); repair
+  110 buffers, 37 resized cells and 1,164 hold buffers (estimates on the
+  extraction: setup +2.8 ps, hold -6.3 ps at ``u_tile_r3c0/scan_in[2]``).
+- The whole route of 47,531 nets counted 11,961 markers at 80 % of its first
+  iteration (the routing stage's first iteration ended at 19,712), and was
+  stopped there: with run cluster-019's route beside it the two used 39 of
+  the machine's 47 GB.
+
+Run cluster-019: the cluster on the routed tile's views
+-------------------------------------------------------
+``make cluster-final CLUSTER_BUILD=build/cgra_cluster_v CLUSTER_THREADS=7
+CLUSTER_ROUTE_THREADS=14``, the tile's views of run tile-020:
+
+- Synthesis 59 s, floorplan 8 s, placement 205 s (setup -315.4 ps at SS on
+  placement parasitics), scan 13 s, clock stage 427 + 154 + 89 s.
+- Clock stage: 1,184 split buffers, 679 delay buffers; setup -85.1 ps at SS,
+  hold +4.7 ps at FF; top registers 82.8 ps spread at SS and 74.0 at FF;
+  worst register clock slew 57.6 ps at SS (94.9 in cluster-017); tile clk
+  pins 9.1 ps skew; port registers at most 28.4 ps from the mean.
+- Trunk alone 187 s; global route 342 s: after repair setup -19.4 ps at SS,
+  hold +14.1 ps at FF (estimates).
+- Detailed route: TBD
+
+TBD
