@@ -137,6 +137,88 @@ CLUSTER_ROUTE_THREADS=14``, the tile's views of run tile-020:
   pins 9.1 ps skew; port registers at most 28.4 ps from the mean.
 - Trunk alone 187 s; global route 342 s: after repair setup -19.4 ps at SS,
   hold +14.1 ps at FF (estimates).
-- Detailed route: TBD
+- Detailed route: 0 markers after eight iterations (19,483 / 2,092 / 1,057
+  / 18 / 4 / 2 / 2 / 0), 3,017 s on 14 threads (beside run cluster-018's
+  ECO for its first 45 min). Keep-out empty.
+- ECO (``CLUSTER_ECO_THREADS=14``, 2,852 s; the stage was restarted once at
+  its start to take the committed default of one round):
 
-TBD
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 30 30
+
+     * - step (kit's extraction)
+       - setup WNS / TNS at SS
+       - hold WNS / TNS at FF
+     * - routed
+       - -25.6 / -300.1 ps
+       - -45.3 / -5,956.9 ps
+     * - 228 setup-path cells to LVT, 2 launch registers to RVT
+       - +15.0 / 0 ps
+       - -41.4 / -5,938.3 ps
+     * - 15 port-register clock buffers, 96 buffers, 990 hold buffers,
+         whole route again (20,013 / 2,073 / 1,020 / 17 / 1 / 1 / 0
+         markers, 41 min 53 s), extracted
+       - +10.0 / 0 ps
+       - -8.5 / -24.5 ps
+     * - last swaps (none found)
+       - +10.0 / 0 ps
+       - -8.5 / -24.5 ps
+
+  The seven hold misses left are top-to-tile paths at FF: ``cfg_wdata[15]``
+  and ``cfg_wdata[50]`` into r3c2 and r2c2 (-8.5 to -0.1 ps), and
+  ``u_scol`` skid and output registers and two program-store scan inputs
+  (-4.1 to -2.6 ps); none is launched by an LVT register, so no swap reaches
+  them. Fill, antenna check (0 nets) and keep-out (empty) passed.
+- Final stage 432 s: 47,552 cells, 8,469.2 um2 of cell area, SLVT 0 %
+  (6,568 LVT, 40,984 RVT; ``scripts/check_slvt.py`` on the final netlist).
+
+Clock figures of the final SPEF (``final/reports/clock_*.txt``,
+``port_clock_*.txt``) and at the trunk's drawn width (``make
+cluster-trunk-check``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - kit's extraction SS / FF
+     - drawn width SS / FF
+     - cluster-017 (kit's, SS)
+   * - tile clk pins: spread
+     - 82.3 / 81.3 ps
+     - 10.8 / 10.3 ps
+     - 100.9 ps
+   * - tile clk pins: slew
+     - 275.0 / 271.7 ps
+     - 77.8 / 59.0 ps
+     - 337.8 ps
+   * - tiles' registers after the top's
+     - 58.6 / 43.3 ps
+     - 24.8 / 4.7 ps
+     - 74.4 ps
+   * - top registers' spread
+     - 113.6 / 125.8 ps
+     - (same)
+     - 137.6 ps
+   * - worst top register clock slew
+     - 64.1 / 43.9 ps
+     - (same)
+     - 111.9 ps
+   * - port register farthest from the mean
+     - 34.1 ps SS (``u_scol/skid_valid_q``)
+     - 
+     - 62.4 ps (sign-off)
+
+At the drawn width the design review's plan for DR-9 (at most 15 ps
+between tile clk pins at SS) is met: 10.8 ps. Worst slacks there: setup
++10.0 ps at SS, hold -4.0 ps at FF.
+
+Sign-off of run cluster-019
+---------------------------
+``signoff run signoff/cgra_cluster.toml -D cluster_build=build/cgra_cluster_v
+--record --out build/signoff/cgra_cluster -j 10`` (signoff 1.6d), the first
+whole run on the routed tile's views and GDS. See
+``runs/cluster-019-signoff-excerpt.log``.
+
+SIGNOFF_RESULT

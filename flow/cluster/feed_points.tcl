@@ -13,6 +13,23 @@ proc m9_straps {net_name} {
   return $straps
 }
 
+# Bump centres along one axis: every bump_pitch from offset + half a pitch while the pad fits on the die,
+# and one more with its pad at the die's edge where the last one stands more than half a pitch from it.
+# Without that last row the VDD bumps stopped at x 376 um on a 430.272 um die, and the east strip's
+# pilot SRAMs at x 420 um read 3.8 % of drop (run cluster-019's sign-off).
+proc bump_centres {offset die_edge} {
+  global bump_pitch bump_pad
+  set half [expr {$bump_pad / 2}]
+  set centres {}
+  for {set c [expr {$offset + $bump_pitch / 2}]} {$c + $half <= $die_edge} {set c [expr {$c + $bump_pitch}]} {
+    lappend centres $c
+  }
+  if {$die_edge - $half - [lindex $centres end] > $bump_pitch / 2} {
+    lappend centres [expr {$die_edge - $half}]
+  }
+  return $centres
+}
+
 # Bumps of each rail every bump_pitch, the ground rail offset by half a pitch in both axes; a bump is a pad of
 # bump_pad whose feed points sit on each M9 strap of its net under it, at the bump's height.
 proc feed_points {net_name offset} {
@@ -25,8 +42,8 @@ proc feed_points {net_name offset} {
   set straps [m9_straps $net_name]
   set points {}
   set bumps 0
-  for {set y [expr {$offset + $bump_pitch / 2}]} {$y + $half <= $die_y2} {set y [expr {$y + $bump_pitch}]} {
-    for {set x [expr {$offset + $bump_pitch / 2}]} {$x + $half <= $die_x2} {set x [expr {$x + $bump_pitch}]} {
+  foreach y [bump_centres $offset $die_y2] {
+    foreach x [bump_centres $offset $die_x2] {
       if {$x + $half > $keepout_x1 && $y + $half > $keepout_y1} continue
       set under 0
       foreach strap $straps {
