@@ -14,9 +14,10 @@ proc m9_straps {net_name} {
 }
 
 # Bump centres along one axis: every bump_pitch from offset + half a pitch while the pad fits on the die,
-# and one more with its pad at the die's edge where the last one stands more than half a pitch from it.
-# Without that last row the VDD bumps stopped at x 376 um on a 430.272 um die, and the east strip's
-# pilot SRAMs at x 420 um read 3.8 % of drop (run cluster-019's sign-off).
+# and one more at either end, with its pad at the die's edge, where the outermost one stands more than
+# half a pitch from that edge. Without them the VDD bumps stopped at x 376 um on a 430.272 um die and the
+# east strip's pilot SRAMs at x 420 um read 3.8 % of VDD drop; with the last row and column alone, VSS,
+# whose array starts at 50 um, still read 3.5 % at the same SRAM at y 23 um (run cluster-019's sign-off).
 proc bump_centres {offset die_edge} {
   global bump_pitch bump_pad
   set half [expr {$bump_pad / 2}]
@@ -26,6 +27,9 @@ proc bump_centres {offset die_edge} {
   }
   if {$die_edge - $half - [lindex $centres end] > $bump_pitch / 2} {
     lappend centres [expr {$die_edge - $half}]
+  }
+  if {[lindex $centres 0] - $half > $bump_pitch / 2} {
+    set centres [linsert $centres 0 $half]
   }
   return $centres
 }
