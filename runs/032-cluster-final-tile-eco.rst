@@ -221,4 +221,109 @@ Sign-off of run cluster-019
 whole run on the routed tile's views and GDS. See
 ``runs/cluster-019-signoff-excerpt.log``.
 
-SIGNOFF_RESULT
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - result
+   * - pass
+     - lock, size, structure, bench, design, crossings, coverage, equiv
+       (6 of 6), gatesim (18 of 18), placement, rtl, grid (7 of 7),
+       parasitics, corners, power (4 of 4), mutants, exceptions, clocks
+       (16 of 16: clock slew and port skew now pass), constrained, sdc,
+       macros
+   * - slack
+     - FAIL: setup met at SS, TT and FF in both modes; hold -8.5 ps at FF
+       (``g_launch[2].u_launch/cfg_wdata[15]`` to ``u_tile_r3c2``), 7 of
+       30,610 endpoints, 24.5 ps in all; the ECO's own figure was the same
+       (-8.53 ps)
+   * - electrical
+     - FAIL: 17 pins over 320 ps of slew at SS (``place10566/A`` 343.5 ps,
+       program-store scan inputs), none at TT or FF
+   * - ir
+     - FAIL: 3.806 % on VDD, 3.502 % on VSS, at ``u_pilot0/u_ram``
+       (420.5, 23.3 um), against 2 %
+   * - routing
+     - FAIL: 48 violations on M6, 32 of them shorts, every one between a
+       clock spine (columns 0, 2 and 3) and a broadcast, scan or branch net,
+       at the tiles' bottom edges (y 112, 198 and 284 um)
+   * - lvs
+     - FAIL: 2,240 n-wells without a tap (inside the tiles, as in run
+       cluster-015); 3 shorts, each joining column broadcast nets (and in
+       one case ``clock_spine_c3_net``)
+   * - drc
+     - FAIL: 23 markers of M6.AUX.3 ('M6 may not bend') at x 228 to
+       231 um, y 24.8 to 25.2 um (the trunk's wide M6 at the foot of
+       column 2's spine), on the deck's 326 of 1,628 windows; 225,292
+       markers in 19 rules that stock blocks break too are not judged
+
+Power at SS on the workload (``power/instances.tsv``): the top's cells
+3.61 mW (leakage 0.24 mW, clock buffers 2.26 mW), the two SRAMs 2.77 mW
+each, every tile 8.118 mW as its own run gave it: 145.04 mW in all
+(``report.json``).
+
+Findings
+--------
+- Trunk shorts. The router counted no marker in the routing stage or in
+  the ECO's second route, yet sign-off's check of the same database finds
+  the spines' wide stubs overlapping other nets' M6 wires. Both routes run
+  in processes other than the trunk's own route (``route_trunk.tcl``), which
+  keep the trunk's wires; the likely cause, not yet shown, is that the
+  router there takes the kept wires at the default width, so that it routes
+  other nets through their drawn width. Run cluster-017's partial sign-off
+  did not run the routing check, so it may have carried the same fault.
+- IR drop. Over 2 % only at the east strip's south end (17,096 of
+  1,036,214 pins, all within x 380 to 440 um and y 0 to 100 um): the VDD
+  bump array of the feed points stopped at x 376 um, 54 um short of the
+  die's east edge, since a bump at x 425 um would overhang it by 2.7 um.
+  ``flow/cluster/feed_points.tcl`` now adds a last row and column with the
+  pad at the die's edge wherever the array leaves more than half a pitch
+  (VDD: 70 bumps and 110 feed points, was 91 feed points; VSS unchanged);
+  ``signoff run ... --only ir`` on the same data (613 s): VDD 2.114 %,
+  VSS 3.502 %. VSS, whose array is offset by half a pitch, started 50 um
+  from the south and west edges; with a first row and column too (VSS: 71
+  bumps, 118 feed points): VDD 2.114 %, VSS 2.460 %, both still at
+  ``u_pilot0/u_ram``, whose 2.77 mW comes in over its own M4 pins. Open.
+- Hold at FF. The seven misses are launched by RVT registers or by the
+  broadcast launch's ``QN``; only buffers can mend them, which cost a whole
+  route here.
+- The trunk in sign-off's view. Tried again ('tool:' row): signoff 1.6d's
+  extraction gives the tile clk pins 82.3 ps of spread at SS (10.8 ps at the
+  drawn width).
+
+Flat timing
+-----------
+``make flat-timing`` (run flat-004, 1,668 s, 2 sessions) on sign-off's
+netlists and SPEF of both levels (tile-020's and cluster-019's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - view, func mode
+     - SS setup / hold
+     - FF setup / hold
+   * - flat, worst
+     - +10.0 / +10.3 ps
+     - +213.0 / -12.9 ps (TNS -257.2 ps)
+   * - tile alone
+     - +21.3 / +10.3 ps
+     - +139.2 / +1.3 ps
+   * - top with the tile's Liberty
+     - +10.0 / +9.6 ps
+     - +220.5 / -8.5 ps
+
+At FF the flat hold misses are config write data into r3c2's context words
+(-12.9 ps), a scan input into r3c3 (-6.1 ps), the top's ``u_scol``
+(-4.0 ps) and the inside of the copies: +4.6 ps in row 0, -3.1 in row 1,
+-7.0 in row 2, -8.8 in row 3 (+4.9 ps in the tile alone). The row order
+follows the tile clk pins' slew in the kit's extraction of the trunk (the
+final SPEF's 275 ps at SS); link and broadcast classes meet (+44.4 and
++1.9 ps). Shift mode gives the same hold figures.
+
+Pictures and excerpts
+---------------------
+``runs/cluster-019-final-route.png``, ``runs/cluster-019-final-clock.png``
+(final stage), ``runs/cluster-019-signoff-excerpt.log``,
+``runs/cluster-019-final-clock.txt``.

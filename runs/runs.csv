@@ -52,3 +52,13 @@ cluster-017,cgra_cluster,5e0e201,place,-391.6,-571.0,,,,,031-cluster-clock-route
 cluster-017,cgra_cluster,5e0e201,cts,-276.0,-449.2,4.7,,,,031-cluster-clock-route-rework.rst
 cluster-017,cgra_cluster,7bf23e3,global-route-repaired,-206.0,-219.7,14.4,0,,,031-cluster-clock-route-rework.rst
 cluster-017,cgra_cluster,7bf23e3,route-extracted,-51.4,-729.5,-48.6,,0,8241.0,031-cluster-clock-route-rework.rst
+tile-020,cgra_tile,4fb8cc2,signoff,21.3,0.0,1.3,,0,3505.8,032-cluster-final-tile-eco.rst
+cluster-018,cgra_cluster,321fb33,cts,-267.2,,4.7,,,,032-cluster-final-tile-eco.rst
+cluster-018,cgra_cluster,321fb33,global-route-repaired,-174.0,-467.6,2.0,0,,,032-cluster-final-tile-eco.rst
+cluster-018,cgra_cluster,7701609,route-extracted,-82.2,-764.1,-60.2,,0,,032-cluster-final-tile-eco.rst
+cluster-019,cgra_cluster,c2751d7,place,-315.4,,,,,,032-cluster-final-tile-eco.rst
+cluster-019,cgra_cluster,c2751d7,cts,-85.1,,4.7,,,,032-cluster-final-tile-eco.rst
+cluster-019,cgra_cluster,c2751d7,global-route-repaired,-19.4,,14.1,0,,,032-cluster-final-tile-eco.rst
+cluster-019,cgra_cluster,c2751d7,route-extracted,-25.6,-300.1,-45.3,,0,,032-cluster-final-tile-eco.rst
+cluster-019,cgra_cluster,c2751d7,eco-extracted,10.0,0.0,-8.5,,0,8469.2,032-cluster-final-tile-eco.rst
+cluster-019,cgra_cluster,c2751d7,signoff,10.0,0.0,-8.5,,48,8469.2,032-cluster-final-tile-eco.rst

@@ -15,19 +15,17 @@ and placed sixteen times.
 The cluster is **not signed off**; the tile is. The RTL (frozen at commit
 25e4211), the reference model, the benches, the constraints and the flows
 exist at full size. The tile's whole `signoff` run passes: SIGNOFF PASS,
-26 checks (run tile-019: routing converged in nine detailed-routing
-iterations, hold repaired by swapping 194 launch registers from LVT to RVT
-with no new cell and no routing, GDS written from a DEF with one statement
-per wire segment). The cluster, rebuilt with a 90 um east strip, routes
-without a marker: eight detailed-routing iterations (run cluster-015),
-six with the clock trunk routed first (run cluster-017). Run cluster-015's
-final data went through a first whole `signoff` run (record 030); run
-cluster-017, rebuilt on a new machine with the clock-treed tile's views
-(the routed tile takes five hours and was not rebuilt there), carries that
-run's fixes: its final data pass gate-level simulation, equivalence,
-structure and the supply grid in a partial `signoff` run, and still miss
-slack (setup -51.4 ps at SS, hold -48.6 ps at FF), clock slew and port skew,
-and electrical slew (record 031).
+26 checks (run tile-019, rebuilt from the committed files as run tile-020
+with the same figures). Run cluster-019 is the first cluster on the routed
+tile's views since run cluster-015: routed without a marker, repaired on
+extracted parasitics by threshold swaps and a whole second route, and put
+through a whole `signoff` run (record 032). It passes timing at every corner
+but hold at FF (-8.5 ps on 7 of 30,610 endpoints), the clocks check, power,
+equivalence, gate-level simulation, the grid and the structural checks; it
+fails electrical slew (17 pins at SS), routing, lvs and drc (the clock
+trunk's wide M6 stubs overlap other nets: 32 shorts; and the n-wells inside
+the tiles), and IR drop (3.8 % at the pilot SRAMs with that run's feed
+points, 2.46 % with bumps at the die's edges). See Status.
 
 ## Targets and measured results
 
@@ -39,23 +37,24 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 |---|---|---|---|
 | compute clock, tile | 1.0172 ns at SS | setup WNS +21.3 ps at SS, +101.6 ps at TT, +139.2 ps at FF in both modes (sign-off PASS) | tile-019 |
 | hold, tile | >= 0 at SS, TT, FF | +10.3 / +5.6 / +1.3 ps at SS / TT / FF (sign-off); -2.2 ps at FF before 194 launch registers went from LVT to RVT | tile-019 |
-| tile routing | no marker | no router or DRC marker in sign-off; no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads, tile-017); the ECO changes no wire | tile-017, tile-019 |
-| compute clock, cluster | 1.0172 ns at SS | clock-treed tile's views (cluster-017): placed -391.6 ps, clock stage -276.0 ps (both the estimate's long wire to r3c1's `cfg_we`), hold +4.7 ps at FF; global route -457.8 ps, hold -37.1 ps, after repair there -206.0 ps (`cfg_we`; next -13.8 ps), hold +14.4 ps; routed and extracted -51.4 ps, TNS -729.5 ps at SS, hold -48.6 ps at FF (sign-off, no repair after routing). 90 um east strip with the signed-off tile's views (cluster-015): routed and extracted -116.6 ps at SS, hold -54.0 ps at FF, before any repair. Earlier estimates: records 029 and 027 | cluster-017, cluster-015 |
-| cluster routing | no marker | the trunk alone first: 0 markers after five iterations, spines straight on M7; then no marker after six detailed-routing iterations (18,764 / 1,861 / 926 / 19 / 3 / 0, 43 min on 14 threads) after repair at global route (cluster-017). Without the trunk first: eight iterations (17,841 to 0), column 3's spine detoured on M2 to M4 (cluster-015) | cluster-017, cluster-015 |
-| cluster register tree | | top registers 83.5 ps spread at SS, 82.7 ps at FF on placement parasitics; routed and extracted 137.6 ps at SS and 130.0 ps at FF; worst register clock slew 72.8 ps at TT (sign-off, 63 pins over 60 ps; 104.2 ps and 407 pins in cluster-015) (cluster-017) | cluster-017 |
-| tile clock pins (trunk) | 15 ps skew at SS (plan) | 16.6 ps at SS and FF at the trunk's drawn width (`make cluster-trunk-check`); 100.9 ps at SS as the kit's extraction reads it (minimum-width resistance for the 0.544 um wires). cluster-015: 58.0 ps drawn (r3c3's detour), 121.0 ps extracted | cluster-017, cluster-015 |
+| tile routing | no marker | no router or DRC marker in sign-off; no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads, tile-017; the same markers in 1 h 42 min, tile-020); the ECO changes no wire | tile-017, tile-019, tile-020 |
+| compute clock, cluster | 1.0172 ns at SS | routed tile's views (cluster-019): setup met at SS, TT and FF in both modes (sign-off); the ECO's own figures: routed -25.6 ps, after 228 RVT-to-LVT swaps +15.0 ps, after the repair and a whole second route +10.0 ps at SS. Clock stage -85.1 ps, global route after repair -19.4 ps (estimates). Clock-treed tile's views (cluster-017): -51.4 ps routed and extracted, no repair after routing | cluster-019, cluster-017 |
+| hold, cluster | >= 0 at SS, TT, FF | met at SS and TT; -8.5 ps at FF on 7 of 30,610 endpoints (sign-off; top-to-tile `cfg_wdata` into r3c2 and r2c2, `u_scol` skid registers, two program-store scan inputs); routed -45.3 ps before the ECO's 990 hold buffers | cluster-019 |
+| cluster routing | no marker | the trunk alone, then eight detailed-routing iterations (19,483 to 0, 50 min on 14 threads); after the ECO's repair every net but the trunk routed again, seven iterations (20,013 to 0, 42 min) (cluster-019). The incremental route of only the repaired nets diverged (cluster-017) | cluster-019 |
+| cluster register tree | | top registers 82.8 ps spread at SS and 74.0 ps at FF at the clock stage (estimate), 113.6 and 125.8 ps routed and extracted; worst register clock slew 57.6 ps at SS at the clock stage, 64.1 ps routed; clock-slew and port-skew items of sign-off pass, port registers at most 34.1 ps from the mean at SS | cluster-019 |
+| tile clock pins (trunk) | 15 ps skew at SS (plan) | 10.8 ps at SS, 10.3 ps at FF at the trunk's drawn width (`make cluster-trunk-check`); 82.3 ps at SS as the kit's extraction reads it (minimum-width resistance for the 0.544 um wires) | cluster-019 |
 | throughput | <= 2.0 cycles per RE | 1.930 over 8 RBs, each with a new channel (RTL bench, plain workload; model 1.930) | bench `case=workload` at 25e4211 |
 | 4x4 back-substitution cycles | equal to the model | 110 on the RTL, 110 in the model | bench `case=backsub` at 25e4211 |
 | tile cells | about 26,000 (ceiling 52,000) | 23,413 placed, 22,165 at synthesis; `RF_DEPTH` = 32 | tile-017 |
 | top cells | planned 28,000 (ceiling) | 26,110 (Yosys, tiles and SRAMs as black boxes, estimate) | top RTL synthesis |
 | tile utilisation | 60 % | 61.84 % routed (sign-off figure) | tile-019 |
-| SLVT share | <= 32 % per level | tile 0 % routed (5,665 LVT, 17,748 RVT cells); cluster 0 % routed (6,113 LVT, 39,843 RVT of 45,956 cells) | tile-019, cluster-017, `scripts/check_slvt.py` |
+| SLVT share | <= 32 % per level | tile 0 % routed (5,665 LVT, 17,748 RVT cells); cluster 0 % routed (6,568 LVT, 40,984 RVT of 47,552 cells) | tile-019, cluster-019, `scripts/check_slvt.py` |
 | die aspect | <= 1.3 | 1.172 (430.272 x 367.200 um, 90 um east strip) | cluster-015 |
 | tile die, core | | 77.76 x 77.76 um, core 75.6 x 75.6 um (sign-off) | tile-019 |
 | channels between tiles | <= 10 um | 8.208 and 8.640 um, no cell inside | cluster-003, `scripts/check_channels.py` |
 | north-east keep-out 40 x 40 um | empty on every layer | empty in the placed database | cluster-003, `scripts/check_keepout.sh` |
-| static IR drop | tile 1.0 %, top 2.0 % | tile 0.221 % (1.39 mV, sign-off, fed over the M5 pins, 5.4 um stripes); cluster not analysed | tile-019 |
-| power at SS | | tile 8.12 mW on the bench workload (leakage 0.17 mW, clock 1.49 mW; sign-off) | tile-019 |
+| static IR drop | tile 1.0 %, top 2.0 % | tile 0.221 % (1.39 mV, sign-off, fed over the M5 pins, 5.4 um stripes); cluster 3.806 % VDD and 3.502 % VSS at the pilot SRAMs (sign-off, feed points of commit c2751d7); with bumps at the die's edges (commit b8aae92) 2.114 % VDD and 2.460 % VSS, still at `u_pilot0` (sign-off `--only ir`) | tile-019, cluster-019 |
+| power at SS | | tile 8.12 mW on the bench workload (leakage 0.17 mW, clock 1.49 mW; sign-off); cluster 145.04 mW on the workload (sign-off; each tile at its own 8.118 mW, the top's cells 3.61 mW, each SRAM 2.77 mW) | tile-019, cluster-019 |
 | tile clock tree | | insertion 240.6 ps at SS, 141.8 ps at FF, skew 62.2 ps at SS (sign-off) | tile-019 |
 | coverage | >= 90 % lines and branches | tile 100 % and 100 % (tile-019 sign-off); cluster 99.7 % and 99.6 % | sign-off at 25e4211 |
 | mutants | 26 of 30, 14 of 20 | tile 96.7 %, control 95.0 % (tile-019 sign-off); cluster 30/30, 19/20 | sign-off at 25e4211 |
@@ -96,7 +95,7 @@ when the contents of its inputs change):
 | `make tile-scan-test`, `tile-scan-selftest` | the tile's chain flush test, and the same on a broken chain (must fail) |
 | `make cluster-synth`, `cluster-floorplan`, `cluster-place` | the cluster's stages to placement |
 | `make cluster-scan`, `cluster-cts` | the cluster's chains and its clock trunk and trees |
-| `make cluster-route`, `cluster-eco`, `cluster-final` | the cluster's routing: the clock trunk alone, global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute), repair on extracted parasitics and fill, final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS` and `CLUSTER_ROUTE_THREADS` set the tile views and threads from routing on |
+| `make cluster-route`, `cluster-eco`, `cluster-final` | the cluster's routing: the clock trunk alone, global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute); repair on extracted parasitics (threshold swaps, port-register clock buffers, then buffers and sizes with every net but the trunk routed again, `CLUSTER_ECO_ROUNDS` rounds, default 1) and fill; final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS`, `CLUSTER_ROUTE_THREADS` and `CLUSTER_ECO_THREADS` set the tile views and threads from routing on; `CLUSTER_BUILD` sets the build folder (sign-off then takes `-D cluster_build=FOLDER`) |
 | `make signoff` | both levels to GDS, `signoff run --record` at the tile, then at the cluster, then flat timing and the clock report |
 | `make cluster-trunk-check` | the cluster's clock figures and worst slacks with the trunk nets extracted at their drawn width (the kit's rules know only the minimum width) |
 | `make flat-timing`, `clock-levels` | flat timing across both levels, and the clock report across levels |
@@ -123,22 +122,14 @@ the GDS step now stops on it.
 ## Status
 
 Figures above come from the commits and runs named in the table; the
-README states them as of 22 December 2026: run cluster-017 (clock stage
-of commit 5e0e201, routing of commit 7bf23e3, ECO without repair and final
-stage of that flow, partial sign-off with the configuration of commit
-43d8415; record 031), runs tile-019 (routing of run
-tile-017 by the routing stage of commit ac0c614; ECO of commit 44eca24,
-final stage and GDS of commit 7b1d5f4; sign-off PASS) and cluster-011
-(placement of commit 8d11aa7, routing of commit 2909d3e), cluster-012 and
-cluster-013 (placement, clock stage and a three-iteration routing pass of
-commit 08dd82d), cluster-014 (the same to the clock stage with the
-signed-off tile's views, commit ee89146), cluster-015 and cluster-016 (the
-90 um east strip, RTL of commit a01ce1b, to the clock stage; cluster-015
-routed at commit cdcc97b and its ECO of commit 19f8582 stopped), flat-002
-(flat timing of commit 4527135, estimate); cluster-015's final stage
-and first whole sign-off run (record 030). The project's own open items and
-the sign-off items that fail are listed with their reasons in
-`signoff/pending`.
+README states them as of 23 December 2026: runs tile-020 (the routed tile
+rebuilt from the committed files, same figures as tile-019) and cluster-019
+(flow of commit c2751d7 to the final stage, on tile-020's views; whole
+sign-off run with signoff 1.6d and the feed points of that commit; record
+032), cluster-018 (the same clock stage and routing on the clock-treed
+tile's views; its ECO stopped), and the earlier runs named in the table
+(records 001 to 031). The project's own open items and the sign-off items
+that fail are listed with their reasons in `signoff/pending`.
 
 RTL freeze: commit 25e4211 (tile and cluster RTL). Later RTL changes need a
 reason from a report, a review or a failing test. Changes since the freeze:
@@ -202,81 +193,69 @@ Closed:
   converges in six iterations; the three inputs that the specification
   leaves unread listed, so sign-off's structure check passes.
 
+- The routed tile rebuilt from the committed files on this machine (run
+  tile-020): the same nine-iteration route (1 h 42 min on 10 threads) and
+  SIGNOFF PASS with run tile-019's figures (494 s, 4 jobs).
+- Cluster repair after routing (run cluster-019, record 032): threshold
+  swaps that need no routing (228 cells to LVT took setup from -25.6 to
+  +15.0 ps at SS), clock buffers for early port registers, then buffers and
+  a whole second route of every net but the trunk, which converged in seven
+  iterations to no marker; sign-off's setup passes at every corner and mode.
+- Cluster clock checks in sign-off: clock slew and port skew pass (16 of 16
+  items), after the leaf split at 20 um behind a `BUFx8` and the port
+  registers' clock buffers; tile clk pins 10.8 ps apart at SS at the trunk's
+  drawn width (plan: 15 ps).
+- Cluster power on the workload and the functional checks of the final
+  netlist: power, gatesim (18 of 18), equiv, structure, crossings, rtl,
+  coverage, mutants, grid, parasitics, corners, sdc, constrained,
+  exceptions and macros pass in run cluster-019's whole sign-off run.
 Open:
-- Cluster sign-off. Run cluster-017 (record 031; clock-treed tile's views,
-  final data without repair after routing, GDS without the tile's layout):
-  PASS gatesim, equiv, structure, placement, macros, grid, parasitics;
-  FAIL slack (setup -51.4 ps at SS, hold -48.6 ps at FF on row 3's tile
-  inputs), clocks (clock-pin slew 72.8 ps at TT on 63 program-store pins;
-  port skew 62.4 ps at `u_scol/m_axis_tvalid`), electrical (327 pins over
-  320 ps at SS); power and ir need the tile's GDS; lvs, drc, rtl and the
-  project checks not run. The routed tile (run tile-019) is to be rebuilt
-  first (about five hours of detailed routing on 10 threads).
-- Clock trunk in sign-off's view: the kit's extraction rules hold one
-  width per metal, so the spines' 0.544 um wires (DR-9's fix) read
-  minimum-width resistance and the tile clk pins spread 100.9 ps at SS,
-  against 16.6 ps at the drawn width (`make cluster-trunk-check`). Listed
-  as a 'tool:' row in `signoff/pending`; the trunk check stands in. The
-  trunk's root and level nets route on minimum-width M2 (87 to 172 um):
-  held to M6 and M7 the global router stopped (GRT-0228, GRT-0229).
-- Register-tree skew on routed data: 137.6 ps at SS, 130.0 ps at FF
-  (cluster-017), against 83.5 and 82.7 ps on the clock stage's estimate,
-  which takes clock wires on M5 while the leaves route on M2 and M3; the
-  tiles' registers came 74.4 ps after the top's at SS, where the global
-  route's estimate had them 57.5 ps before, so the routing stage's second
-  balance (delays in front of the register tree only while the tiles come
-  late) added nothing. Reading the trunk's own extraction over the global
-  route's estimate gave the tile pins' spread (99.3 ps) but took the
-  estimate off every other net (probe, record 031), so it is not used.
-- Repair after routing: run cluster-017's ECO round (1,948 hold buffers,
-  114 slew buffers, 86 resized cells, 3,502 nets routed again) diverged in
-  the detailed router (12,082 / 5,869 / 12,485 markers after iterations 0
-  to 2) and was stopped; its final data carry no repair after routing.
-- Well taps: run cluster-015's lvs found 2,240 n-wells without a tap, 140
-  in each tile (e.g. at tile x 37.58 um), though the tile's own lvs passes;
-  not analysed.
-- Tile hold at FF is +1.3 ps in sign-off (run tile-019), on input-port
-  paths that no register swap reaches; flat timing can read hold inside a
-  block 4 to 6 ps worse, so the flat run on final data decides whether the
-  tile needs more margin there. Incremental routing after hold buffers did
-  not come clean (run tile-018: 23 shorts beside the new buffers' pins,
-  reproduced exactly by rip-up and reroute).
-- Cluster ECO: after run cluster-015's clean route, the repair (1,987
-  hold buffers, 210 resized cells) and the incremental route of its 3,861
-  nets left 438 markers after 16 iterations, M2 shorts and end-of-line
-  keep-out between the sequencer and the SRAMs' pins (x 360 to 420 um, y 40
-  to 140 um); its first rip-up round read 3,646 after one iteration and the
-  stage was stopped. The tile met the same limit with hold buffers (run
-  tile-018) and took its hold from register Vt swaps instead; the cluster's
-  hold misses at FF (-54.0 ps, tile r3c3's broadcast inputs) and the SRAM
-  inputs' hold need room or another remedy there. Final database, GDS, IR
-  drop from the feed points, power on the workload and the whole `signoff`
-  run of the cluster follow the ECO.
-- Cluster timing on routed data (run cluster-015, extracted, before
-  repair): -116.6 ps at SS, the sequencer through `u_prcp` into
-  `u_apb_regs` and `u_sdist` into the column launch registers, each with
-  the launch clock about 80 ps after the capture clock (the top registers
-  spread 88.3 ps at SS at the clock stage). `cfg_we` to r3c1, the worst
-  path of every estimate, meets with +176.1 ps on routed data (run
-  cluster-013's route): the estimates give its 265 um rise the default
-  signal RC.
-- Flat timing: run flat-002 (signed-off tile, clock-treed top, estimate)
-  reads hold misses at the top and across the levels at SS and FF (worst
-  -169.8 ps at FF) and, inside the copies, hold at SS from +19.1 ps in row
-  0 to -8.1 ps in row 3; its estimate gives the top's clock wires the
-  default RC and no trunk delays, unlike the clock stage, so those figures
-  wait for a like-for-like run.
+- Cluster sign-off (run cluster-019, whole run, record 032): FAIL slack
+  (hold -8.5 ps at FF on 7 endpoints, which no register swap reaches),
+  electrical (17 pins over 320 ps of slew at SS), routing and lvs (below),
+  ir (below), drc (23 markers of the deck's M6.AUX.3, 'M6 may not bend', at x 228 to 231 um, y 24.8 to 25.2 um: the trunk's wide M6 at the foot of column 2's spine; the deck ran on 326 of the die's 1,628 windows).
+- Shorts between the clock trunk and other nets on M6: sign-off's routing
+  check counts 48 violations (32 shorts), every one between a spine's
+  wide-rule M6 stub (columns 0, 2, 3, at the tiles' bottom edges, y 112, 198
+  and 284 um) and a broadcast, scan or branch net; lvs reads 3 shorts
+  between column broadcast nets from them. The router counted none, in the
+  routing stage or in the ECO's second route: both run in a process other
+  than the trunk's own route, and the likely cause (not yet shown) is that
+  the router there holds the trunk's kept wires to the default width. Open;
+  the trunk's wires need a blockage of their drawn width in the later
+  routes, or to be routed in the same process.
+- IR drop at the cluster: 3.8 % (VDD) and 3.5 % (VSS) at the pilot SRAMs
+  in the east strip's south end, against 2.0 %, with run cluster-019's
+  feed points: the VDD bump array stopped at x 376 um on the 430.272 um die.
+  The feed points now add a last row and column at the die's edge (commit
+  after c2751d7, commits 8f47b3d and b8aae92): VDD 2.114 % and VSS
+  2.460 % (sign-off `--only ir` on the same data), both still at
+  `u_pilot0/u_ram`, whose 2.77 mW comes in over its own M4 pins; the
+  SRAMs' grid is the next place to look.
+- Well taps: run cluster-019's lvs reads 2,240 n-wells without a tap, 140
+  in each tile (e.g. at x 301.104 um, tile x 37.58 um), with the routed
+  tile's GDS; the tile's own lvs passes. Not analysed.
+- Clock trunk in sign-off's view ('tool:' row, tried again with signoff
+  1.6d on run cluster-019): the kit's extraction rules hold one width per
+  metal, so the spines' 0.544 um wires read minimum-width resistance: tile
+  clk pins 82.3 ps apart at SS against 10.8 ps at the drawn width (`make
+  cluster-trunk-check` stands in). The trunk's root and level nets route on
+  minimum-width M2 (the global router stopped when held to M6 and M7).
+- Register-tree skew on routed data: 113.6 ps at SS, 125.8 ps at FF
+  (cluster-019), against 82.8 and 74.0 ps on the clock stage's estimate,
+  which takes clock wires on M5 while the leaves route on M2 and M3.
+- Tile hold at FF is +1.3 ps in sign-off, on input-port paths that no
+  register swap reaches; flat timing can read hold inside a block 4 to 6 ps
+  worse. Flat timing on both levels' final data (run flat-004, sign-off's netlists and SPEF, 28 min): setup met everywhere (worst +10.0 ps at SS, top only); hold at SS met (+10.3 ps); hold at FF -12.9 ps (config write data into r3c2's context words), -6.1 ps on a scan input into r3c3, -4.0 ps at the top (u_scol), and inside the copies from +4.6 ps in row 0 to -8.8 ps in row 3 (+4.9 ps in the tile alone): the rows follow the tile clk pins' slew in the kit's extraction of the trunk (275 ps at SS), so the tile's hold margin and the trunk's extraction decide it together.
 - `set_global_routing_region_adjustment` in this OpenROAD build raises the
   resources it should lower (GRT-0053), so the strips cannot be held back
   apart from the channels; the layer figures act on both.
-- Flat timing on final netlists and SPEF of both levels.
-- `make signoff` (both levels from a clean checkout): its expected run time
-  is not measured. Measured parts: the tile to its clock tree and its
-  clock-treed views in 3 min 54 s (10 threads, cluster-017's machine), its
-  detailed route in 5 h 06 min (10 threads, tile-017), its ECO 93 s, final
-  stage 282 s, views 114 s and sign-off 12 min (tile-019); the cluster to
-  its scan chains in 5 min 35 s and its clock stage in 11 min 30 s (7
-  threads), the trunk's route 220 s, global route with repair 264 s and
-  detailed route 43 min (14 threads), ECO without repair 132 s, final stage
-  309 s (cluster-017); a partial cluster sign-off 814 s (6 jobs, without
-  lvs, drc and rtl); flat timing 1 h (2 sessions, flat-002).
+- `make signoff` (both levels from a clean checkout) has not been run in one
+  command; its expected run time from its parts is about 5 h 30 min on this
+  15-core machine (estimate): the tile to its views 1 h 53 min (synthesis
+  to clock tree 3 min 54 s, detailed route 1 h 42 min, ECO, final stage and
+  views 3 min 38 s; tile-020) and its sign-off 8 min (4 jobs); the cluster
+  to its clock stage 16 min, the trunk's route 3 min, global route 6 min,
+  detailed route 50 min, ECO 48 min and final stage 7 min (cluster-019, 7
+  and 14 threads); its whole sign-off 40 min (10 jobs; 2,396 s to its last check, drc) and flat timing
+  28 min (2 sessions).
