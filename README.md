@@ -79,8 +79,8 @@ unconstrained endpoints, unmatched constraints, illegal placement and
 unconnected supplies, the floorplan, utilisation and SLVT checks on the
 placed tile, the tile's views from its placed database, the cluster's
 synthesis on them, and `signoff run --early` at both levels. It ends with the
-line `ci: N passed, N failed`. It took 20 minutes with `THREADS=12` on a
-15-core machine (16 passed, 0 failed, at commit ff6535e, from a clean
+line `ci: N passed, N failed`. It took 15 minutes with `THREADS=12` on a
+15-core machine (16 passed, 0 failed, at commit 0e58450, from a clean
 clone with an empty HOME); later commits change documents only.
 
 Flow targets, one database per stage under `build/` (a stage runs again only
@@ -209,6 +209,7 @@ Closed:
   netlist: power, gatesim (18 of 18), equiv, structure, crossings, rtl,
   coverage, mutants, grid, parasitics, corners, sdc, constrained,
   exceptions and macros pass in run cluster-019's whole sign-off run.
+
 Open:
 - Cluster sign-off (run cluster-019, whole run, record 032): FAIL slack
   (hold -8.5 ps at FF on 7 endpoints, which no register swap reaches),
@@ -227,8 +228,8 @@ Open:
 - IR drop at the cluster: 3.8 % (VDD) and 3.5 % (VSS) at the pilot SRAMs
   in the east strip's south end, against 2.0 %, with run cluster-019's
   feed points: the VDD bump array stopped at x 376 um on the 430.272 um die.
-  The feed points now add a last row and column at the die's edge (commit
-  after c2751d7, commits 8f47b3d and b8aae92): VDD 2.114 % and VSS
+  The feed points now add a first and last row and column at the die's
+  edges (commits 8f47b3d and b8aae92): VDD 2.114 % and VSS
   2.460 % (sign-off `--only ir` on the same data), both still at
   `u_pilot0/u_ram`, whose 2.77 mW comes in over its own M4 pins; the
   SRAMs' grid is the next place to look.
