@@ -138,7 +138,7 @@ cluster-route: cluster-cts
 	$(CLUSTER_STAGE) cluster-route-trunk --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/cts/cgra_cluster.odb $(CLUSTER_BUILD)/platform.tcl $(CLUSTER_FLOW)/corners.tcl $(CLUSTER_FLOW)/geometry.tcl \
 	        $(addprefix $(CLUSTER_ROUTE_VIEWS)/,cgra_tile_ss.lib cgra_tile_ff.lib) \
-	        $(CLUSTER_FLOW)/route_trunk.tcl $(CLUSTER_FLOW)/route_resources.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/load.tcl \
+	        $(CLUSTER_FLOW)/route_trunk.tcl $(CLUSTER_FLOW)/route_resources.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/trunk_patches.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/route/cgra_cluster_trunk.odb \
 	    -- $(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route_trunk.tcl
 	$(CLUSTER_STAGE) cluster-route-global --build $(CLUSTER_BUILD) \
@@ -149,7 +149,7 @@ cluster-route: cluster-cts
 	    -- $(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route_global.tcl
 	$(CLUSTER_STAGE) cluster-route --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/route/cgra_cluster_global.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route.tcl $(CLUSTER_FLOW)/eco.tcl \
-	        $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/trunk_wires.tcl flow/common/eco.tcl flow/common/reroute.tcl \
+	        $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/trunk_wires.tcl $(CLUSTER_FLOW)/trunk_patches.tcl flow/common/eco.tcl flow/common/reroute.tcl \
 	        $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/route/cgra_cluster.odb \
 	    -- $(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route.tcl
@@ -160,7 +160,7 @@ cluster-eco: cluster-route
 	$(CLUSTER_STAGE) cluster-eco --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/route/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route_eco.tcl $(CLUSTER_FLOW)/eco.tcl \
 	        $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl flow/common/reports.tcl \
-	        flow/common/load.tcl flow/common/vt_swap.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/port_registers.tcl \
+	        flow/common/load.tcl flow/common/vt_swap.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/trunk_patches.tcl $(CLUSTER_FLOW)/port_registers.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster.odb \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/route_eco.tcl
 

@@ -31,9 +31,17 @@ define_pdn_grid -name tiles -macro -cells cgra_tile -grid_over_pg_pins -voltage_
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid tiles -layers {M5 M6}
 
-# Pilot SRAMs: their M4 supply pins meet the M5 stripes that run over them.
+# Pilot SRAMs: M5 stripes of their own over their M4 supply pins, three times as dense as the
+# strips' (1.8 um for 5.4 um), down onto the pins and up to the M6 straps. With the strips' stripes
+# alone, three a rail crossed each SRAM's 55 pins a rail, and sign-off read 2.46 % of drop on VSS
+# and 2.11 % on VDD at u_pilot0/u_ram against 1.0 to 1.2 % (7.5 and 6.7 mV) at the cells beside it
+# (run cluster-019 with the die-edge feed points): most of the drop lay between the grid and the
+# SRAM's pins.
+set sram_stripe_pitch 1.8
 define_pdn_grid -name srams -macro -cells fakeram_256x64 -grid_over_pg_pins -voltage_domains CORE \
   -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_stripe_pitch -offset [expr {$sram_stripe_pitch / 2}]
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen

@@ -9,6 +9,7 @@ source $flow_dir/keepout_routed.tcl
 source $flow_dir/eco.tcl
 source $flow_dir/trunk.tcl
 source $flow_dir/trunk_wires.tcl
+source $flow_dir/trunk_patches.tcl
 source $project_dir/flow/common/load.tcl
 source $project_dir/flow/common/eco.tcl
 source $project_dir/flow/common/reroute.tcl
@@ -63,7 +64,10 @@ if {$markers > 0 && $first_pass} {
 # removing the fillers again for a repair here took over 25 min in the router's callbacks, one
 # instance at a time (run cluster-015, stopped), so the fillers now come after the repair.
 
-# The trunk kept as routed first, or the change is reported (the router may rip up a trunk net at a marker)
+# The trunk kept as routed first, or the change is reported (the router may rip up a trunk net at a
+# marker, and route it again at its rule's width but without the width patches that the ECO's route needs)
+set repatched [patch_trunk_widths]
+puts "route: $repatched trunk width patches added after the detailed route"
 set trunk_wires_after [trunk_wire_signatures]
 if {$trunk_wires_after ne $trunk_wires_before} {
   puts "route: WARNING: the trunk's wires changed in detailed routing: $trunk_wires_before -> $trunk_wires_after"

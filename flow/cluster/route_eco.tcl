@@ -19,6 +19,7 @@ source $project_dir/flow/common/eco.tcl
 source $project_dir/flow/common/reroute.tcl
 source $project_dir/flow/common/vt_swap.tcl
 source $flow_dir/trunk.tcl
+source $flow_dir/trunk_patches.tcl
 source $flow_dir/port_registers.tcl
 # extract_into_corners: extraction in a child process, which keeps the router's patches
 source $flow_dir/eco.tcl
@@ -39,15 +40,22 @@ set_placement_padding -global -left $legalisation_padding -right $legalisation_p
 
 # Every net but the trunk is routed again from its guides after a repair, so the non-default rules
 # stay: the trunk, routed in a process of its own, kept its rule through the routing stage's full
-# route without a marker (run cluster-017). dont_touch keeps the trunk from repair.
+# route without a marker (run cluster-017). dont_touch keeps the trunk from repair. The router sees
+# the trunk's drawn width only through its width patches (trunk_patches.tcl).
 set trunk_names [lmap net [trunk_nets] { $net getName }]
 if {[llength $trunk_names] < 7} { error "eco: found [llength $trunk_names] trunk nets, expected at least 7" }
 
 # Rounds of repair. CLUSTER_ECO_ROUNDS = 0 reports only.
 # Margins: a full route again moves slack by a few ps (within 7 ps on a top in the kit's closing
 # notes); the flow's own FF figure read 21.7 ps worse than sign-off's on run cluster-017.
-set hold_margin 5.0
+# Run cluster-019: the repair's own last hold figure was +5.0 ps at FF (new nets estimated), and the
+# whole second route and its extraction read -8.5 ps on 7 endpoints: a 13.5 ps gap, hence 18 ps.
+set hold_margin 18.0
 set setup_margin 10.0
+# Run cluster-019: repair_design met the kit's 320 ps slew on its estimates, and the second route left
+# 17 pins at SS over it, the worst at 343.5 ps (7 % over); a margin of 15 % of the limit covers that.
+set slew_margin 15
+set cap_margin 10
 # Port registers more than port_skew_margin before the mean clock arrival get a clock buffer
 # (sign-off's bar is 50.86 ps; run cluster-017 routed u_scol/m_axis_tvalid 62.4 ps early)
 set port_skew_margin 30.0
@@ -110,7 +118,7 @@ for {set round 0} {1} {incr round} {
   puts "eco: round [expr {$round + 1}], $delayed port registers' clocks delayed"
   # Slew and capacitance first: on the three-iteration route of run cluster-013 (its SPEF, SS),
   # gates sized for placement estimates drove routed loads at up to 348 ps slew.
-  repair_design -verbose
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
   repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
   set locked [legalise_changed_cells $masters_before]
   puts "eco: round [expr {$round + 1}], $locked cells held in place"
@@ -138,6 +146,8 @@ for {set round 0} {1} {incr round} {
     write_db $out_dir/cgra_cluster_failed.odb
     error "eco: $markers markers remain, see $drc_report"
   }
+  # Width patches again on any trunk net that the router took up (trunk_patches.tcl)
+  puts "eco: round [expr {$round + 1}], [patch_trunk_widths] trunk width patches added after the route"
   write_db $out_dir/cgra_cluster_round_[expr {$round + 1}].odb
 }
 file delete $spef

@@ -11,6 +11,7 @@ set project_dir [file dirname [file dirname $flow_dir]]
 source $flow_dir/corners.tcl
 source $flow_dir/geometry.tcl
 source $flow_dir/trunk.tcl
+source $flow_dir/trunk_patches.tcl
 source $flow_dir/eco.tcl
 source $project_dir/flow/common/load.tcl
 set out_dir $::env(CLUSTER_BUILD)/route
@@ -61,5 +62,11 @@ foreach net [$block getNets] {
   incr routed
 }
 if {$routed != [llength $names]} { error "route trunk: $routed of [llength $names] trunk nets routed" }
+
+# Patches of the drawn width over the wide segments, for the later routes (trunk_patches.tcl)
+set patched [patch_trunk_widths]
+set unpatched [unpatched_trunk_segments]
+puts "route trunk: $patched width patches, $unpatched wide segments without one"
+if {$patched == 0 || $unpatched > 0} { error "route trunk: $patched width patches added, $unpatched wide segments without one" }
 
 write_db $out_dir/cgra_cluster_trunk.odb
