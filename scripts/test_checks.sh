@@ -72,6 +72,14 @@ expect keepout_gds_via fail "shape on 85/0 of cell via_stack inside the keep-out
 expect keepout_gds_label fail "label 'VSS'" "${PYTHON_EXE:-python3}" scripts/check_keepout_gds.py "$out/cases/keepout_label.gds"
 expect keepout_gds_no_die fail "cannot run: the top cell cgra_cluster has no die outline" "${PYTHON_EXE:-python3}" scripts/check_keepout_gds.py "$out/cases/keepout_nodie.gds"
 
+echo "== check_tile_wells"
+expect wells_gds_written pass "wells_good.gds" "${PYTHON_EXE:-python3}" "$cases/make_wells_gds.py" --out "$out/cases"
+expect wells_good pass "check_tile_wells: PASS" "${PYTHON_EXE:-python3}" scripts/check_tile_wells.py "$out/cases/wells_good.gds"
+expect wells_untapped fail "1 n-wells of cgra_tile reach no tap, at (0.000, 1.080) um" "${PYTHON_EXE:-python3}" scripts/check_tile_wells.py "$out/cases/wells_untapped.gds"
+expect wells_no_taps fail "holds 4 n-wells and no TAPCELL_ASAP7_75t* tap" "${PYTHON_EXE:-python3}" scripts/check_tile_wells.py "$out/cases/wells_notaps.gds"
+expect wells_no_cell fail "cannot run: no cell cgra_block" "${PYTHON_EXE:-python3}" scripts/check_tile_wells.py "$out/cases/wells_good.gds" --cell cgra_block
+expect wells_no_file fail "cannot run: cannot read" "${PYTHON_EXE:-python3}" scripts/check_tile_wells.py "$out/absent.gds"
+
 echo "== check_keepout"
 expect keepout_both_good pass "check_keepout: PASS" scripts/check_keepout.sh "$cases/cluster_good.def" "$out/cases/keepout_good.gds" "${tile_lef[@]}"
 expect keepout_layout_bad fail "check_keepout: FAIL (database exit 0, layout exit 1)" scripts/check_keepout.sh "$cases/cluster_good.def" "$out/cases/keepout_via.gds" "${tile_lef[@]}"

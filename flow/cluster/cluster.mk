@@ -200,3 +200,10 @@ cluster-final: cluster-eco
 cluster-trunk-check:
 	env CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_TIMING_VIEWS=$(CLUSTER_ROUTE_VIEWS) OMP_NUM_THREADS=$(CLUSTER_THREADS) \
 	    sh $(CLUSTER_FLOW)/trunk_wide_check.sh $(CLUSTER_BUILD)
+
+# The project's own well check inside the tiles of the cluster's GDS, where sign-off's lvs counts the
+# tiles' n-wells but not their taps (pending row cluster_wells)
+.PHONY: cluster-wells-check
+cluster-wells-check:
+	$${PYTHON_EXE:-python3} scripts/check_tile_wells.py $(CLUSTER_BUILD)/final/cgra_cluster.gds | tee $(CLUSTER_BUILD)/final/reports/tile_wells.txt
+	grep -q PASS $(CLUSTER_BUILD)/final/reports/tile_wells.txt
