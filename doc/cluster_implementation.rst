@@ -345,8 +345,14 @@ Cluster power grid
 The grid serves one supply pair, ``VDD`` and ``VSS``. The strips have the
 standard-cell rails and M5 stripes; M6 to M9 cover the whole die outside the
 keep-out. Nothing of the tile lies above M5, so the top's M6 straps cross the
-tiles' M5 supply stripes and connect to them; the SRAMs' M4 supply pins
-connect to the M5 stripes that run over them.
+tiles' M5 supply stripes and connect to them. Each pilot SRAM has a macro
+grid of its own: M5 stripes at 1.8 um (one net), three times as dense as
+the strips', down onto its M4 supply pins and up to the M6 straps. With the
+strips' stripes alone, three of each rail crossed each SRAM's 55 pins of
+that rail, and sign-off read 2.46 % of drop on VSS at ``u_pilot0/u_ram``
+against 1.0 to 1.2 % at the cells beside it (run cluster-019 with the
+die-edge feed points), so most of the SRAM's drop lay between the grid and
+its pins.
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +371,13 @@ connect to the M5 stripes that run over them.
    * - M5
      - 0.12 um
      - 5.4 um
-     - strips and margins, over the SRAMs
-     - M2, M6; the SRAMs' M4 pins
+     - strips and margins
+     - M2, M6
+   * - M5 (SRAM grid)
+     - 0.12 um
+     - 1.8 um
+     - over each pilot SRAM
+     - the SRAM's M4 pins, M6
    * - M6
      - 0.288 um
      - 5.4 um
@@ -722,7 +733,21 @@ with every other net (run cluster-015), column 3's spine left M7 at y 198
 um and reached tile r3c3 on M2, M3 and M4 around r3c3's ``cfg_wdata`` and
 ``cfg_addr`` wires, 58.0 ps late at the drawn width; routed alone, the
 spines run straight on M7 (probe on the same clock stage: no marker after
-five iterations). ``route_global.tcl`` then routes every net globally with
+five iterations). The stage then lays a rectangle patch (a ``RECT`` entry
+of the net's wire) over each of the trunk's wide M6 and M7 segments
+(``trunk_patches.tcl``): the detailed router reads a routed net's existing
+wires at each layer's default width and ignores the path's non-default rule,
+so the later routes took the trunk's 0.544 um wires for 0.072 um ones and
+routed other nets into them. Sign-off's routing check counted 48 M6
+violations, 32 of them shorts, at the spines' stubs of run cluster-019, and
+the router's reports none; ``check_drc`` on that run's final database finds
+the shorts around column 0's r3 stub only once the patches are in (0
+markers without them, 3 with them, in the box from (50, 270) to (70, 290)
+um; ``flow/cluster/trunk_patch_probe.tcl``, one check a process, since a
+second ``check_drc`` in one process judged the router's copy of the design
+from the first). The routing and ECO
+stages add the patches again to any trunk net that their router took up.
+``route_global.tcl`` then routes every net globally with
 the trunk's wires kept (the stage stops if their lengths change), and
 repairs slew, capacitance, setup at SS (20 ps margin) and hold at FF (15 ps
 margin) on global-route parasitics, with the global route finished
@@ -802,7 +827,7 @@ on). If setup at SS or hold at FF misses:
    cells share one layout: the combinational cells of every setup path
    below a 10 ps margin go from RVT to LVT, each path's swaps taken back if
    the worst hold slack falls (``swap_setup_paths``); then the launch
-   registers of hold paths below a 5 ps margin go from LVT to RVT, taken
+   registers of hold paths below the hold margin go from LVT to RVT, taken
    back if setup falls (``swap_hold_launches``, as in the tile's ECO).
    OpenROAD's own threshold move crashed in the global router's callback on
    this database (run cluster-018).
@@ -810,8 +835,12 @@ on). If setup at SS or hold at FF misses:
    all registers at SS get a ``BUFx2`` in front of their clock pin
    (``port_registers.tcl``): sign-off's port-skew bar is 50.86 ps, and run
    cluster-017's routed tree brought ``u_scol/m_axis_tvalid`` 62.4 ps early.
-3. ``repair_design`` and ``repair_timing`` (setup margin 10 ps, hold margin
-   5 ps); what they added or resized is legalised with every other cell
+3. ``repair_design`` with a slew margin of 15 % and a capacitance margin
+   of 10 %, and ``repair_timing`` (setup margin 10 ps, hold margin 18 ps).
+   In run cluster-019 (margins 0 and 5 ps) the repair's own last hold
+   figure at FF was +5.0 ps and the extraction after the second route read
+   -8.5 ps on 7 endpoints, and the second route left 17 pins at SS up to
+   343.5 ps of slew against the kit's 320 ps. What they added or resized is legalised with every other cell
    locked; then every signal net but the trunk's loses its wires and the
    detailed router routes them again from their guides, as in the routing
    stage. Routing only the touched nets again diverged in run cluster-017
