@@ -15,12 +15,11 @@ add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -of
 # Whole die: M6 straps cross the tiles' M5 stripes; M7 lifts them to the M8/M9 mesh.
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid cluster -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-# M8 and M9 at 5.4 um: the deck allows 2 um of width at most (M8.W.5, M9.W.5) and 1 um of space
-# beside a wide edge (M8.S.8, M9.S.8), so twice the straps, not wider ones. M9 reads 0.4 ohm a
-# square in sign-off, and at 10.8 um the east strip's south end and the tiles of columns 1 and 2
-# dropped 11 to 12 mV on VDD (run cluster-019 with the SRAM grid below, sign-off --only ir).
-add_pdn_stripe -grid cluster -layer M8 -width 1.6 -pitch 5.4 -offset 2.4
-add_pdn_stripe -grid cluster -layer M9 -width 1.6 -pitch 5.4 -offset 2.4
+# M8 and M9 stay at 10.8 um: with M8 at 5.4 um (M9 at 5.4 or 10.8 um) pdngen left 7 to 10 of
+# each rail's 40 M9 straps on run cluster-019's database, and the feed points found no M9 under
+# a bump. The deck allows 2 um of width at most (M8.W.5, M9.W.5).
+add_pdn_stripe -grid cluster -layer M8 -width 1.6 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid cluster -layer M9 -width 1.6 -pitch 10.8 -offset 2.4
 
 # Stacks between the layers; the cut pitches keep V6 and V8 arrays at the deck's spacing.
 add_pdn_connect -grid cluster -layers {M1 M2}
