@@ -15,10 +15,12 @@ add_pdn_stripe -grid cluster -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -of
 # Whole die: M6 straps cross the tiles' M5 stripes; M7 lifts them to the M8/M9 mesh.
 add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid cluster -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
-# M8 and M9 stay at 10.8 um: with M8 at 5.4 um (M9 at 5.4 or 10.8 um) pdngen left 7 to 10 of
-# each rail's 40 M9 straps on run cluster-019's database, and the feed points found no M9 under
-# a bump. The deck allows 2 um of width at most (M8.W.5, M9.W.5).
-add_pdn_stripe -grid cluster -layer M8 -width 1.6 -pitch 10.8 -offset 2.4
+# M8 at 5.4 um, twice the M9 straps' density: the deck allows 2 um of width at most (M8.W.5,
+# M9.W.5) and wants 1 um beside a wide edge (M8.S.8), so more straps, not wider ones. Sign-off
+# --only ir on run cluster-019's data with the grid built again: with M8 at 10.8 um 1.954 % on
+# VDD (u_tile_r3c2) and 2.036 % on VSS (u_pilot0/u_ram), with M8 at 5.4 um 1.542 % and 1.539 %
+# (u_tile_r2c2). M9 stays at 10.8 um, under the bumps' pads.
+add_pdn_stripe -grid cluster -layer M8 -width 1.6 -pitch 5.4 -offset 2.4
 add_pdn_stripe -grid cluster -layer M9 -width 1.6 -pitch 10.8 -offset 2.4
 
 # Stacks between the layers; the cut pitches keep V6 and V8 arrays at the deck's spacing.
@@ -46,9 +48,7 @@ define_pdn_grid -name srams -macro -cells fakeram_256x64 -grid_over_pg_pins -vol
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_stripe_pitch -offset [expr {$sram_stripe_pitch / 2}]
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
-# and M7 straps at 3.6 um for the strips' 10.8 um, from the M6 straps up to M8: with the M5
-# stripes alone sign-off read 2.17 % on VSS at the SRAM, with these as well 2.04 % (run
-# cluster-019's data, sign-off --only ir)
+# and M7 straps at 3.6 um for the strips' 10.8 um, from the M6 straps up to M8
 set sram_strap_pitch 3.6
 add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.544 -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}]
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
