@@ -164,13 +164,23 @@ cluster-eco: cluster-route
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster.odb \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/route_eco.tcl
 
+# Hold swaps along the hold paths on the filled ECO database, extracted in a process of its own
+# (eco_hold.tcl): no wire moves
+.PHONY: cluster-eco-hold
+cluster-eco-hold: cluster-eco
+	$(CLUSTER_STAGE) cluster-eco-hold --build $(CLUSTER_BUILD) \
+	    --in $(CLUSTER_BUILD)/eco/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_hold.tcl $(CLUSTER_FLOW)/hold_swaps.tcl \
+	        $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl flow/common/reports.tcl flow/common/load.tcl \
+	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_hold.odb $(CLUSTER_BUILD)/eco/reports/hold_swaps.rpt \
+	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_hold.tcl
+
 # Final database, DEF, netlist, SPEF per corner, GDS with the tile's and the kit's layouts, clock figures
 # from the extracted parasitics, and the pictures of placement, clock tree and routing
 CLUSTER_TILE_GDS ?= build/cgra_tile/6_final.gds
 
-cluster-final: cluster-eco
+cluster-final: cluster-eco-hold
 	$(CLUSTER_STAGE) cluster-final --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/eco/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
+	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_hold.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
 	        $(CLUSTER_FLOW)/gds.sh $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/port_clock_report.tcl $(CLUSTER_FLOW)/port_registers.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/stage_image.tcl \
 	        flow/common/load.tcl scripts/check_keepout_gds.py scripts/def_split_wires.py \
 	    --out $(addprefix $(CLUSTER_BUILD)/final/,cgra_cluster.odb cgra_cluster.def cgra_cluster.v cgra_cluster_slow.spef \

@@ -99,14 +99,13 @@ for {set round 0} {1} {incr round} {
   lassign [swap_hold_launches $hold_margin] kept taken_back
   puts "eco: round [expr {$round + 1}], $kept launch registers to RVT, $taken_back taken back"
   lassign [eco_figures "swaps [expr {$round + 1}]"] setup hold
-  if {$setup >= 0 && $hold >= 0} {
-    # Swaps move no pin: the guides of the nets they marked are routed again, the wires stay
-    global_route -end_incremental
-    break
-  }
+  # Swaps move no pin, so the global router's incremental mode is left open after them: ending it
+  # routes the nets that the swaps marked again and takes their detailed wires away (run cluster-020:
+  # 138 last swaps left 337 nets without a wire, which the ECO's own figures did not show and
+  # sign-off's lvs read as opens)
+  if {$setup >= 0 && $hold >= 0} break
   # The last round swaps only: a round with buffers costs a whole detailed route
   if {$round == $eco_rounds} {
-    global_route -end_incremental
     puts "eco: timing still open after $eco_rounds rounds of buffers and the last swaps"
     break
   }
@@ -151,6 +150,18 @@ for {set round 0} {1} {incr round} {
   write_db $out_dir/cgra_cluster_round_[expr {$round + 1}].odb
 }
 file delete $spef
+
+# Every signal net with two or more pins keeps a wire: a net without one stops the stage
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unwired [$net getName] }
+}
+if {[llength $unwired]} {
+  write_db $out_dir/cgra_cluster_failed.odb
+  error "eco: [llength $unwired] nets have no wire: [lrange $unwired 0 9]"
+}
 
 # Fill after the repair: fillers only, since a decap's metal can break spacing to a routed wire.
 # Both threshold flavours: the clock tree's LVT buffers need LVT fillers beside them (with RVT
