@@ -51,6 +51,11 @@ instances).
      - SDFH scan flops and chain continuity alone
      - Targets: modes, full scan
      - database of one level
+   * - ``check_tile_wells.py``
+     - every n-well inside the tile cell overlaps one of its taps
+     - sign-off's lvs ``wells`` item inside the hardened tile, which the
+       cluster's run does not judge (pending row ``cluster_wells``)
+     - final cluster GDS
 
 How to run
 ----------
@@ -321,3 +326,16 @@ check found two timing-repair buffers (``place17910`` and ``place17912``,
 BUFx2) at about (28.95, 191.95) um in channel r1c0-r2c0, which are the two
 instances that detailed placement could not legalise. The keep-out was
 empty, and all 12123 flops were SDFH scan flops.
+
+Wells inside the tiles
+----------------------
+
+``check_tile_wells.py`` reads the cluster's GDS with KLayout, merges the
+n-well shapes (layer 1/0) of the ``cgra_tile`` cell and all cells below it,
+and requires each merged polygon to overlap a ``TAPCELL_ASAP7_75t*``
+instance placed in that cell; a tap in the next row only touches a well and
+does not count. No such cell, no n-well or no tap fails. ``make
+cluster-wells-check`` runs it on ``final/cgra_cluster.gds``. Sign-off's lvs
+at the cluster counts the tiles' n-wells but not their taps (2,240 = 16 x
+140 wells in run cluster-019, every n-well of every tile), while the tile's
+own run finds each n-well tapped; this check stands in for that item.

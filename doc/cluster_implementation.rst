@@ -347,12 +347,15 @@ standard-cell rails and M5 stripes; M6 to M9 cover the whole die outside the
 keep-out. Nothing of the tile lies above M5, so the top's M6 straps cross the
 tiles' M5 supply stripes and connect to them. Each pilot SRAM has a macro
 grid of its own: M5 stripes at 1.8 um (one net), three times as dense as
-the strips', down onto its M4 supply pins and up to the M6 straps. With the
-strips' stripes alone, three of each rail crossed each SRAM's 55 pins of
-that rail, and sign-off read 2.46 % of drop on VSS at ``u_pilot0/u_ram``
-against 1.0 to 1.2 % at the cells beside it (run cluster-019 with the
-die-edge feed points), so most of the SRAM's drop lay between the grid and
-its pins.
+the strips', down onto its M4 supply pins and up to the M6 straps, and M7
+straps at 3.6 um from the M6 straps up to M8. M8 runs at 5.4 um, twice M9's
+density: the deck allows M8 and M9 2 um of width at most (M8.W.5, M9.W.5).
+With the strips' grid alone over the SRAMs and M8 at 10.8 um, sign-off read
+2.114 % on VDD and 2.460 % on VSS at ``u_pilot0/u_ram``, against 1.1 to
+1.2 % at the cells beside it; with the SRAM grid 1.954 % and 2.036 %, and
+with M8 at 5.4 um as well 1.542 % and 1.539 %, at a tile (run
+cluster-019's database with its grid built again by
+``flow/cluster/regrid_probe.tcl``; record 033).
 
 .. list-table::
    :header-rows: 1
@@ -388,9 +391,14 @@ its pins.
      - 10.8 um
      - whole die
      - M6, M8
+   * - M7 (SRAM grid)
+     - 0.544 um
+     - 3.6 um
+     - over each pilot SRAM
+     - M6 (cut pitch 0.078 um), M8
    * - M8
      - 1.6 um
-     - 10.8 um
+     - 5.4 um
      - whole die
      - M7, M9 (cut pitch 0.114 um)
    * - M9
@@ -847,10 +855,24 @@ on). If setup at SS or hold at FF misses:
    (3,502 nets, 12,082 / 5,869 / 12,485 markers).
 
 ``CLUSTER_ECO_ROUNDS`` (default 1) rounds of buffers are run; the last
-extraction then gets the swaps once more, which change no wire. The stage
-ends with the antenna check (ASAP7's LEF has no antenna rules, so it
+extraction then gets the swaps once more, which change no wire. The global
+router's incremental mode stays open after those swaps: ending it routes
+the nets that the swaps marked again and takes their detailed wires away
+(run cluster-020: 138 last swaps left 337 nets without a wire, which the
+ECO's own figures did not show and sign-off's lvs read as opens), and the
+stage now stops on any signal net without a wire. The stage ends with the
+antenna check (ASAP7's LEF has no antenna rules, so it
 reports nothing) and the keep-out count, which must be 0 for cells, pins,
 wires and supply shapes.
+
+``make cluster-eco-hold`` (``eco_hold.tcl``) then extracts the filled
+database in a process of its own, as the final stage does, and swaps the
+LVT cells of every hold path below 18 ps at FF to RVT, combinational cells
+and buffers too (``hold_swaps.tcl``), taking back a path's swaps that take
+the worst setup slack at SS below zero; passes run until one swaps nothing.
+It writes ``eco/cgra_cluster_hold.odb``, which the final stage reads. No
+wire moves, since the kit's LVT and RVT cells share one layout (their LEFs
+differ only in the implant layers).
 
 Run cluster-008 reached the detailed route without overflow (15.8 % of the
 global router's resources), and was stopped in the detailed route after

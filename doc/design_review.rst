@@ -68,19 +68,19 @@ Findings
      - medium
      - The locked limits give 2.0% to the top and 1.0% to the tile; the top is fed from bump-like points on M9.
      - ``signoff run`` power and IR at both levels.
-     - open: tile 0.087 % in its first whole sign-off run (run tile-013, fed over its M5 pins); the cluster has no IR run from its feed points yet
+     - closed at both levels: tile 0.221 % in sign-off (run tile-019, fed over its M5 pins); cluster within 2 % on both rails in sign-off from 110 VDD and 118 VSS bump feed points (run cluster-020, record 033), after the pilot SRAMs' own grid and M8 at 5.4 um
    * - DR-9
      - Minimum-width M7 clock spines give 57 to 71 ps of row-to-row skew and up to 250 ps of far-end slew.
      - high
      - Own clock trunk: length-matched spines on a wide non-default rule, a stub to each tile pin.
      - Own skew report at the sixteen tile clock pins; flat timing at SS and FF.
-     - open: the trunk is built (1-D H-tree, M7 spines on a 0.544 um rule); tile-pin skew 9.5 ps at SS on placement parasitics (estimate); no routed figure and no flat timing on final data yet
+     - open: routed and extracted at the drawn width, the sixteen tile clock pins lie 13.2 ps apart at SS and 12.4 ps at FF (``make cluster-trunk-check``, run cluster-020; plan 15 ps), and sign-off's routing and lvs see no short from the wide rule (record 033); the kit's extraction reads the 0.544 um wires at minimum-width resistance (87.1 ps apart, 284.4 ps of slew at SS: 'tool:' row ``cluster_clock_trunk``), and flat timing on final data reads hold inside the tile copies below the tile's own (run flat-005)
    * - DR-10
      - A 50 um supply mesh puts straps and via stacks across the north-east keep-out.
      - medium
      - A grid blockage with a halo over the keep-out; straps around it.
      - Own keep-out check on every layer of the final layout, seen to fail on a bad layout.
-     - open: the check fails on its bad layouts and passed on the placed cluster; no final cluster layout yet
+     - closed: the check fails on its bad layouts; on the final cluster the database half is empty after routing and the ECO, and the GDS half passes in the final stage (run cluster-020, ``final/reports/keepout_gds.txt``)
    * - R2-1
      - An 8-cycle ``rst_n`` pulse during a waiting APB access falls between two ``pclk`` edges; the synchronised reset never shows it and ``apb_pready`` stays low.
      - high

@@ -62,3 +62,9 @@ cluster-019,cgra_cluster,c2751d7,global-route-repaired,-19.4,,14.1,0,,,032-clust
 cluster-019,cgra_cluster,c2751d7,route-extracted,-25.6,-300.1,-45.3,,0,,032-cluster-final-tile-eco.rst
 cluster-019,cgra_cluster,c2751d7,eco-extracted,10.0,0.0,-8.5,,0,8469.2,032-cluster-final-tile-eco.rst
 cluster-019,cgra_cluster,c2751d7,signoff,10.0,0.0,-8.5,,48,8469.2,032-cluster-final-tile-eco.rst
+cluster-020,cgra_cluster,3a6088c,cts,-85.1,-269.1,4.7,,,,033-cluster-trunk-width-grid.rst
+cluster-020,cgra_cluster,3a6088c,global-route-repaired,-54.8,,10.8,0,,,033-cluster-trunk-width-grid.rst
+cluster-020,cgra_cluster,3a6088c,route-extracted,-45.7,-1171.3,-56.7,,0,,033-cluster-trunk-width-grid.rst
+cluster-020,cgra_cluster,3a6088c,eco-extracted,4.2,0.0,8.8,,0,,033-cluster-trunk-width-grid.rst
+cluster-020,cgra_cluster,3a6088c,final,7.2,0.0,8.8,,0,8567.3,033-cluster-trunk-width-grid.rst
+cluster-020,cgra_cluster,3a6088c,signoff,7.2,0.0,8.8,,0,8567.3,033-cluster-trunk-width-grid.rst

@@ -16,16 +16,15 @@ The cluster is **not signed off**; the tile is. The RTL (frozen at commit
 25e4211), the reference model, the benches, the constraints and the flows
 exist at full size. The tile's whole `signoff` run passes: SIGNOFF PASS,
 26 checks (run tile-019, rebuilt from the committed files as run tile-020
-with the same figures). Run cluster-019 is the first cluster on the routed
-tile's views since run cluster-015: routed without a marker, repaired on
-extracted parasitics by threshold swaps and a whole second route, and put
-through a whole `signoff` run (record 032). It passes timing at every corner
-but hold at FF (-8.5 ps on 7 of 30,610 endpoints), the clocks check, power,
-equivalence, gate-level simulation, the grid and the structural checks; it
-fails electrical slew (17 pins at SS), routing, lvs and drc (the clock
-trunk's wide M6 stubs overlap other nets: 32 shorts; and the n-wells inside
-the tiles), and IR drop (3.8 % at the pilot SRAMs with that run's feed
-points, 2.46 % with bumps at the die's edges). See Status.
+with the same figures). The cluster's whole `signoff` run on run
+cluster-020 (flow of commit 3a6088c, record 033) passes 28 checks: timing
+at every corner and mode (setup +7.2 ps at SS, hold +8.8 ps at FF),
+electrical, routing, drc, IR drop (1.54 % on each rail), clocks, power and
+the functional and structural checks. It fails one item, lvs `wells`: the
+cluster's lvs counts the n-wells inside the tiles' GDS but not the tiles'
+taps, a limit of the tool ('tool:' row, `make cluster-wells-check` stands
+in and passes); that row took its sign-off key only after the run started,
+so the run's verdict reads SIGNOFF FAIL. See Status.
 
 ## Targets and measured results
 
@@ -38,23 +37,23 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 | compute clock, tile | 1.0172 ns at SS | setup WNS +21.3 ps at SS, +101.6 ps at TT, +139.2 ps at FF in both modes (sign-off PASS) | tile-019 |
 | hold, tile | >= 0 at SS, TT, FF | +10.3 / +5.6 / +1.3 ps at SS / TT / FF (sign-off); -2.2 ps at FF before 194 launch registers went from LVT to RVT | tile-019 |
 | tile routing | no marker | no router or DRC marker in sign-off; no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads, tile-017; the same markers in 1 h 42 min, tile-020); the ECO changes no wire | tile-017, tile-019, tile-020 |
-| compute clock, cluster | 1.0172 ns at SS | routed tile's views (cluster-019): setup met at SS, TT and FF in both modes (sign-off); the ECO's own figures: routed -25.6 ps, after 228 RVT-to-LVT swaps +15.0 ps, after the repair and a whole second route +10.0 ps at SS. Clock stage -85.1 ps, global route after repair -19.4 ps (estimates). Clock-treed tile's views (cluster-017): -51.4 ps routed and extracted, no repair after routing | cluster-019, cluster-017 |
-| hold, cluster | >= 0 at SS, TT, FF | met at SS and TT; -8.5 ps at FF on 7 of 30,610 endpoints (sign-off; top-to-tile `cfg_wdata` into r3c2 and r2c2, `u_scol` skid registers, two program-store scan inputs); routed -45.3 ps before the ECO's 990 hold buffers | cluster-019 |
-| cluster routing | no marker | the trunk alone, then eight detailed-routing iterations (19,483 to 0, 50 min on 14 threads); after the ECO's repair every net but the trunk routed again, seven iterations (20,013 to 0, 42 min) (cluster-019). The incremental route of only the repaired nets diverged (cluster-017) | cluster-019 |
-| cluster register tree | | top registers 82.8 ps spread at SS and 74.0 ps at FF at the clock stage (estimate), 113.6 and 125.8 ps routed and extracted; worst register clock slew 57.6 ps at SS at the clock stage, 64.1 ps routed; clock-slew and port-skew items of sign-off pass, port registers at most 34.1 ps from the mean at SS | cluster-019 |
-| tile clock pins (trunk) | 15 ps skew at SS (plan) | 10.8 ps at SS, 10.3 ps at FF at the trunk's drawn width (`make cluster-trunk-check`); 82.3 ps at SS as the kit's extraction reads it (minimum-width resistance for the 0.544 um wires) | cluster-019 |
+| compute clock, cluster | 1.0172 ns at SS | setup met at SS, TT and FF in both modes, +7.2 ps at SS (sign-off, cluster-020; routed -45.7 ps, after 283 swaps -17.9 ps, after the repair and a whole second route -7.6 ps, after 138 last swaps +4.2 ps, ECO's figures). Earlier, routed tile's views (cluster-019): setup met at SS, TT and FF in both modes (sign-off); the ECO's own figures: routed -25.6 ps, after 228 RVT-to-LVT swaps +15.0 ps, after the repair and a whole second route +10.0 ps at SS. Clock stage -85.1 ps, global route after repair -19.4 ps (estimates). Clock-treed tile's views (cluster-017): -51.4 ps routed and extracted, no repair after routing | cluster-019, cluster-017 |
+| hold, cluster | >= 0 at SS, TT, FF | met at every corner in both modes, +8.8 ps at FF (sign-off, cluster-020; ECO hold margin 18 ps, 2,179 hold buffers). Earlier (cluster-019): -8.5 ps at FF on 7 of 30,610 endpoints (sign-off; top-to-tile `cfg_wdata` into r3c2 and r2c2, `u_scol` skid registers, two program-store scan inputs); routed -45.3 ps before the ECO's 990 hold buffers | cluster-019 |
+| cluster routing | no marker | sign-off's routing check: 0 shorts, 0 violations, 0 opens; drc passes (cluster-020: trunk alone with width patches, route 19,510 to 0 in seven iterations, 49 min; ECO's whole second route 20,370 to 0 in seven). Earlier: the trunk alone, then eight detailed-routing iterations (19,483 to 0, 50 min on 14 threads); after the ECO's repair every net but the trunk routed again, seven iterations (20,013 to 0, 42 min) (cluster-019). The incremental route of only the repaired nets diverged (cluster-017) | cluster-019 |
+| cluster register tree | | cluster-020 routed: top registers 101.1 ps spread at SS and 118.9 ps at FF, worst register clock slew 59.7 ps at SS, port registers within 32.4 ps of the mean; sign-off's clock checks pass (16 of 16). Earlier: top registers 82.8 ps spread at SS and 74.0 ps at FF at the clock stage (estimate), 113.6 and 125.8 ps routed and extracted; worst register clock slew 57.6 ps at SS at the clock stage, 64.1 ps routed; clock-slew and port-skew items of sign-off pass, port registers at most 34.1 ps from the mean at SS | cluster-019 |
+| tile clock pins (trunk) | 15 ps skew at SS (plan) | 13.2 ps at SS, 12.4 ps at FF at the drawn width, 87.1 ps in the kit's extraction (cluster-020, `make cluster-trunk-check`). Earlier: 10.8 ps at SS, 10.3 ps at FF at the trunk's drawn width (`make cluster-trunk-check`); 82.3 ps at SS as the kit's extraction reads it (minimum-width resistance for the 0.544 um wires) | cluster-019 |
 | throughput | <= 2.0 cycles per RE | 1.930 over 8 RBs, each with a new channel (RTL bench, plain workload; model 1.930) | bench `case=workload` at 25e4211 |
 | 4x4 back-substitution cycles | equal to the model | 110 on the RTL, 110 in the model | bench `case=backsub` at 25e4211 |
 | tile cells | about 26,000 (ceiling 52,000) | 23,413 placed, 22,165 at synthesis; `RF_DEPTH` = 32 | tile-017 |
 | top cells | planned 28,000 (ceiling) | 26,110 (Yosys, tiles and SRAMs as black boxes, estimate) | top RTL synthesis |
 | tile utilisation | 60 % | 61.84 % routed (sign-off figure) | tile-019 |
-| SLVT share | <= 32 % per level | tile 0 % routed (5,665 LVT, 17,748 RVT cells); cluster 0 % routed (6,568 LVT, 40,984 RVT of 47,552 cells) | tile-019, cluster-019, `scripts/check_slvt.py` |
+| SLVT share | <= 32 % per level | tile 0 % routed (5,665 LVT, 17,748 RVT cells); cluster 0 % routed (6,812 LVT, 42,055 RVT of 48,867 cells, cluster-020) | tile-019, cluster-020, `scripts/check_slvt.py` |
 | die aspect | <= 1.3 | 1.172 (430.272 x 367.200 um, 90 um east strip) | cluster-015 |
 | tile die, core | | 77.76 x 77.76 um, core 75.6 x 75.6 um (sign-off) | tile-019 |
 | channels between tiles | <= 10 um | 8.208 and 8.640 um, no cell inside | cluster-003, `scripts/check_channels.py` |
 | north-east keep-out 40 x 40 um | empty on every layer | empty in the placed database | cluster-003, `scripts/check_keepout.sh` |
-| static IR drop | tile 1.0 %, top 2.0 % | tile 0.221 % (1.39 mV, sign-off, fed over the M5 pins, 5.4 um stripes); cluster 3.806 % VDD and 3.502 % VSS at the pilot SRAMs (sign-off, feed points of commit c2751d7); with bumps at the die's edges (commit b8aae92) 2.114 % VDD and 2.460 % VSS, still at `u_pilot0` (sign-off `--only ir`) | tile-019, cluster-019 |
-| power at SS | | tile 8.12 mW on the bench workload (leakage 0.17 mW, clock 1.49 mW; sign-off); cluster 145.04 mW on the workload (sign-off; each tile at its own 8.118 mW, the top's cells 3.61 mW, each SRAM 2.77 mW) | tile-019, cluster-019 |
+| static IR drop | tile 1.0 %, top 2.0 % | tile 0.221 % (1.39 mV, sign-off, fed over the M5 pins, 5.4 um stripes); cluster 1.542 % VDD, 1.539 % VSS at `u_tile_r2c2` (sign-off, cluster-020: SRAM grid, M8 at 5.4 um). Earlier: cluster 3.806 % VDD and 3.502 % VSS at the pilot SRAMs (sign-off, feed points of commit c2751d7); with bumps at the die's edges (commit b8aae92) 2.114 % VDD and 2.460 % VSS, still at `u_pilot0` (sign-off `--only ir`) | tile-019, cluster-019 |
+| power at SS | | tile 8.12 mW on the bench workload (leakage 0.17 mW, clock 1.49 mW; sign-off); cluster 145.11 mW on the workload (sign-off, cluster-020; cluster-019 145.04 mW: each tile at its own 8.118 mW, the top's cells 3.61 mW, each SRAM 2.77 mW) | tile-019, cluster-019 |
 | tile clock tree | | insertion 240.6 ps at SS, 141.8 ps at FF, skew 62.2 ps at SS (sign-off) | tile-019 |
 | coverage | >= 90 % lines and branches | tile 100 % and 100 % (tile-019 sign-off); cluster 99.7 % and 99.6 % | sign-off at 25e4211 |
 | mutants | 26 of 30, 14 of 20 | tile 96.7 %, control 95.0 % (tile-019 sign-off); cluster 30/30, 19/20 | sign-off at 25e4211 |
@@ -79,9 +78,10 @@ unconstrained endpoints, unmatched constraints, illegal placement and
 unconnected supplies, the floorplan, utilisation and SLVT checks on the
 placed tile, the tile's views from its placed database, the cluster's
 synthesis on them, and `signoff run --early` at both levels. It ends with the
-line `ci: N passed, N failed`. It took 15 minutes with `THREADS=12` on a
-15-core machine (16 passed, 0 failed, at commit 0e58450, from a clean
-clone with an empty HOME); later commits change documents only.
+line `ci: N passed, N failed`. It took 21 minutes with `THREADS=4` on a
+15-core machine beside a cluster route (16 passed, 0 failed, at commit
+f5ba798, from a clean clone with an empty HOME); later commits change the
+cluster's ECO and final stages, which CI does not run, and documents.
 
 Flow targets, one database per stage under `build/` (a stage runs again only
 when the contents of its inputs change):
@@ -95,8 +95,9 @@ when the contents of its inputs change):
 | `make tile-scan-test`, `tile-scan-selftest` | the tile's chain flush test, and the same on a broken chain (must fail) |
 | `make cluster-synth`, `cluster-floorplan`, `cluster-place` | the cluster's stages to placement |
 | `make cluster-scan`, `cluster-cts` | the cluster's chains and its clock trunk and trees |
-| `make cluster-route`, `cluster-eco`, `cluster-final` | the cluster's routing: the clock trunk alone, global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute); repair on extracted parasitics (threshold swaps, port-register clock buffers, then buffers and sizes with every net but the trunk routed again, `CLUSTER_ECO_ROUNDS` rounds, default 1) and fill; final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS`, `CLUSTER_ROUTE_THREADS` and `CLUSTER_ECO_THREADS` set the tile views and threads from routing on; `CLUSTER_BUILD` sets the build folder (sign-off then takes `-D cluster_build=FOLDER`) |
+| `make cluster-route`, `cluster-eco`, `cluster-eco-hold`, `cluster-final` | the cluster's routing: the clock trunk alone (then width patches over its wide segments, so that later routes see its drawn width), global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute); repair on extracted parasitics (threshold swaps, port-register clock buffers, then buffers and sizes with every net but the trunk routed again, `CLUSTER_ECO_ROUNDS` rounds, default 1) and fill; hold swaps LVT to RVT along whole hold paths, extracted in a process of its own; final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS`, `CLUSTER_ROUTE_THREADS` and `CLUSTER_ECO_THREADS` set the tile views and threads from routing on; `CLUSTER_BUILD` sets the build folder (sign-off then takes `-D cluster_build=FOLDER`) |
 | `make signoff` | both levels to GDS, `signoff run --record` at the tile, then at the cluster, then flat timing and the clock report |
+| `make cluster-wells-check` | every n-well inside the tiles of the cluster's GDS reaches a tap of the tile (sign-off's cluster lvs counts the tiles' n-wells but not their taps) |
 | `make cluster-trunk-check` | the cluster's clock figures and worst slacks with the trunk nets extracted at their drawn width (the kit's rules know only the minimum width) |
 | `make flat-timing`, `clock-levels` | flat timing across both levels, and the clock report across levels |
 
@@ -122,14 +123,12 @@ the GDS step now stops on it.
 ## Status
 
 Figures above come from the commits and runs named in the table; the
-README states them as of 23 December 2026: runs tile-020 (the routed tile
-rebuilt from the committed files, same figures as tile-019) and cluster-019
-(flow of commit c2751d7 to the final stage, on tile-020's views; whole
-sign-off run with signoff 1.6d and the feed points of that commit; record
-032), cluster-018 (the same clock stage and routing on the clock-treed
-tile's views; its ECO stopped), and the earlier runs named in the table
-(records 001 to 031). The project's own open items and the sign-off items
-that fail are listed with their reasons in `signoff/pending`.
+README states them as of 23 December 2026: run cluster-020 (flow of commit
+3a6088c from the floorplan, on tile-020's views; whole sign-off run with
+signoff 1.6d; flat timing run flat-005; record 033), runs tile-020 and
+cluster-019 (record 032), and the earlier runs named in the table (records
+001 to 031). The project's own open items and the sign-off items that fail
+are listed with their reasons in `signoff/pending`.
 
 RTL freeze: commit 25e4211 (tile and cluster RTL). Later RTL changes need a
 reason from a report, a review or a failing test. Changes since the freeze:
@@ -210,53 +209,26 @@ Closed:
   coverage, mutants, grid, parasitics, corners, sdc, constrained,
   exceptions and macros pass in run cluster-019's whole sign-off run.
 
+- Cluster, run cluster-020 (record 033): the clock trunk's wide wires carry
+  width patches, so later routes see their drawn width (sign-off's routing
+  and lvs: 0 shorts, drc passes); the pilot SRAMs' own grid and M8 at
+  5.4 um bring IR drop to 1.54 % on each rail; the ECO's margins close hold
+  (+8.8 ps at FF) and slew (worst 315 ps at SS); 28 sign-off checks pass.
+
 Open:
-- Cluster sign-off (run cluster-019, whole run, record 032): FAIL slack
-  (hold -8.5 ps at FF on 7 endpoints, which no register swap reaches),
-  electrical (17 pins over 320 ps of slew at SS), routing and lvs (below),
-  ir (below), drc (23 markers of the deck's M6.AUX.3, 'M6 may not bend', at x 228 to 231 um, y 24.8 to 25.2 um: the trunk's wide M6 at the foot of column 2's spine; the deck ran on 326 of the die's 1,628 windows).
-- Shorts between the clock trunk and other nets on M6: sign-off's routing
-  check counts 48 violations (32 shorts), every one between a spine's
-  wide-rule M6 stub (columns 0, 2, 3, at the tiles' bottom edges, y 112, 198
-  and 284 um) and a broadcast, scan or branch net; lvs reads 3 shorts
-  between column broadcast nets from them. The router counted none, in the
-  routing stage or in the ECO's second route: both run in a process other
-  than the trunk's own route, and the likely cause (not yet shown) is that
-  the router there holds the trunk's kept wires to the default width. Open;
-  the trunk's wires need a blockage of their drawn width in the later
-  routes, or to be routed in the same process.
-- IR drop at the cluster: 3.8 % (VDD) and 3.5 % (VSS) at the pilot SRAMs
-  in the east strip's south end, against 2.0 %, with run cluster-019's
-  feed points: the VDD bump array stopped at x 376 um on the 430.272 um die.
-  The feed points now add a first and last row and column at the die's
-  edges (commits 8f47b3d and b8aae92): VDD 2.114 % and VSS
-  2.460 % (sign-off `--only ir` on the same data), both still at
-  `u_pilot0/u_ram`, whose 2.77 mW comes in over its own M4 pins; the
-  SRAMs' grid is the next place to look.
-- Well taps: run cluster-019's lvs reads 2,240 n-wells without a tap, 140
-  in each tile (e.g. at x 301.104 um, tile x 37.58 um), with the routed
-  tile's GDS; the tile's own lvs passes. Not analysed.
-- Clock trunk in sign-off's view ('tool:' row, tried again with signoff
-  1.6d on run cluster-019): the kit's extraction rules hold one width per
-  metal, so the spines' 0.544 um wires read minimum-width resistance: tile
-  clk pins 82.3 ps apart at SS against 10.8 ps at the drawn width (`make
-  cluster-trunk-check` stands in). The trunk's root and level nets route on
-  minimum-width M2 (the global router stopped when held to M6 and M7).
-- Register-tree skew on routed data: 113.6 ps at SS, 125.8 ps at FF
-  (cluster-019), against 82.8 and 74.0 ps on the clock stage's estimate,
-  which takes clock wires on M5 while the leaves route on M2 and M3.
-- Tile hold at FF is +1.3 ps in sign-off, on input-port paths that no
-  register swap reaches; flat timing can read hold inside a block 4 to 6 ps
-  worse. Flat timing on both levels' final data (run flat-004, sign-off's netlists and SPEF, 28 min): setup met everywhere (worst +10.0 ps at SS, top only); hold at SS met (+10.3 ps); hold at FF -12.9 ps (config write data into r3c2's context words), -6.1 ps on a scan input into r3c3, -4.0 ps at the top (u_scol), and inside the copies from +4.6 ps in row 0 to -8.8 ps in row 3 (+4.9 ps in the tile alone): the rows follow the tile clk pins' slew in the kit's extraction of the trunk (275 ps at SS), so the tile's hold margin and the trunk's extraction decide it together.
-- `set_global_routing_region_adjustment` in this OpenROAD build raises the
-  resources it should lower (GRT-0053), so the strips cannot be held back
-  apart from the channels; the layer figures act on both.
-- `make signoff` (both levels from a clean checkout) has not been run in one
-  command; its expected run time from its parts is about 5 h 30 min on this
-  15-core machine (estimate): the tile to its views 1 h 53 min (synthesis
-  to clock tree 3 min 54 s, detailed route 1 h 42 min, ECO, final stage and
-  views 3 min 38 s; tile-020) and its sign-off 8 min (4 jobs); the cluster
-  to its clock stage 16 min, the trunk's route 3 min, global route 6 min,
-  detailed route 50 min, ECO 48 min and final stage 7 min (cluster-019, 7
-  and 14 threads); its whole sign-off 40 min (10 jobs; 2,396 s to its last check, drc) and flat timing
-  28 min (2 sessions).
+- Cluster sign-off verdict (run cluster-020): FAIL on lvs `wells` alone, a
+  'tool:' row (`cgra_cluster:lvs:wells`): the cluster's lvs counts the
+  tiles' 2,240 n-wells but not the tiles' taps; `make cluster-wells-check`
+  stands in and passes. The row got its sign-off key after the run began,
+  and the run was not repeated, so no SIGNOFF OPEN verdict is on record.
+- Flat timing on final data (run flat-005): hold at FF -9.1 ps inside the
+  tile copies (row 3; +1.3 ps in the tile alone), following the tile clk
+  pins' slew in the kit's extraction of the trunk (284.4 ps at SS); every
+  class between tiles and the top meets.
+- Clock trunk in sign-off's view ('tool:' row, tried again with 1.6d on run
+  cluster-020): 87.1 ps between tile clk pins against 13.2 ps at the drawn
+  width (`make cluster-trunk-check`); at the drawn width setup reads -9.7 ps
+  at SS.
+- Register-tree skew routed: 101.1 ps at SS, 118.9 ps at FF (cluster-020).
+- `make signoff` has not been run in one command; expected run time about
+  5 h 30 min on this 15-core machine (estimate from its stages' times).
