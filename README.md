@@ -232,3 +232,6 @@ Open:
 - Register-tree skew routed: 101.1 ps at SS, 118.9 ps at FF (cluster-020).
 - `make signoff` has not been run in one command; expected run time about
   5 h 30 min on this 15-core machine (estimate from its stages' times).
+- `set_global_routing_region_adjustment` in this OpenROAD build raises the
+  resources it should lower (GRT-0053), so the strips cannot be held back
+  apart from the channels; the layer figures act on both.
