@@ -14,7 +14,7 @@ TILE_SYNTH_ARGS ?=
 TILE_CORE_STEPS ?= 0
 TILE_ENV = TILE_BUILD=$(TILE_BUILD) THREADS=$(THREADS) TILE_CORE_STEPS=$(TILE_CORE_STEPS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-route-clean tile-eco tile-final tile-views tile-views-early tile-views-cts \
+.PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-route-clean tile-clock-entry tile-eco tile-final tile-views tile-views-early tile-views-cts \
     tile-scan-test tile-scan-selftest
 
 tile: tile-views
@@ -61,9 +61,17 @@ tile-route-clean: tile-route
 	    --out $(TILE_BUILD)/5_route.odb \
 	    -- env $(TILE_ENV) $(OPENROAD) flow/tile/route_clean.tcl
 
-tile-eco: tile-route-clean
+# The clk port's other loads removed behind the tree's root, so that the port drives one cell
+tile-clock-entry: tile-route-clean
+	$(STAGE) tile-clock-entry --build $(TILE_BUILD) \
+	    --in $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/platform.tcl \
+	        flow/tile/clock_entry.tcl flow/common/load.tcl flow/common/eco.tcl flow/common/reroute.tcl \
+	    --out $(TILE_BUILD)/5_entry.odb \
+	    -- env $(TILE_ENV) $(OPENROAD) flow/tile/clock_entry.tcl
+
+tile-eco: tile-clock-entry
 	$(STAGE) tile-eco --build $(TILE_BUILD) \
-	    --in $(TILE_BUILD)/5_route.odb $(TILE_BUILD)/platform.tcl $(TILE_SDC) \
+	    --in $(TILE_BUILD)/5_entry.odb $(TILE_BUILD)/platform.tcl $(TILE_SDC) \
 	        flow/tile/eco.tcl flow/common/load.tcl flow/common/reports.tcl flow/common/eco.tcl flow/common/parasitics.tcl flow/common/extract.tcl \
 	        flow/common/reroute.tcl flow/common/vt_swap.tcl \
 	    --out $(TILE_BUILD)/5_eco.odb \

@@ -10,8 +10,8 @@ set build $::env(TILE_BUILD)
 read_platform $build
 set_thread_count $::env(THREADS)
 
-# Routed tile, libraries and constraints against the tree's mean arrival
-read_db $build/5_route.odb
+# Routed tile with its single clock entry, libraries and constraints against the tree's mean arrival
+read_db $build/5_entry.odb
 read_corners {slow fast}
 set ::clock_tree_built 1
 read_sdc constraints/cgra_tile.func.sdc
