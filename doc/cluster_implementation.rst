@@ -870,9 +870,27 @@ database in a process of its own, as the final stage does, and swaps the
 LVT cells of every hold path below 18 ps at FF to RVT, combinational cells
 and buffers too (``hold_swaps.tcl``), taking back a path's swaps that take
 the worst setup slack at SS below zero; passes run until one swaps nothing.
-It writes ``eco/cgra_cluster_hold.odb``, which the final stage reads. No
-wire moves, since the kit's LVT and RVT cells share one layout (their LEFs
-differ only in the implant layers).
+It writes ``eco/cgra_cluster_hold.odb``. No wire moves, since the kit's
+LVT and RVT cells share one layout (their LEFs differ only in the implant
+layers).
+
+``make cluster-eco-size`` (``eco_size.tcl``) extracts that database afresh
+and sizes up two kinds of repeater (``BUF`` and ``INV`` cells): those on a
+setup path that misses at SS whose output slew is above 150 ps, and those
+whose loads see more than 304 ps at SS (the kit's 320 ps less 5 %). Each
+takes the member of its family and flavour with at least twice its drive.
+The fillers come out, only the resized cells are legalised (every other cell
+held in place), the global router's incremental mode routes their nets
+again, and the detailed router routes them. Then come the width patches of
+the trunk, the fill, the wire and keep-out checks and a fresh extraction,
+whose figures go to ``eco/reports/size.rpt``. A database without a setup
+miss and without a slow load passes through unchanged. The stage writes
+``eco/cgra_cluster_size.odb``, which the final stage reads. Run
+cluster-021 needed it: its last swaps left one setup endpoint at -12.6 ps
+at SS and sign-off counted 15 pins over the slew limit. All of them lay
+behind ``BUFx2`` repeaters that the ECO's repair had put on the pilot
+SRAMs' read-data nets to the broadcast launch registers, each driving 36
+to 38 fF (record 034).
 
 Run cluster-008 reached the detailed route without overflow (15.8 % of the
 global router's resources), and was stopped in the detailed route after

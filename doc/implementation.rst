@@ -51,6 +51,12 @@ before it.
      - rip-up and reroute of the nets that the last markers name, up to four
        rounds of at most six iterations; a marker left stops the stage
        (``flow/tile/route_clean.tcl``)
+   * - ``tile-clock-entry``
+     - ``5_entry.odb``
+     - the clk port left with one load, the tree's root: each other load on
+       the port, a buffer of the root's master, is removed and its loads move
+       to the root's output; the changed nets routed again
+       (``flow/tile/clock_entry.tcl``; Tile clock entry)
    * - ``tile-eco``
      - ``5_eco.odb``
      - repair with extracted parasitics: hold first by swapping launch
@@ -565,6 +571,26 @@ so a gate's clock pin runs 100 to 150 ps ahead of the registers' mean arrival
 at SS. That is why the ports that reach gate enables (``bc_valid``,
 ``cfg_*``, ``rst_n``) have the larger budgets inside the tile (Tile partition
 budgets).
+
+Tile clock entry
+~~~~~~~~~~~~~~~~
+
+The tree builder hangs two ``BUFx12`` on the clk port: the root of the tree
+(``clkbuf_0_clk``) and the head of a delay chain of eight buffers that
+balances the ungated registers against the gated ones (``delaybuf_16_clk``
+in run tile-020). In the cluster the port's net is one net with the column's
+spine, so the last pin that a launch and a capture clock share is the spine
+driver's output; the trunk's wire up to the tile then lies outside the
+reconvergence credit and takes the early and the late derate. Flat timing of
+run flat-005 read hold at FF inside the tiles at -3.4, -7.4 and -9.1 ps in
+rows 1, 2 and 3, growing with that wire, and +4.0 to +4.6 ps in row 0.
+
+``make tile-clock-entry`` (``flow/tile/clock_entry.tcl``) removes each load
+of the port other than the root, which must be of the root's master, and
+moves its loads to the root's output: the root's delay takes the place of the
+removed buffer's. The stage takes off the clock nets' non-default rules, as
+the ECO stage does, routes the changed nets again incrementally and stops if
+the port has more than one load after the change or if a marker remains.
 
 ``flow/tile/clock_report.tcl`` measures the tree as sign-off does, in one
 session a corner: the insertion delay is the mean of the 3,696 registers'
