@@ -68,3 +68,12 @@ cluster-020,cgra_cluster,3a6088c,route-extracted,-45.7,-1171.3,-56.7,,0,,033-clu
 cluster-020,cgra_cluster,3a6088c,eco-extracted,4.2,0.0,8.8,,0,,033-cluster-trunk-width-grid.rst
 cluster-020,cgra_cluster,3a6088c,final,7.2,0.0,8.8,,0,8567.3,033-cluster-trunk-width-grid.rst
 cluster-020,cgra_cluster,3a6088c,signoff,7.2,0.0,8.8,,0,8567.3,033-cluster-trunk-width-grid.rst
+tile-021,cgra_tile,552e22b,eco-extracted,17.7,0.0,5.0,,0,,034-tile-clock-entry-cluster-size-eco.rst
+tile-021,cgra_tile,552e22b,signoff-pass,20.9,0.0,3.9,,0,3506.3,034-tile-clock-entry-cluster-size-eco.rst
+cluster-021,cgra_cluster,552e22b,cts,-93.7,,3.8,,,,034-tile-clock-entry-cluster-size-eco.rst
+cluster-021,cgra_cluster,552e22b,global-route-repaired,-85.7,-92.4,14.6,0,,,034-tile-clock-entry-cluster-size-eco.rst
+cluster-021,cgra_cluster,552e22b,route-extracted,-61.2,-797.3,-42.5,,0,,034-tile-clock-entry-cluster-size-eco.rst
+cluster-021,cgra_cluster,552e22b,eco-hold-extracted,-12.6,-12.6,3.5,,0,,034-tile-clock-entry-cluster-size-eco.rst
+cluster-021,cgra_cluster,552e22b,signoff-presize,-12.6,-12.6,3.5,,0,8574.5,034-tile-clock-entry-cluster-size-eco.rst
+cluster-021,cgra_cluster,6082857,eco-size-extracted,14.6,0.0,3.5,,0,,034-tile-clock-entry-cluster-size-eco.rst
+cluster-021,cgra_cluster,6082857,signoff-slack-electrical,14.6,0.0,1.6,,,,034-tile-clock-entry-cluster-size-eco.rst

@@ -15,16 +15,16 @@ and placed sixteen times.
 The cluster is **not signed off**; the tile is. The RTL (frozen at commit
 25e4211), the reference model, the benches, the constraints and the flows
 exist at full size. The tile's whole `signoff` run passes: SIGNOFF PASS,
-26 checks (run tile-019, rebuilt from the committed files as run tile-020
-with the same figures). The cluster's whole `signoff` run on run
-cluster-020 (flow of commit 3a6088c, record 033) passes 28 checks: timing
-at every corner and mode (setup +7.2 ps at SS, hold +8.8 ps at FF),
-electrical, routing, drc, IR drop (1.54 % on each rail), clocks, power and
-the functional and structural checks. It fails one item, lvs `wells`: the
-cluster's lvs counts the n-wells inside the tiles' GDS but not the tiles'
-taps, a limit of the tool ('tool:' row, `make cluster-wells-check` stands
-in and passes); that row took its sign-off key only after the run started,
-so the run's verdict reads SIGNOFF FAIL. See Status.
+26 checks (run tile-021, with the clock port's single load; record 034).
+The cluster was rebuilt from synthesis on that tile (run cluster-021,
+record 034). Its whole `signoff` run before the new sizing stage failed
+slack on one endpoint (-12.6 ps at SS) and electrical on 15 slews; lvs read
+OPEN on the wells 'tool:' row, and 26 checks passed. After the sizing
+stage, the ECO's own extraction reads setup +14.6 ps at SS and hold +3.5 ps
+at FF. A whole sign-off run on that final database has not been made; see
+Status for the partial run. The best whole cluster sign-off on record is run
+cluster-020, on the earlier tile (record 033): 28 checks passed, lvs
+`wells` alone failed. See Status.
 
 ## Targets and measured results
 
@@ -34,14 +34,14 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute clock, tile | 1.0172 ns at SS | setup WNS +21.3 ps at SS, +101.6 ps at TT, +139.2 ps at FF in both modes (sign-off PASS) | tile-019 |
-| hold, tile | >= 0 at SS, TT, FF | +10.3 / +5.6 / +1.3 ps at SS / TT / FF (sign-off); -2.2 ps at FF before 194 launch registers went from LVT to RVT | tile-019 |
+| compute clock, tile | 1.0172 ns at SS | tile-021 (one load on the clk port): +20.9 ps at SS, +101.1 ps at TT, +139.0 ps at FF in both modes (sign-off PASS). Earlier, tile-019: setup WNS +21.3 ps at SS, +101.6 ps at TT, +139.2 ps at FF in both modes (sign-off PASS) | tile-021, tile-019 |
+| hold, tile | >= 0 at SS, TT, FF | tile-021: +19.0 / +9.5 / +3.9 ps at SS / TT / FF (sign-off); -8.6 ps at FF after the clock-entry change, before 192 swaps and one buffer round. Earlier, tile-019: +10.3 / +5.6 / +1.3 ps at SS / TT / FF (sign-off); -2.2 ps at FF before 194 launch registers went from LVT to RVT | tile-019 |
 | tile routing | no marker | no router or DRC marker in sign-off; no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads, tile-017; the same markers in 1 h 42 min, tile-020); the ECO changes no wire | tile-017, tile-019, tile-020 |
-| compute clock, cluster | 1.0172 ns at SS | setup met at SS, TT and FF in both modes, +7.2 ps at SS (sign-off, cluster-020; routed -45.7 ps, after 283 swaps -17.9 ps, after the repair and a whole second route -7.6 ps, after 138 last swaps +4.2 ps, ECO's figures). Earlier, routed tile's views (cluster-019): setup met at SS, TT and FF in both modes (sign-off); the ECO's own figures: routed -25.6 ps, after 228 RVT-to-LVT swaps +15.0 ps, after the repair and a whole second route +10.0 ps at SS. Clock stage -85.1 ps, global route after repair -19.4 ps (estimates). Clock-treed tile's views (cluster-017): -51.4 ps routed and extracted, no repair after routing | cluster-019, cluster-017 |
-| hold, cluster | >= 0 at SS, TT, FF | met at every corner in both modes, +8.8 ps at FF (sign-off, cluster-020; ECO hold margin 18 ps, 2,179 hold buffers). Earlier (cluster-019): -8.5 ps at FF on 7 of 30,610 endpoints (sign-off; top-to-tile `cfg_wdata` into r3c2 and r2c2, `u_scol` skid registers, two program-store scan inputs); routed -45.3 ps before the ECO's 990 hold buffers | cluster-019 |
+| compute clock, cluster | 1.0172 ns at SS | cluster-021 (tile-021's views): ECO's extraction after the sizing stage +14.6 ps at SS; sign-off before that stage -12.6 ps on one endpoint (SRAM read data through two BUFx2 repeaters); routed -61.2 ps, after the ECO -12.6 ps. Earlier, cluster-020: setup met at SS, TT and FF in both modes, +7.2 ps at SS (sign-off, cluster-020; routed -45.7 ps, after 283 swaps -17.9 ps, after the repair and a whole second route -7.6 ps, after 138 last swaps +4.2 ps, ECO's figures). Earlier, routed tile's views (cluster-019): setup met at SS, TT and FF in both modes (sign-off); the ECO's own figures: routed -25.6 ps, after 228 RVT-to-LVT swaps +15.0 ps, after the repair and a whole second route +10.0 ps at SS. Clock stage -85.1 ps, global route after repair -19.4 ps (estimates). Clock-treed tile's views (cluster-017): -51.4 ps routed and extracted, no repair after routing | cluster-019, cluster-017 |
+| hold, cluster | >= 0 at SS, TT, FF | cluster-021: +3.5 ps at FF (sign-off before the sizing stage, and the stage's extraction after it). Earlier, cluster-020: met at every corner in both modes, +8.8 ps at FF (sign-off, cluster-020; ECO hold margin 18 ps, 2,179 hold buffers). Earlier (cluster-019): -8.5 ps at FF on 7 of 30,610 endpoints (sign-off; top-to-tile `cfg_wdata` into r3c2 and r2c2, `u_scol` skid registers, two program-store scan inputs); routed -45.3 ps before the ECO's 990 hold buffers | cluster-019 |
 | cluster routing | no marker | sign-off's routing check: 0 shorts, 0 violations, 0 opens; drc passes (cluster-020: trunk alone with width patches, route 19,510 to 0 in seven iterations, 49 min; ECO's whole second route 20,370 to 0 in seven). Earlier: the trunk alone, then eight detailed-routing iterations (19,483 to 0, 50 min on 14 threads); after the ECO's repair every net but the trunk routed again, seven iterations (20,013 to 0, 42 min) (cluster-019). The incremental route of only the repaired nets diverged (cluster-017) | cluster-019 |
-| cluster register tree | | cluster-020 routed: top registers 101.1 ps spread at SS and 118.9 ps at FF, worst register clock slew 59.7 ps at SS, port registers within 32.4 ps of the mean; sign-off's clock checks pass (16 of 16). Earlier: top registers 82.8 ps spread at SS and 74.0 ps at FF at the clock stage (estimate), 113.6 and 125.8 ps routed and extracted; worst register clock slew 57.6 ps at SS at the clock stage, 64.1 ps routed; clock-slew and port-skew items of sign-off pass, port registers at most 34.1 ps from the mean at SS | cluster-019 |
-| tile clock pins (trunk) | 15 ps skew at SS (plan) | 13.2 ps at SS, 12.4 ps at FF at the drawn width, 87.1 ps in the kit's extraction (cluster-020, `make cluster-trunk-check`). Earlier: 10.8 ps at SS, 10.3 ps at FF at the trunk's drawn width (`make cluster-trunk-check`); 82.3 ps at SS as the kit's extraction reads it (minimum-width resistance for the 0.544 um wires) | cluster-019 |
+| cluster register tree | | cluster-021 final stage: top registers 96.3 ps spread at SS and 104.2 ps at FF, worst register clock slew 60.9 ps at SS. Earlier, cluster-020 routed: top registers 101.1 ps spread at SS and 118.9 ps at FF, worst register clock slew 59.7 ps at SS, port registers within 32.4 ps of the mean; sign-off's clock checks pass (16 of 16). Earlier: top registers 82.8 ps spread at SS and 74.0 ps at FF at the clock stage (estimate), 113.6 and 125.8 ps routed and extracted; worst register clock slew 57.6 ps at SS at the clock stage, 64.1 ps routed; clock-slew and port-skew items of sign-off pass, port registers at most 34.1 ps from the mean at SS | cluster-019 |
+| tile clock pins (trunk) | 15 ps skew at SS (plan) | cluster-021: 11.9 ps at SS, 11.7 ps at FF at the drawn width, 92.3 ps at SS in the kit's extraction (`make cluster-trunk-check`, final stage). Earlier, cluster-020: 13.2 ps at SS, 12.4 ps at FF at the drawn width, 87.1 ps in the kit's extraction (cluster-020, `make cluster-trunk-check`). Earlier: 10.8 ps at SS, 10.3 ps at FF at the trunk's drawn width (`make cluster-trunk-check`); 82.3 ps at SS as the kit's extraction reads it (minimum-width resistance for the 0.544 um wires) | cluster-019 |
 | throughput | <= 2.0 cycles per RE | 1.930 over 8 RBs, each with a new channel (RTL bench, plain workload; model 1.930) | bench `case=workload` at 25e4211 |
 | 4x4 back-substitution cycles | equal to the model | 110 on the RTL, 110 in the model | bench `case=backsub` at 25e4211 |
 | tile cells | about 26,000 (ceiling 52,000) | 23,413 placed, 22,165 at synthesis; `RF_DEPTH` = 32 | tile-017 |
@@ -124,12 +124,13 @@ the GDS step now stops on it.
 ## Status
 
 Figures above come from the commits and runs named in the table; the
-README states them as of 23 December 2026: run cluster-020 (flow of commit
-3a6088c from the floorplan, on tile-020's views; whole sign-off run with
-signoff 1.6d; flat timing run flat-005; record 033), runs tile-020 and
-cluster-019 (record 032), and the earlier runs named in the table (records
-001 to 031). The project's own open items and the sign-off items that fail
-are listed with their reasons in `signoff/pending`.
+README states them as of 23 December 2026: runs tile-021 and cluster-021
+(flow of commits 552e22b and 6082857, signoff 1.6d; record 034), run
+cluster-020 (flow of commit 3a6088c; record 033), and the earlier runs named
+in the table (records 001 to 032). Where the table names cluster-020 or
+earlier, the figure is from the cluster built on the earlier tile (run
+tile-020). The project's own open items and the sign-off items that fail are
+listed with their reasons in `signoff/pending`.
 
 RTL freeze: commit 25e4211 (tile and cluster RTL). Later RTL changes need a
 reason from a report, a review or a failing test. Changes since the freeze:
@@ -216,21 +217,34 @@ Closed:
   5.4 um bring IR drop to 1.54 % on each rail; the ECO's margins close hold
   (+8.8 ps at FF) and slew (worst 315 ps at SS); 28 sign-off checks pass.
 
+- Tile clock entry (run tile-021, record 034): the tile's clk port now
+  drives one cell, so that in the cluster the trunk's wire up to each tile
+  lies inside the reconvergence credit; the tile signs off (SIGNOFF PASS,
+  setup +20.9 ps at SS, hold +3.9 ps at FF).
+- Cluster sizing stage (`make cluster-eco-size`, record 034): ten weak
+  repeaters sized up on run cluster-021 took setup from -12.6 to +14.6 ps at
+  SS (ECO's extraction), 0 markers after its route.
+
 Open:
-- Cluster sign-off verdict (run cluster-020): FAIL on lvs `wells` alone, a
-  'tool:' row (`cgra_cluster:lvs:wells`): the cluster's lvs counts the
-  tiles' 2,240 n-wells but not the tiles' taps; `make cluster-wells-check`
-  stands in and passes. The row got its sign-off key after the run began,
-  and the run was not repeated, so no SIGNOFF OPEN verdict is on record.
-- Flat timing on final data (run flat-005): hold at FF -9.1 ps inside the
-  tile copies (row 3; +1.3 ps in the tile alone), following the tile clk
-  pins' slew in the kit's extraction of the trunk (284.4 ps at SS); every
-  class between tiles and the top meets.
-- Clock trunk in sign-off's view ('tool:' row, tried again with 1.6d on run
-  cluster-020): 87.1 ps between tile clk pins against 13.2 ps at the drawn
-  width (`make cluster-trunk-check`); at the drawn width setup reads -9.7 ps
-  at SS.
-- Register-tree skew routed: 101.1 ps at SS, 118.9 ps at FF (cluster-020).
+- Cluster electrical on run cluster-021's final database: 2 D pins over the
+  320 ps slew limit at SS (340.4 and 339.4 ps, `g_launch[0]` `bc_pilot`;
+  `signoff run --only slack,electrical`, which passed slack: setup +14.6 ps
+  at SS, hold +1.6 ps at FF).
+- Cluster sign-off on run cluster-021's final database: no whole run after
+  the sizing stage; see `signoff/pending` row `cluster_signoff` for the
+  partial run and the whole run before the stage (FAIL on slack and
+  electrical, lvs OPEN on the wells row, 26 passed).
+- lvs `wells` at the cluster, a 'tool:' row (`cgra_cluster:lvs:wells`): the
+  cluster's lvs counts the tiles' 2,240 n-wells but not the tiles' taps;
+  `make cluster-wells-check` stands in (passed on runs cluster-019 and
+  cluster-020; not run on cluster-021).
+- Flat timing (run flat-006, tile-021 with cluster-021 before its sizing
+  stage): hold inside the tile copies +4.9 ps at FF in every row (was -9.1 ps
+  in row 3); scan hold -0.9 ps at FF on one endpoint; not run on the sized
+  database (`signoff/pending` row `flat_timing`).
+- Clock trunk in sign-off's view ('tool:' row `cluster_clock_trunk`).
+- Register-tree skew routed: 96.3 ps at SS, 104.2 ps at FF (cluster-021,
+  final stage).
 - `make signoff` has not been run in one command; expected run time about
   5 h 30 min on this 15-core machine (estimate from its stages' times).
 - `set_global_routing_region_adjustment` in this OpenROAD build raises the
