@@ -205,3 +205,8 @@ Open after this record
 - Electrical: 2 slews over the limit at SS on the final database.
 - Flat scan hold: -0.9 ps at FF on one endpoint.
 - A whole sign-off run on the final database.
+
+Pictures
+--------
+``runs/cluster-021-final-route.png`` and ``runs/cluster-021-final-clock.png``
+(final stage of run cluster-021, after the sizing stage).
