@@ -879,7 +879,23 @@ and sizes up two kinds of repeater (``BUF`` and ``INV`` cells): those on a
 setup path that misses at SS whose output slew is above 150 ps, and those
 whose loads see more than 304 ps at SS (the kit's 320 ps less 5 %). Each
 takes the member of its family and flavour with at least twice its drive.
-The fillers come out, only the resized cells are legalised (every other cell
+A slow load on a standard cell more than 80 um from its driver is behind a
+wire whose own resistance sets the slew, which a stronger driver cannot
+mend; that net is split instead: a ``BUFx6f`` at the midpoint between the
+driver and the worst load takes over every load nearer to it than to the
+driver (run cluster-021's sized database kept two D pins at 340.4 and
+339.4 ps at SS, 179 and 172 um from their drivers). A path into a tile
+input pin whose hold slack at FF is below 20 ps gets a ``BUFx2`` in front
+of the pin's driver, when that driver is a buffer or an inverter and setup
+at SS through it keeps 60 ps of room. The nets into the tiles themselves
+are kept from repair, since they cross the array where no cell can stand.
+The reason is the tile's timing view, which gives each input pin one hold
+time, taken at the tile's own input slew: flat-006 read one such path
+2.5 ps below the cluster's own sign-off figure, and the stage's extraction
+read every tile pin above 10 ps where sign-off read +1.6 ps, so the margin
+covers both differences. A tile pin driven straight from a register keeps
+its slack; the stage prints it.
+The fillers come out, only the resized and new cells are legalised (every other cell
 held in place), the global router's incremental mode routes their nets
 again, and the detailed router routes them. Then come the width patches of
 the trunk, the fill, the wire and keep-out checks and a fresh extraction,

@@ -1,4 +1,4 @@
-# Cluster setup and slew ECO on the routed, filled and hold-swapped database: weak repeaters sized up
+# Cluster setup, slew and tile-pin hold ECO on the routed, filled and hold-swapped database: weak repeaters sized up
 #
 # Run cluster-021's ECO left one setup endpoint at -12.6 ps at SS after its last swaps: pilot SRAM
 # 1's rd_out[27] to g_launch[0].u_launch/bc_pilot[91], through two BUFx2 repeaters that the repair
@@ -9,6 +9,17 @@
 # family member of at least twice its drive, legalises only those
 # cells, routes their nets again and checks the result on a fresh extraction. A database without
 # a setup miss or a slow load passes through unchanged.
+#
+# Sizing cannot mend a slew that the wire sets: on run cluster-021's sized database two D pins of
+# g_launch[0] still read 340.4 and 339.4 ps at SS, 179 and 172 um from their drivers (a BUFx4f at
+# 190 ps and a BUFx16f at 20 ps of output slew), the wire's own resistance adding 105 to 113 ps.
+# A slow standard-cell load that far from its driver gets a buffer at the midpoint instead, which
+# takes over the loads nearer to it than to the driver; each part of the wire then carries about a
+# quarter of the whole wire's RC delay.
+#
+# The stage also puts a delay buffer in front of the driver of each tile input pin whose hold
+# slack at FF is below a margin (see tile_hold_margin_ps), since the tile's timing view reads hold
+# at the pin with one figure per pin.
 
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $flow_dir]]
@@ -45,6 +56,22 @@ set slew_floor_ps 150.0
 # the pilot SRAMs' long read-data nets.
 set slew_limit_ps 320.0
 set slew_margin_percent 5.0
+# A slow load farther than this from its driver (um, Manhattan) is behind a wire whose RC sets
+# its slew, and gets a midpoint buffer; nearer ones get a stronger driver. The two loads above
+# were 172 and 179 um away; the launch registers of one bit sit 80 to 90 um apart along the strip
+set split_distance_um 80.0
+# The midpoint buffer: after the split each part drives about 90 um of wire and two or three pins
+set split_buffer BUFx6f_ASAP7_75t_L
+# Hold at a tile's input pins (ps at FF): a tile's timing view gives each input one hold time,
+# taken at the tile's own input slew. Flat-006 read scan_in[2] into u_tile_r3c1's first scan
+# register at -0.9 ps at FF where the cluster's own sign-off read +1.6 ps at the tile pin, so a
+# path into a tile pin below this margin gets a delay buffer in front of its driver. This stage's own
+# extraction read every tile pin above 10 ps on the same database, so the margin also covers the
+# difference between the two extractions
+set tile_hold_margin_ps 20.0
+set hold_buffer BUFx2_ASAP7_75t_R
+# ...where setup at SS keeps this much room (ps) for the buffer's delay at SS, some 25 ps
+set hold_buffer_setup_room_ps 60.0
 # Setup endpoints read, at most
 set setup_endpoints 200
 # Each family's drives in order; a repeater takes the first with at least twice its drive
@@ -79,37 +106,157 @@ proc stronger_master {name} {
   return ""
 }
 
-# Repeaters whose loads see more than the limit less the margin at SS, and the worst load slew
-proc slow_load_repeaters {threshold_ps} {
+# Input pins whose slew at SS is above the threshold: a list of {driver load slew}, the worst
+# load slew of all, and the count of slow loads on standard cells (the pins that the kit's limit
+# judges; a tile's pins carry no limit in its timing view)
+proc slow_loads {threshold_ps} {
   set found {}
   set worst 0.0
+  set cell_loads 0
   foreach cell [get_cells *] {
-    set master_name [get_property $cell ref_name]
     foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
       set net [get_nets -quiet -of_objects $pin]
       if {$net eq ""} continue
       foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
         set slew [expr {max([get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
         set worst [expr {max($worst, $slew)}]
-        if {$slew > $threshold_ps && [stronger_master $master_name] ne ""} {
-          set db_inst [sta::sta_to_db_inst $cell]
-          if {$db_inst ni $found && ![$db_inst isDoNotTouch]} { lappend found $db_inst }
-        }
+        if {$slew <= $threshold_ps} continue
+        lappend found [list $pin $load $slew]
+        if {![[[sta::sta_to_db_inst [get_cells -of_objects $load]] getMaster] isBlock]} { incr cell_loads }
       }
     }
   }
-  return [list $found $worst]
+  return [list $found $worst $cell_loads]
+}
+
+# A pin's place in um
+proc pin_place_um {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  if {!$ok} { error "eco size: [get_full_name $pin] has no place" }
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+}
+
+proc manhattan_um {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# The slow loads sorted into wires to split and repeaters to size up: a dict of net name to
+# {driver worst-load slew net} for the splits (standard-cell loads on signal nets only, never the
+# clock), and a list of repeater instances for the rest
+proc sort_slow_loads {loads} {
+  set splits [dict create]
+  set repeaters {}
+  foreach entry $loads {
+    lassign $entry driver load slew
+    set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+    set db_net [[sta::sta_to_db_pin $load] getNet]
+    set far [expr {[manhattan_um [pin_place_um $driver] [pin_place_um $load]] > $::split_distance_um}]
+    if {$far && ![[$load_inst getMaster] isBlock] && [$db_net getSigType] eq "SIGNAL" && ![$db_net isDoNotTouch]} {
+      set name [$db_net getName]
+      if {![dict exists $splits $name] || [lindex [dict get $splits $name] 2] < $slew} {
+        dict set splits $name [list $driver $load $slew [get_nets -of_objects $load]]
+      }
+      continue
+    }
+    set driver_inst [$driver instance]
+    if {$driver_inst eq "NULL"} continue
+    set db_inst [sta::sta_to_db_inst $driver_inst]
+    if {$db_inst in $repeaters || [$db_inst isDoNotTouch]} continue
+    if {[stronger_master [[$db_inst getMaster] getName]] eq ""} continue
+    lappend repeaters $db_inst
+  }
+  # A net that is split keeps its driver
+  set kept {}
+  foreach db_inst $repeaters {
+    set split 0
+    foreach iterm [$db_inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $splits [[$iterm getNet] getName]]} { set split 1 }
+    }
+    if {!$split} { lappend kept $db_inst }
+  }
+  return [list $splits $kept]
+}
+
+# Splits one net: a buffer at the midpoint between the driver and the worst load drives every
+# load nearer to that point than to the driver; returns a line for the report
+proc split_net {name net driver worst_load index} {
+  set from [pin_place_um $driver]
+  set to [pin_place_um $worst_load]
+  set middle [list [expr {([lindex $from 0] + [lindex $to 0]) / 2.0}] [expr {([lindex $from 1] + [lindex $to 1]) / 2.0}]]
+  set moved {}
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    set place [pin_place_um $load]
+    if {[manhattan_um $place $middle] < [manhattan_um $place $from]} { lappend moved $load }
+  }
+  set buffer [insert_buffer -buffer_cell $::split_buffer -net $net -load_pins $moved \
+    -location $middle -buffer_name slew_split_$index -net_name slew_split_net_$index]
+  return [format "split %s at (%.1f, %.1f) um: %s drives %d of its loads" $name {*}$middle \
+    [get_full_name $buffer] [llength $moved]]
+}
+
+# Tile input pins on hold paths below the tile hold margin at FF. The nets into the tiles are kept
+# from repair (they cross the array, where no cell can stand), so the delay goes in front of the
+# pin's driver when that is a buffer or an inverter: a list of {driver input, hold slack, tile pin}
+# with one entry for each driver, where setup at SS through that input has room for a buffer
+proc tile_hold_inputs {} {
+  # The pins and slacks are read out first: a later search frees these path ends
+  set hold_ends {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max $::tile_hold_margin_ps] {
+    set pin [get_property $path_end endpoint]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] ne "cgra_tile"} continue
+    lappend hold_ends [list $pin [get_property $path_end slack]]
+  }
+  set found [dict create]
+  foreach entry $hold_ends {
+    lassign $entry pin slack
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set driver_cell [expr {[llength $drivers] == 1 ? [get_cells -of_objects $drivers] : ""}]
+    if {$driver_cell eq "" || ![regexp {^(BUF|INV)x} [get_property $driver_cell ref_name]]} {
+      puts "eco size: [get_full_name $pin] keeps its hold slack ($slack ps): its driver is no repeater"
+      continue
+    }
+    set input [get_pins -of_objects $driver_cell -filter "direction==input"]
+    set name [get_full_name $input]
+    if {[dict exists $found $name] && [lindex [dict get $found $name] 1] <= $slack} continue
+    dict set found $name [list $input $slack $pin]
+  }
+  set kept {}
+  dict for {name entry} $found {
+    lassign $entry input slack pin
+    set setup_path [find_timing_paths -through $input -path_delay max -corner slow]
+    if {$setup_path eq "" || [get_property $setup_path slack] < $::hold_buffer_setup_room_ps} {
+      puts "eco size: [get_full_name $pin] keeps its hold slack ($slack ps): no setup room at SS through $name"
+      continue
+    }
+    lappend kept $entry
+  }
+  return $kept
+}
+
+# A delay buffer in front of a tile pin's driver, placed at the driver's input
+proc buffer_hold_input {input slack pin index} {
+  set buffer [insert_buffer -buffer_cell $::hold_buffer -load_pins [list $input] \
+    -location [pin_place_um $input] -buffer_name tile_hold_$index -net_name tile_hold_net_$index]
+  return [format "hold buffer %s before %s, driver of %s (hold %.1f ps at FF)" [get_full_name $buffer] \
+    [get_full_name $input] [get_full_name $pin] $slack]
 }
 
 extract_into_corners $rules $spef {slow fast}
 lassign [size_figures "extracted"] setup hold
 set slew_threshold [expr {$slew_limit_ps * (1.0 - $slew_margin_percent / 100.0)}]
-lassign [slow_load_repeaters $slew_threshold] slew_candidates worst_slew
-puts [format "eco size: worst load slew %.1f ps at SS; %d repeaters drive loads above %.1f ps" \
-  $worst_slew [llength $slew_candidates] $slew_threshold]
+lassign [slow_loads $slew_threshold] loads worst_slew cell_loads
+lassign [sort_slow_loads $loads] splits slew_candidates
+puts [format "eco size: worst load slew %.1f ps at SS; %d loads above %.1f ps (%d on standard cells); %d wires to split, %d repeaters to size up for them" \
+  $worst_slew [llength $loads] $slew_threshold $cell_loads [dict size $splits] [llength $slew_candidates]]
+
+set hold_pins [tile_hold_inputs]
+puts "eco size: [llength $hold_pins] drivers of tile pins below $tile_hold_margin_ps ps of hold at FF get a delay buffer in front"
 
 set resized {}
-if {$setup < 0 || [llength $slew_candidates]} {
+if {$setup < 0 || [llength $slew_candidates] || [dict size $splits] || [llength $hold_pins]} {
   # Repeaters on the failing paths, collected before any change
   set candidates $slew_candidates
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $setup_endpoints \
@@ -138,7 +285,18 @@ if {$setup < 0 || [llength $slew_candidates]} {
     set from [[$db_inst getMaster] getName]
     set master [stronger_master $from]
     $db_inst swapMaster $master
-    lappend resized "[$db_inst getName] $from [$master getName]"
+    lappend resized "resized [$db_inst getName] $from [$master getName]"
+  }
+  set index 0
+  dict for {name entry} $splits {
+    lassign $entry driver worst_load slew net
+    lappend resized [split_net $name $net $driver $worst_load $index]
+    incr index
+  }
+  set index 0
+  foreach entry $hold_pins {
+    lappend resized [buffer_hold_input {*}$entry $index]
+    incr index
   }
   foreach line $resized { puts "eco size: $line" }
   size_figures "sized (old wires' parasitics)"
@@ -195,9 +353,11 @@ if {[dict get $keepout cells] || [dict get $keepout pins] || [dict get $keepout 
 if {[llength $resized]} {
   extract_into_corners $rules $spef {slow fast}
   lassign [size_figures "resized and routed"] setup hold
-  lassign [slow_load_repeaters $slew_threshold] slew_candidates worst_slew
-  puts [format "eco size: resized and routed, worst load slew %.1f ps at SS; %d repeaters still drive loads above %.1f ps" \
-    $worst_slew [llength $slew_candidates] $slew_threshold]
+  lassign [slow_loads $slew_threshold] loads worst_slew cell_loads
+  puts [format "eco size: resized and routed, worst load slew %.1f ps at SS; %d loads above %.1f ps, %d of them on standard cells" \
+    $worst_slew [llength $loads] $slew_threshold $cell_loads]
+  set hold_pins [tile_hold_inputs]
+  puts "eco size: resized and routed, [llength $hold_pins] drivers of tile pins below $tile_hold_margin_ps ps of hold at FF"
 }
 file delete $spef
 
@@ -206,8 +366,9 @@ foreach entry $figures {
   lassign $entry step setup_wns setup_total hold_wns hold_total
   puts $summary "[string map {" " _ "(" "" ")" "" "'" ""} $step] setup_wns_slow_ps $setup_wns setup_tns_slow_ps $setup_total hold_wns_fast_ps $hold_wns hold_tns_fast_ps $hold_total"
 }
-puts $summary [format "worst_load_slew_slow_ps %.1f repeaters_over_threshold %d" $worst_slew [llength $slew_candidates]]
-foreach line $resized { puts $summary "resized $line" }
+puts $summary [format "worst_load_slew_slow_ps %.1f loads_over_threshold %d standard_cell_loads_over_threshold %d tile_pin_drivers_below_hold_margin %d" \
+  $worst_slew [llength $loads] $cell_loads [llength $hold_pins]]
+foreach line $resized { puts $summary $line }
 puts $summary "keepout $keepout"
 close $summary
 write_db $out_dir/cgra_cluster_size.odb
