@@ -906,7 +906,10 @@ cluster-021 needed it: its last swaps left one setup endpoint at -12.6 ps
 at SS and sign-off counted 15 pins over the slew limit. All of them lay
 behind ``BUFx2`` repeaters that the ECO's repair had put on the pilot
 SRAMs' read-data nets to the broadcast launch registers, each driving 36
-to 38 fF (record 034).
+to 38 fF (record 034). Run cluster-022 ran the stage with the wire splits
+and the tile-pin hold buffers on the same hold-swapped database: 10 nets
+split, 3 repeaters sized up, 33 hold buffers, 89 nets routed again, and
+sign-off's electrical and slack checks pass (record 035).
 
 Run cluster-008 reached the detailed route without overflow (15.8 % of the
 global router's resources), and was stopped in the detailed route after

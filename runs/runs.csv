@@ -77,3 +77,5 @@ cluster-021,cgra_cluster,552e22b,eco-hold-extracted,-12.6,-12.6,3.5,,0,,034-tile
 cluster-021,cgra_cluster,552e22b,signoff-presize,-12.6,-12.6,3.5,,0,8574.5,034-tile-clock-entry-cluster-size-eco.rst
 cluster-021,cgra_cluster,6082857,eco-size-extracted,14.6,0.0,3.5,,0,,034-tile-clock-entry-cluster-size-eco.rst
 cluster-021,cgra_cluster,6082857,signoff-slack-electrical,14.6,0.0,1.6,,,,034-tile-clock-entry-cluster-size-eco.rst
+cluster-022,cgra_cluster,e3e4323,eco-size-extracted,13.6,0.0,3.8,,0,,035-cluster-wire-splits-tile-pin-hold.rst
+cluster-022,cgra_cluster,e3e4323,signoff-open,13.6,0.0,3.8,,0,8578.6,035-cluster-wire-splits-tile-pin-hold.rst

@@ -17,14 +17,11 @@ The cluster is **not signed off**; the tile is. The RTL (frozen at commit
 exist at full size. The tile's whole `signoff` run passes: SIGNOFF PASS,
 26 checks (run tile-021, with the clock port's single load; record 034).
 The cluster was rebuilt from synthesis on that tile (run cluster-021,
-record 034). Its whole `signoff` run before the new sizing stage failed
-slack on one endpoint (-12.6 ps at SS) and electrical on 15 slews; lvs read
-OPEN on the wells 'tool:' row, and 26 checks passed. After the sizing
-stage, the ECO's own extraction reads setup +14.6 ps at SS and hold +3.5 ps
-at FF. A whole sign-off run on that final database has not been made; see
-Status for the partial run. The best whole cluster sign-off on record is run
-cluster-020, on the earlier tile (record 033): 28 checks passed, lvs
-`wells` alone failed. See Status.
+record 034), and its last two stages again with wire splits and tile-pin
+hold buffers (run cluster-022, record 035). Its whole `signoff` run reads
+**SIGNOFF OPEN**: 28 checks pass (setup +13.6 ps at SS, hold +3.8 ps at FF,
+electrical, routing, drc, IR, power), and lvs is open on its keyed 'tool:'
+row `wells` alone, so the cluster is not signed off. See Status.
 
 ## Targets and measured results
 
@@ -37,23 +34,23 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 | compute clock, tile | 1.0172 ns at SS | tile-021 (one load on the clk port): +20.9 ps at SS, +101.1 ps at TT, +139.0 ps at FF in both modes (sign-off PASS). Earlier, tile-019: setup WNS +21.3 ps at SS, +101.6 ps at TT, +139.2 ps at FF in both modes (sign-off PASS) | tile-021, tile-019 |
 | hold, tile | >= 0 at SS, TT, FF | tile-021: +19.0 / +9.5 / +3.9 ps at SS / TT / FF (sign-off); -8.6 ps at FF after the clock-entry change, before 192 swaps and one buffer round. Earlier, tile-019: +10.3 / +5.6 / +1.3 ps at SS / TT / FF (sign-off); -2.2 ps at FF before 194 launch registers went from LVT to RVT | tile-019 |
 | tile routing | no marker | no router or DRC marker in sign-off; no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads, tile-017; the same markers in 1 h 42 min, tile-020); the ECO changes no wire | tile-017, tile-019, tile-020 |
-| compute clock, cluster | 1.0172 ns at SS | cluster-021 (tile-021's views): ECO's extraction after the sizing stage +14.6 ps at SS; sign-off before that stage -12.6 ps on one endpoint (SRAM read data through two BUFx2 repeaters); routed -61.2 ps, after the ECO -12.6 ps. Earlier, cluster-020: setup met at SS, TT and FF in both modes, +7.2 ps at SS (sign-off, cluster-020; routed -45.7 ps, after 283 swaps -17.9 ps, after the repair and a whole second route -7.6 ps, after 138 last swaps +4.2 ps, ECO's figures). Earlier, routed tile's views (cluster-019): setup met at SS, TT and FF in both modes (sign-off); the ECO's own figures: routed -25.6 ps, after 228 RVT-to-LVT swaps +15.0 ps, after the repair and a whole second route +10.0 ps at SS. Clock stage -85.1 ps, global route after repair -19.4 ps (estimates). Clock-treed tile's views (cluster-017): -51.4 ps routed and extracted, no repair after routing | cluster-019, cluster-017 |
-| hold, cluster | >= 0 at SS, TT, FF | cluster-021: +3.5 ps at FF (sign-off before the sizing stage, and the stage's extraction after it). Earlier, cluster-020: met at every corner in both modes, +8.8 ps at FF (sign-off, cluster-020; ECO hold margin 18 ps, 2,179 hold buffers). Earlier (cluster-019): -8.5 ps at FF on 7 of 30,610 endpoints (sign-off; top-to-tile `cfg_wdata` into r3c2 and r2c2, `u_scol` skid registers, two program-store scan inputs); routed -45.3 ps before the ECO's 990 hold buffers | cluster-019 |
-| cluster routing | no marker | sign-off's routing check: 0 shorts, 0 violations, 0 opens; drc passes (cluster-020: trunk alone with width patches, route 19,510 to 0 in seven iterations, 49 min; ECO's whole second route 20,370 to 0 in seven). Earlier: the trunk alone, then eight detailed-routing iterations (19,483 to 0, 50 min on 14 threads); after the ECO's repair every net but the trunk routed again, seven iterations (20,013 to 0, 42 min) (cluster-019). The incremental route of only the repaired nets diverged (cluster-017) | cluster-019 |
-| cluster register tree | | cluster-021 final stage: top registers 96.3 ps spread at SS and 104.2 ps at FF, worst register clock slew 60.9 ps at SS. Earlier, cluster-020 routed: top registers 101.1 ps spread at SS and 118.9 ps at FF, worst register clock slew 59.7 ps at SS, port registers within 32.4 ps of the mean; sign-off's clock checks pass (16 of 16). Earlier: top registers 82.8 ps spread at SS and 74.0 ps at FF at the clock stage (estimate), 113.6 and 125.8 ps routed and extracted; worst register clock slew 57.6 ps at SS at the clock stage, 64.1 ps routed; clock-slew and port-skew items of sign-off pass, port registers at most 34.1 ps from the mean at SS | cluster-019 |
-| tile clock pins (trunk) | 15 ps skew at SS (plan) | cluster-021: 11.9 ps at SS, 11.7 ps at FF at the drawn width, 92.3 ps at SS in the kit's extraction (`make cluster-trunk-check`, final stage). Earlier, cluster-020: 13.2 ps at SS, 12.4 ps at FF at the drawn width, 87.1 ps in the kit's extraction (cluster-020, `make cluster-trunk-check`). Earlier: 10.8 ps at SS, 10.3 ps at FF at the trunk's drawn width (`make cluster-trunk-check`); 82.3 ps at SS as the kit's extraction reads it (minimum-width resistance for the 0.544 um wires) | cluster-019 |
+| compute clock, cluster | 1.0172 ns at SS | cluster-022: setup met at SS, TT and FF in both modes, +13.6 / +160.1 / +217.0 ps at SS / TT / FF in func mode (sign-off); +13.6 ps at SS at the trunk's drawn width (`make cluster-trunk-check`). Earlier, cluster-021 (tile-021's views): ECO's extraction after the sizing stage +14.6 ps at SS; sign-off before that stage -12.6 ps on one endpoint (SRAM read data through two BUFx2 repeaters); routed -61.2 ps, after the ECO -12.6 ps. Earlier, cluster-020: setup met at SS, TT and FF in both modes, +7.2 ps at SS (sign-off, cluster-020; routed -45.7 ps, after 283 swaps -17.9 ps, after the repair and a whole second route -7.6 ps, after 138 last swaps +4.2 ps, ECO's figures). Earlier, routed tile's views (cluster-019): setup met at SS, TT and FF in both modes (sign-off); the ECO's own figures: routed -25.6 ps, after 228 RVT-to-LVT swaps +15.0 ps, after the repair and a whole second route +10.0 ps at SS. Clock stage -85.1 ps, global route after repair -19.4 ps (estimates). Clock-treed tile's views (cluster-017): -51.4 ps routed and extracted, no repair after routing | cluster-022, cluster-019, cluster-017 |
+| hold, cluster | >= 0 at SS, TT, FF | cluster-022: met at every corner in both modes, +19.3 / +15.2 / +3.8 ps at SS / TT / FF (sign-off), after 33 hold buffers in front of tile-pin drivers. Earlier, cluster-021: +3.5 ps at FF (sign-off before the sizing stage, and the stage's extraction after it). Earlier, cluster-020: met at every corner in both modes, +8.8 ps at FF (sign-off, cluster-020; ECO hold margin 18 ps, 2,179 hold buffers). Earlier (cluster-019): -8.5 ps at FF on 7 of 30,610 endpoints (sign-off; top-to-tile `cfg_wdata` into r3c2 and r2c2, `u_scol` skid registers, two program-store scan inputs); routed -45.3 ps before the ECO's 990 hold buffers | cluster-022, cluster-019 |
+| cluster routing | no marker | cluster-022: sign-off's routing passes with 0 router violations, drc passes; the sizing stage's route of 89 nets went 730 / 47 / 11 / 0 markers. Earlier, sign-off's routing check: 0 shorts, 0 violations, 0 opens; drc passes (cluster-020: trunk alone with width patches, route 19,510 to 0 in seven iterations, 49 min; ECO's whole second route 20,370 to 0 in seven). Earlier: the trunk alone, then eight detailed-routing iterations (19,483 to 0, 50 min on 14 threads); after the ECO's repair every net but the trunk routed again, seven iterations (20,013 to 0, 42 min) (cluster-019). The incremental route of only the repaired nets diverged (cluster-017) | cluster-019 |
+| cluster register tree | | cluster-022 final stage: top registers 96.1 ps spread at SS and 102.3 ps at FF; sign-off's clock checks pass (16 of 16). Earlier, cluster-021 final stage: top registers 96.3 ps spread at SS and 104.2 ps at FF, worst register clock slew 60.9 ps at SS. Earlier, cluster-020 routed: top registers 101.1 ps spread at SS and 118.9 ps at FF, worst register clock slew 59.7 ps at SS, port registers within 32.4 ps of the mean; sign-off's clock checks pass (16 of 16). Earlier: top registers 82.8 ps spread at SS and 74.0 ps at FF at the clock stage (estimate), 113.6 and 125.8 ps routed and extracted; worst register clock slew 57.6 ps at SS at the clock stage, 64.1 ps routed; clock-slew and port-skew items of sign-off pass, port registers at most 34.1 ps from the mean at SS | cluster-019 |
+| tile clock pins (trunk) | 15 ps skew at SS (plan) | cluster-022: 11.8 ps at SS, 11.7 ps at FF at the drawn width (slew 89.0 ps at SS), 92.2 ps at SS in the kit's extraction. Earlier, cluster-021: 11.9 ps at SS, 11.7 ps at FF at the drawn width, 92.3 ps at SS in the kit's extraction (`make cluster-trunk-check`, final stage). Earlier, cluster-020: 13.2 ps at SS, 12.4 ps at FF at the drawn width, 87.1 ps in the kit's extraction (cluster-020, `make cluster-trunk-check`). Earlier: 10.8 ps at SS, 10.3 ps at FF at the trunk's drawn width (`make cluster-trunk-check`); 82.3 ps at SS as the kit's extraction reads it (minimum-width resistance for the 0.544 um wires) | cluster-019 |
 | throughput | <= 2.0 cycles per RE | 1.930 over 8 RBs, each with a new channel (RTL bench, plain workload; model 1.930) | bench `case=workload` at 25e4211 |
 | 4x4 back-substitution cycles | equal to the model | 110 on the RTL, 110 in the model | bench `case=backsub` at 25e4211 |
 | tile cells | about 26,000 (ceiling 52,000) | 23,413 placed, 22,165 at synthesis; `RF_DEPTH` = 32 | tile-017 |
 | top cells | planned 28,000 (ceiling) | 26,110 (Yosys, tiles and SRAMs as black boxes, estimate) | top RTL synthesis |
 | tile utilisation | 60 % | 61.84 % routed (sign-off figure) | tile-019 |
-| SLVT share | <= 32 % per level | tile 0 % routed (5,665 LVT, 17,748 RVT cells); cluster 0 % routed (6,812 LVT, 42,055 RVT of 48,867 cells, cluster-020) | tile-019, cluster-020, `scripts/check_slvt.py` |
+| SLVT share | <= 32 % per level | tile 0 % routed (5,665 LVT, 17,748 RVT cells); cluster 0 % routed (6,668 LVT, 42,299 RVT of 48,967 cells, cluster-022; cluster-020: 6,812 LVT, 42,055 RVT) | tile-019, cluster-022, `scripts/check_slvt.py` |
 | die aspect | <= 1.3 | 1.172 (430.272 x 367.200 um, 90 um east strip) | cluster-015 |
 | tile die, core | | 77.76 x 77.76 um, core 75.6 x 75.6 um (sign-off) | tile-019 |
 | channels between tiles | <= 10 um | 8.208 and 8.640 um, no cell inside | cluster-003, `scripts/check_channels.py` |
 | north-east keep-out 40 x 40 um | empty on every layer | empty in the placed database | cluster-003, `scripts/check_keepout.sh` |
-| static IR drop | tile 1.0 %, top 2.0 % | tile 0.221 % (1.39 mV, sign-off, fed over the M5 pins, 5.4 um stripes); cluster 1.542 % VDD, 1.539 % VSS at `u_tile_r2c2` (sign-off, cluster-020: SRAM grid, M8 at 5.4 um). Earlier: cluster 3.806 % VDD and 3.502 % VSS at the pilot SRAMs (sign-off, feed points of commit c2751d7); with bumps at the die's edges (commit b8aae92) 2.114 % VDD and 2.460 % VSS, still at `u_pilot0` (sign-off `--only ir`) | tile-019, cluster-019 |
-| power at SS | | tile 8.12 mW on the bench workload (leakage 0.17 mW, clock 1.49 mW; sign-off); cluster 145.11 mW on the workload (sign-off, cluster-020; cluster-019 145.04 mW: each tile at its own 8.118 mW, the top's cells 3.61 mW, each SRAM 2.77 mW) | tile-019, cluster-019 |
+| static IR drop | tile 1.0 %, top 2.0 % | tile 0.221 % (1.39 mV, sign-off, fed over the M5 pins, 5.4 um stripes); cluster 1.54 % on each rail, 9.71 mV VDD and 9.70 mV VSS (sign-off, cluster-022); 1.542 % VDD, 1.539 % VSS at `u_tile_r2c2` (sign-off, cluster-020: SRAM grid, M8 at 5.4 um). Earlier: cluster 3.806 % VDD and 3.502 % VSS at the pilot SRAMs (sign-off, feed points of commit c2751d7); with bumps at the die's edges (commit b8aae92) 2.114 % VDD and 2.460 % VSS, still at `u_pilot0` (sign-off `--only ir`) | tile-019, cluster-019 |
+| power at SS | | tile 8.12 mW on the bench workload (leakage 0.17 mW, clock 1.49 mW; sign-off); cluster 144.94 mW on the workload (sign-off, cluster-022); 145.11 mW (sign-off, cluster-020; cluster-019 145.04 mW: each tile at its own 8.118 mW, the top's cells 3.61 mW, each SRAM 2.77 mW) | tile-019, cluster-019 |
 | tile clock tree | | insertion 240.6 ps at SS, 141.8 ps at FF, skew 62.2 ps at SS (sign-off) | tile-019 |
 | coverage | >= 90 % lines and branches | tile 100 % and 100 % (tile-019 sign-off); cluster 99.7 % and 99.6 % | sign-off at 25e4211 |
 | mutants | 26 of 30, 14 of 20 | tile 96.7 %, control 95.0 % (tile-019 sign-off); cluster 30/30, 19/20 | sign-off at 25e4211 |
@@ -124,8 +121,9 @@ the GDS step now stops on it.
 ## Status
 
 Figures above come from the commits and runs named in the table; the
-README states them as of 23 December 2026: runs tile-021 and cluster-021
-(flow of commits 552e22b and 6082857, signoff 1.6d; record 034), run
+README states them as of 23 December 2026: run cluster-022 (flow of commit
+e3e4323, signoff 1.6d; record 035), runs tile-021 and cluster-021 (flow of
+commits 552e22b and 6082857; record 034), run
 cluster-020 (flow of commit 3a6088c; record 033), and the earlier runs named
 in the table (records 001 to 032). Where the table names cluster-020 or
 earlier, the figure is from the cluster built on the earlier tile (run
@@ -224,27 +222,36 @@ Closed:
 - Cluster sizing stage (`make cluster-eco-size`, record 034): ten weak
   repeaters sized up on run cluster-021 took setup from -12.6 to +14.6 ps at
   SS (ECO's extraction), 0 markers after its route.
+- Cluster slew and tile-pin hold (run cluster-022, record 035): the sizing
+  stage splits wires whose far loads are above the slew limit (10 nets, a
+  buffer at each midpoint) and puts a hold buffer in front of 33 tile-pin
+  drivers; sign-off's electrical passes (worst 305.7 ps at SS) and slack
+  passes 36 of 36 (setup +13.6 ps at SS, hold +3.8 ps at FF).
+- Flat timing across both levels on the sign-off files (run flat-007,
+  tiles of run tile-021 in cluster-022): no class with negative slack in
+  either mode at SS or FF; worst setup +13.6 ps at SS, worst hold +3.2 ps
+  at FF (a scan input of row 3), inside the tile copies +4.9 ps at FF in
+  every row.
+- Whole cluster sign-off (run cluster-022): 28 checks pass; the verdict is
+  SIGNOFF OPEN on the wells 'tool:' row alone, which `make
+  cluster-wells-check` stands in for (PASS on the same GDS).
 
 Open:
-- Cluster electrical on run cluster-021's final database: 2 D pins over the
-  320 ps slew limit at SS (340.4 and 339.4 ps, `g_launch[0]` `bc_pilot`;
-  `signoff run --only slack,electrical`, which passed slack: setup +14.6 ps
-  at SS, hold +1.6 ps at FF).
-- Cluster sign-off on run cluster-021's final database: no whole run after
-  the sizing stage; see `signoff/pending` row `cluster_signoff` for the
-  partial run and the whole run before the stage (FAIL on slack and
-  electrical, lvs OPEN on the wells row, 26 passed).
+- Cluster sign-off: SIGNOFF OPEN, not signed off (run cluster-022,
+  `signoff/pending` row `cluster_signoff`): the lvs check's keyed 'tool:' row
+  `wells` is the only open item.
 - lvs `wells` at the cluster, a 'tool:' row (`cgra_cluster:lvs:wells`): the
   cluster's lvs counts the tiles' 2,240 n-wells but not the tiles' taps;
-  `make cluster-wells-check` stands in (passed on runs cluster-019 and
-  cluster-020; not run on cluster-021).
-- Flat timing (run flat-006, tile-021 with cluster-021 before its sizing
-  stage): hold inside the tile copies +4.9 ps at FF in every row (was -9.1 ps
-  in row 3); scan hold -0.9 ps at FF on one endpoint; not run on the sized
-  database (`signoff/pending` row `flat_timing`).
+  `make cluster-wells-check` stands in (passed on runs cluster-019,
+  cluster-020 and cluster-022).
 - Clock trunk in sign-off's view ('tool:' row `cluster_clock_trunk`).
-- Register-tree skew routed: 96.3 ps at SS, 104.2 ps at FF (cluster-021,
+- Register-tree skew routed: 96.1 ps at SS, 102.3 ps at FF (cluster-022,
   final stage).
+- Tile input slews: the tile's view has no slew limit on its input pins, so
+  sign-off does not judge them; 500 tile pins read above 304 ps at SS, the
+  worst 540.2 ps (run cluster-022's sizing stage; `signoff/pending` row
+  `cluster_tile_input_slew`). Flat timing times the tile's paths at that
+  slew.
 - `make signoff` has not been run in one command; expected run time about
   5 h 30 min on this 15-core machine (estimate from its stages' times).
 - `set_global_routing_region_adjustment` in this OpenROAD build raises the
