@@ -121,7 +121,8 @@ build/signoff/cgra_cluster -j 9`` (signoff 1.6d, 3,052 s;
 
 Flat timing
 -----------
-``make flat-timing`` (run flat-007, 1,771 s, two sessions at once) on the
+``make flat-timing`` (run flat-007, 1,771 s, two sessions at once;
+``runs/flat-007-excerpt.txt``) on the
 sign-off files of runs tile-021 and cluster-022 (``build/flat/flat_timing.rpt``,
 commit e3e4323): **no class with negative slack** in either mode at SS or
 FF.
@@ -139,6 +140,16 @@ FF.
   +3.8 ps at FF.
 - Parasitics: 18 unannotated drivers in the flat view, all without a load;
   0 partly annotated.
+
+Clock across levels
+-------------------
+``make clock-levels`` (349 s; ``runs/cluster-022-clock-levels-excerpt.txt``)
+on the same files, in the kit's extraction: tile registers 219.7 to 287.7 ps
+from the tile's clock pin at SS (257.3 ps mean); top registers 742.7 to
+884.3 ps from the cluster's clock port (mean 790.2 ps, SRAM pins the
+latest); the sixteen tile clock pins 565.4 to 657.1 ps, 91.7 ps apart at SS
+and 89.6 ps at FF. At the trunk's drawn width they are 11.8 ps apart at SS
+(trunk check above).
 
 Known weakness: tile input slews
 --------------------------------
