@@ -93,7 +93,7 @@ when the contents of its inputs change):
 | `make tile-scan-test`, `tile-scan-selftest` | the tile's chain flush test, and the same on a broken chain (must fail) |
 | `make cluster-synth`, `cluster-floorplan`, `cluster-place` | the cluster's stages to placement |
 | `make cluster-scan`, `cluster-cts` | the cluster's chains and its clock trunk and trees |
-| `make cluster-route`, `cluster-eco`, `cluster-eco-hold`, `cluster-eco-size`, `cluster-final` | the cluster's routing: the clock trunk alone (then width patches over its wide segments, so that later routes see its drawn width), global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute); repair on extracted parasitics (threshold swaps, port-register clock buffers, then buffers and sizes with every net but the trunk routed again, `CLUSTER_ECO_ROUNDS` rounds, default 1) and fill; hold swaps LVT to RVT along whole hold paths, extracted in a process of its own; repeaters on failing setup paths or before slow loads sized up and their nets routed again; final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS`, `CLUSTER_ROUTE_THREADS` and `CLUSTER_ECO_THREADS` set the tile views and threads from routing on; `CLUSTER_BUILD` sets the build folder (sign-off then takes `-D cluster_build=FOLDER`) |
+| `make cluster-route`, `cluster-eco`, `cluster-eco-hold`, `cluster-eco-size`, `cluster-final` | the cluster's routing: the clock trunk alone (then width patches over its wide segments, so that later routes see its drawn width), global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute); repair on extracted parasitics (threshold swaps, port-register clock buffers, then buffers and sizes with every net but the trunk routed again, `CLUSTER_ECO_ROUNDS` rounds, default 1) and fill; hold swaps LVT to RVT along whole hold paths, extracted in a process of its own; repeaters on failing setup paths or before slow loads sized up, long wires to slow loads split by a midpoint buffer, delay buffers in front of the drivers of tile pins short of hold, and their nets routed again; final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS`, `CLUSTER_ROUTE_THREADS` and `CLUSTER_ECO_THREADS` set the tile views and threads from routing on; `CLUSTER_BUILD` sets the build folder (sign-off then takes `-D cluster_build=FOLDER`) |
 | `make signoff` | both levels to GDS, `signoff run --record` at the tile, then at the cluster, then flat timing and the clock report |
 | `make cluster-wells-check` | every n-well inside the tiles of the cluster's GDS reaches a tap of the tile (sign-off's cluster lvs counts the tiles' n-wells but not their taps) |
 | `make cluster-trunk-check` | the cluster's clock figures and worst slacks with the trunk nets extracted at their drawn width (the kit's rules know only the minimum width) |
@@ -253,7 +253,10 @@ Open:
   `cluster_tile_input_slew`). Flat timing times the tile's paths at that
   slew.
 - `make signoff` has not been run in one command; expected run time about
-  5 h 30 min on this 15-core machine (estimate from its stages' times).
+  6 h on this 15-core machine (estimate: the sum of its stages' times in
+  runs tile-021 and cluster-022, 7,034 s for the tile's build, 508 s for its
+  sign-off, 8,664 s for the cluster's build, 3,052 s for its sign-off,
+  1,771 s for flat timing and 349 s for the clock report).
 - `set_global_routing_region_adjustment` in this OpenROAD build raises the
   resources it should lower (GRT-0053), so the strips cannot be held back
   apart from the channels; the layer figures act on both.
