@@ -229,3 +229,10 @@ cluster-trunk-check:
 cluster-wells-check:
 	$${PYTHON_EXE:-python3} scripts/check_tile_wells.py $(CLUSTER_BUILD)/final/cgra_cluster.gds | tee $(CLUSTER_BUILD)/final/reports/tile_wells.txt
 	grep -q PASS $(CLUSTER_BUILD)/final/reports/tile_wells.txt
+
+# The project's own report of the slew at the tiles' input pins (SS, final extraction), which sign-off does
+# not judge since the tile's timing view carries no limit on its inputs (pending row cluster_tile_input_slew)
+.PHONY: cluster-tile-pin-slew
+cluster-tile-pin-slew:
+	env CLUSTER_BUILD=$(CLUSTER_BUILD) CLUSTER_SDC=$(CLUSTER_SDC) CLUSTER_TIMING_VIEWS=$(CLUSTER_ROUTE_VIEWS) \
+	    OMP_NUM_THREADS=$(CLUSTER_THREADS) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/tile_pin_slew.tcl
