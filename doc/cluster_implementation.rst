@@ -339,6 +339,17 @@ wire. Before placement, ``tile_nets.tcl`` therefore:
 and keeps every tiles' branch from repair. The placement report counts the
 tile inputs driven from the top by anything else.
 
+The tile's timing view carries no ``max_transition`` on its inputs, so
+neither sign-off nor the repair judges the slew at a tile pin. ``make
+cluster-tile-pin-slew`` (``tile_pin_slew.tcl``) reports it on the final
+database with the SS extraction: every tile input pin above 304 ps, with its
+driver, the driver's cell, its distance and the net's fanout, and the counts
+by driver cell (``final/reports/tile_pin_slew_slow.txt``). It stops with an
+error when it finds no tile input pin or a net with other than one driver.
+Run cluster-023 read 496 of the 6,336 tile input pins above 304 ps at SS,
+the worst 540.2 ps; 495 of them hang on a launch unit's ``INVx8`` that
+drives one column's four tiles over 227 um on average (record 036).
+
 Cluster power grid
 ------------------
 

@@ -79,3 +79,7 @@ cluster-021,cgra_cluster,6082857,eco-size-extracted,14.6,0.0,3.5,,0,,034-tile-cl
 cluster-021,cgra_cluster,6082857,signoff-slack-electrical,14.6,0.0,1.6,,,,034-tile-clock-entry-cluster-size-eco.rst
 cluster-022,cgra_cluster,e3e4323,eco-size-extracted,13.6,0.0,3.8,,0,,035-cluster-wire-splits-tile-pin-hold.rst
 cluster-022,cgra_cluster,e3e4323,signoff-open,13.6,0.0,3.8,,0,8578.6,035-cluster-wire-splits-tile-pin-hold.rst
+tile-022,cgra_tile,35edf3d,signoff-pass,20.9,0.0,3.9,,0,3506.3,036-make-signoff-one-command.rst
+cluster-023,cgra_cluster,35edf3d,global-route-repaired,-85.7,-92.4,14.6,0,,,036-make-signoff-one-command.rst
+cluster-023,cgra_cluster,35edf3d,eco-size-extracted,13.6,0.0,3.8,,0,,036-make-signoff-one-command.rst
+cluster-023,cgra_cluster,35edf3d,signoff-open,13.6,0.0,3.8,,0,8578.6,036-make-signoff-one-command.rst

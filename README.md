@@ -21,7 +21,10 @@ record 034), and its last two stages again with wire splits and tile-pin
 hold buffers (run cluster-022, record 035). Its whole `signoff` run reads
 **SIGNOFF OPEN**: 28 checks pass (setup +13.6 ps at SS, hold +3.8 ps at FF,
 electrical, routing, drc, IR, power), and lvs is open on its keyed 'tool:'
-row `wells` alone, so the cluster is not signed off. See Status.
+row `wells` alone, so the cluster is not signed off. One `make signoff`
+from a clean clone rebuilds both levels and signs them off with the same
+figures in 5 h 50 min (runs tile-022, cluster-023 and flat-008, record 036). See
+Status.
 
 ## Targets and measured results
 
@@ -75,10 +78,10 @@ unconstrained endpoints, unmatched constraints, illegal placement and
 unconnected supplies, the floorplan, utilisation and SLVT checks on the
 placed tile, the tile's views from its placed database, the cluster's
 synthesis on them, and `signoff run --early` at both levels. It ends with the
-line `ci: N passed, N failed`. It took 21 minutes with `THREADS=4` on a
-15-core machine beside a cluster route (16 passed, 0 failed, at commit
-f5ba798, from a clean clone with an empty HOME); later commits change the
-cluster's ECO and final stages, which CI does not run, and documents.
+line `ci: N passed, N failed`. It took 1,146 s with `THREADS=4` on a
+15-core machine beside the cluster's build (16 passed, 0 failed, at commit
+35edf3d, from a clean clone with an empty HOME); later commits add a report
+script and documents.
 
 Flow targets, one database per stage under `build/` (a stage runs again only
 when the contents of its inputs change):
@@ -94,7 +97,8 @@ when the contents of its inputs change):
 | `make cluster-synth`, `cluster-floorplan`, `cluster-place` | the cluster's stages to placement |
 | `make cluster-scan`, `cluster-cts` | the cluster's chains and its clock trunk and trees |
 | `make cluster-route`, `cluster-eco`, `cluster-eco-hold`, `cluster-eco-size`, `cluster-final` | the cluster's routing: the clock trunk alone (then width patches over its wide segments, so that later routes see its drawn width), global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute); repair on extracted parasitics (threshold swaps, port-register clock buffers, then buffers and sizes with every net but the trunk routed again, `CLUSTER_ECO_ROUNDS` rounds, default 1) and fill; hold swaps LVT to RVT along whole hold paths, extracted in a process of its own; repeaters on failing setup paths or before slow loads sized up, long wires to slow loads split by a midpoint buffer, delay buffers in front of the drivers of tile pins short of hold, and their nets routed again; final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS`, `CLUSTER_ROUTE_THREADS` and `CLUSTER_ECO_THREADS` set the tile views and threads from routing on; `CLUSTER_BUILD` sets the build folder (sign-off then takes `-D cluster_build=FOLDER`) |
-| `make signoff` | both levels to GDS, `signoff run --record` at the tile, then at the cluster, then flat timing and the clock report |
+| `make signoff` | both levels to GDS, `signoff run --record` at the tile, then at the cluster, then flat timing and the clock report; `make signoff THREADS=10 CLUSTER_THREADS=7 CLUSTER_ROUTE_THREADS=14 SIGNOFF_JOBS=9` repeats runs tile-021 and cluster-022 and took 5 h 50 min on this 15-core machine (record 036) |
+| `make cluster-tile-pin-slew` | the slew at every tile input pin above 304 ps at SS on the final database, with its driver, distance and fanout (sign-off does not judge a tile pin's slew) |
 | `make cluster-wells-check` | every n-well inside the tiles of the cluster's GDS reaches a tap of the tile (sign-off's cluster lvs counts the tiles' n-wells but not their taps) |
 | `make cluster-trunk-check` | the cluster's clock figures and worst slacks with the trunk nets extracted at their drawn width (the kit's rules know only the minimum width) |
 | `make flat-timing`, `clock-levels` | flat timing across both levels, and the clock report across levels |
@@ -121,8 +125,10 @@ the GDS step now stops on it.
 ## Status
 
 Figures above come from the commits and runs named in the table; the
-README states them as of 23 December 2026: run cluster-022 (flow of commit
-e3e4323, signoff 1.6d; record 035), runs tile-021 and cluster-021 (flow of
+README states them as of 24 December 2026: runs tile-022, cluster-023 and
+flat-008, one `make signoff` on a clean clone of commit 35edf3d (signoff
+1.6d; record 036), which repeat runs tile-021 and cluster-022 figure for
+figure; run cluster-022 (flow of commit e3e4323, signoff 1.6d; record 035), runs tile-021 and cluster-021 (flow of
 commits 552e22b and 6082857; record 034), run
 cluster-020 (flow of commit 3a6088c; record 033), and the earlier runs named
 in the table (records 001 to 032). Where the table names cluster-020 or
@@ -235,28 +241,35 @@ Closed:
 - Whole cluster sign-off (run cluster-022): 28 checks pass; the verdict is
   SIGNOFF OPEN on the wells 'tool:' row alone, which `make
   cluster-wells-check` stands in for (PASS on the same GDS).
+- One-command rebuild (record 036): `make signoff THREADS=10
+  CLUSTER_THREADS=7 CLUSTER_ROUTE_THREADS=14 SIGNOFF_JOBS=9` on a clean
+  clone of commit 35edf3d with an empty build folder ran every stage of
+  both levels, both sign-offs, flat timing and the clock report, and exited
+  with status 0 in 20,993 s (5 h 50 min): tile 7,593 s, tile sign-off 276 s,
+  cluster 8,947 s, cluster sign-off 2,407 s, flat timing and clock report
+  1,770 s. The tile signs off (SIGNOFF PASS, run tile-022); the cluster
+  reads SIGNOFF OPEN on the wells 'tool:' row alone (run cluster-023, 27
+  checks passed, lock not applicable in the clone and passing at the
+  working checkout). Every figure equals runs tile-021 and cluster-022's.
 
 Open:
-- Cluster sign-off: SIGNOFF OPEN, not signed off (run cluster-022,
-  `signoff/pending` row `cluster_signoff`): the lvs check's keyed 'tool:' row
-  `wells` is the only open item.
+- Cluster sign-off: SIGNOFF OPEN, not signed off (runs cluster-022 and
+  cluster-023, `signoff/pending` row `cluster_signoff`): the lvs check's
+  keyed 'tool:' row `wells` is the only open item.
 - lvs `wells` at the cluster, a 'tool:' row (`cgra_cluster:lvs:wells`): the
   cluster's lvs counts the tiles' 2,240 n-wells but not the tiles' taps;
   `make cluster-wells-check` stands in (passed on runs cluster-019,
-  cluster-020 and cluster-022).
+  cluster-020, cluster-022 and cluster-023).
 - Clock trunk in sign-off's view ('tool:' row `cluster_clock_trunk`).
 - Register-tree skew routed: 96.1 ps at SS, 102.3 ps at FF (cluster-022,
   final stage).
 - Tile input slews: the tile's view has no slew limit on its input pins, so
-  sign-off does not judge them; 500 tile pins read above 304 ps at SS, the
-  worst 540.2 ps (run cluster-022's sizing stage; `signoff/pending` row
-  `cluster_tile_input_slew`). Flat timing times the tile's paths at that
-  slew.
-- `make signoff` has not been run in one command; expected run time about
-  6 h on this 15-core machine (estimate: the sum of its stages' times in
-  runs tile-021 and cluster-022, 7,034 s for the tile's build, 508 s for its
-  sign-off, 8,664 s for the cluster's build, 3,052 s for its sign-off,
-  1,771 s for flat timing and 349 s for the clock report).
+  sign-off does not judge them; `make cluster-tile-pin-slew` reads 496 of
+  6,336 tile input pins above 304 ps at SS, the worst 540.2 ps, 495 of
+  them on the broadcast launch inverters (`INVx8`) whose nets climb one
+  column to four tiles, 227 um on average (run cluster-023;
+  `signoff/pending` row `cluster_tile_input_slew`). Flat timing times the
+  tile's paths at that slew.
 - `set_global_routing_region_adjustment` in this OpenROAD build raises the
   resources it should lower (GRT-0053), so the strips cannot be held back
   apart from the channels; the layer figures act on both.
