@@ -131,7 +131,9 @@ module cgra_scol (
   end
 
   assign m_axis_tdata = out_q[127:0];
-  assign m_axis_tlast = out_q[128];
+  // 0 while the output register holds no beat: the register has no reset and loads only with a beat,
+  // so without this term the port would be unknown from power-up until the first beat.
+  assign m_axis_tlast = out_q[128] && out_valid_q;
   // ANDed with the pin, so that no beat leaves on an edge that samples rst_n low, the first edge after
   // power-up included; the unit reset empties the FIFO and both registers two edges later.
   assign m_axis_tvalid = out_valid_q && port_rst_n;
