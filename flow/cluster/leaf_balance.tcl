@@ -142,6 +142,7 @@ proc leaf_delay_in_front {iterms master_name name} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { error "leaf balance: no cell $master_name" }
   set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} { error "leaf balance: no instance $name made (is the name taken?)" }
   set box [[$best getInst] getBBox]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
@@ -228,7 +229,9 @@ proc leaf_insert_step {net metric target master threshold step} {
     set key [leaf_group_key $group]
     if {$level > 1 && [dict exists $::leaf_frozen $key]} break
     if {$level == 1 || [llength $group] == [llength $early]} { lappend group {*}$others }
-    set inst [leaf_delay_in_front $group $master clock_skew_delay_${step}_[llength $::leaf_added]]
+    # Named by clock: each tree's steps count from 0 (run cluster-025's first pclk buffer took the name of
+    # clk's first and was not made)
+    set inst [leaf_delay_in_front $group $master ${::leaf_clock}_skew_delay_${step}_[llength $::leaf_added]]
     lappend ::leaf_added [list $inst $key 0]
   }
   if {[llength $::leaf_added] > $first} { lset ::leaf_added end 2 1 }
@@ -253,6 +256,7 @@ proc leaf_report {clock label arrivals} {
 # its group is split. parasitics_script legalises and re-estimates after each change. Returns the
 # number of delay buffers left in.
 proc balance_register_tree {clock root_net master threshold overshoot chain_step fast_weight steps parasitics_script} {
+  set ::leaf_clock $clock
   set ::leaf_chain_step $chain_step
   set ::leaf_fast_weight $fast_weight
   uplevel #0 $parasitics_script
