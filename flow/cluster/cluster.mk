@@ -203,13 +203,15 @@ cluster-eco-hold: cluster-eco
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_hold.odb $(CLUSTER_BUILD)/eco/reports/hold_swaps.rpt \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_hold.tcl
 
-# Repeaters on failing setup paths sized up, their nets routed again, checked on a fresh extraction
-# (eco_size.tcl); a database without a setup miss passes through unchanged
+# Repeaters on failing setup paths sized up, slow loads' wires split, clock pins over the slew bar
+# buffered and early port registers' clocks delayed, their nets routed again, checked on a fresh
+# extraction (eco_size.tcl); a database without any of these passes through unchanged
 .PHONY: cluster-eco-size
 cluster-eco-size: cluster-eco-hold
 	$(CLUSTER_STAGE) cluster-eco-size --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_hold.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_size.tcl $(CLUSTER_FLOW)/legalise.tcl \
 	        $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl $(CLUSTER_FLOW)/trunk.tcl \
+	        $(CLUSTER_FLOW)/clock_pins.tcl $(CLUSTER_FLOW)/port_registers.tcl \
 	        $(CLUSTER_FLOW)/trunk_patches.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl \
 	        flow/common/reports.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_size.odb $(CLUSTER_BUILD)/eco/reports/size.rpt \

@@ -20,6 +20,14 @@
 # The stage also puts a delay buffer in front of the driver of each tile input pin whose hold
 # slack at FF is below a margin (see tile_hold_margin_ps), since the tile's timing view reads hold
 # at the pin with one figure per pin.
+#
+# The last tile net of each scan column (a row-0 tile's scan_out to its lockup latch in a strip) is
+# kept from repair, since it starts over the array; run cluster-024 drew it 260 um long to
+# scan_lockup_2, whose D pin sign-off read at 326.6 ps at SS. A slow standard-cell load on such a net
+# gets its midpoint buffer too, moved out of the array into the nearer strip.
+#
+# Clock pins: register clock pins slow at SS get a buffer near them, and port registers early of
+# the mean at SS or FF get delay buffers (clock_pins.tcl).
 
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $flow_dir]]
@@ -35,6 +43,8 @@ source $project_dir/flow/common/reroute.tcl
 source $flow_dir/trunk.tcl
 source $flow_dir/trunk_patches.tcl
 source $flow_dir/eco.tcl
+source $flow_dir/port_registers.tcl
+source $flow_dir/clock_pins.tcl
 set out_dir $::env(CLUSTER_BUILD)/eco
 file mkdir $out_dir/reports
 
@@ -75,6 +85,19 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set hold_buffer_setup_room_ps 60.0
 # Setup endpoints read, at most
 set setup_endpoints 200
+# Clock-pin slew: sign-off's bar is 60 ps at TT. Sign-off's TT read 0.91 of this stage's SS figure on
+# run cluster-024 (scan_lockup_1: 70.7 ps here, 60.8 ps there), so 50 ps here leaves about 15 ps.
+set clock_slew_threshold_ps 50.0
+set clock_pin_buffer BUFx8_ASAP7_75t_R
+# Port registers: sign-off's bar is 50.86 ps about the mean at each corner (5 % of 1,017.2 ps); a
+# register farther than the margin before it, at SS or FF, gets one more delay buffer a round
+set port_skew_bar_ps 50.86
+set port_skew_margin_ps 25.0
+# ...where its launched paths keep this much setup (SS) and its captured paths this much hold (FF)
+# beyond the buffer's delay; the routed nets move slack by a few ps
+set port_delay_room_ps 10.0
+set port_delay_buffer BUFx2_ASAP7_75t_R
+set port_delay_rounds 4
 # Each family's drives in order; a repeater takes the first with at least twice its drive
 set families {
   BUF {2 BUFx2 3 BUFx3 4 BUFx4f 5 BUFx5 6 BUFx6f 8 BUFx8 10 BUFx10 12 BUFx12f 16 BUFx16f 24 BUFx24}
@@ -153,7 +176,9 @@ proc sort_slow_loads {loads} {
     set load_inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
     set db_net [[sta::sta_to_db_pin $load] getNet]
     set far [expr {[manhattan_um [pin_place_um $driver] [pin_place_um $load]] > $::split_distance_um}]
-    if {$far && ![[$load_inst getMaster] isBlock] && [$db_net getSigType] eq "SIGNAL" && ![$db_net isDoNotTouch]} {
+    set driver_inst [$driver instance]
+    set from_tile [expr {$driver_inst ne "NULL" && [[[sta::sta_to_db_inst $driver_inst] getMaster] isBlock]}]
+    if {$far && ![[$load_inst getMaster] isBlock] && [$db_net getSigType] eq "SIGNAL" && (![$db_net isDoNotTouch] || $from_tile)} {
       set name [$db_net getName]
       if {![dict exists $splits $name] || [lindex [dict get $splits $name] 2] < $slew} {
         dict set splits $name [list $driver $load $slew [get_nets -of_objects $load]]
@@ -179,19 +204,55 @@ proc sort_slow_loads {loads} {
   return [list $splits $kept]
 }
 
-# Splits one net: a buffer at the midpoint between the driver and the worst load drives every
-# load nearer to that point than to the driver; returns a line for the report
+# The tile array's box in um: {x0 y0 x1 y1}
+proc array_box_um {} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set box {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "cgra_tile"} continue
+    set bbox [$inst getBBox]
+    set edges [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    if {![llength $box]} { set box $edges; continue }
+    set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+      [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+  }
+  if {![llength $box]} { error "eco size: no cgra_tile instance" }
+  return [lmap edge $box { expr {double($edge) / $unit} }]
+}
+
+# A place over the array moved to the nearer of the south strip (below the array) and the east strip
+# (beyond it), where cells can stand; other places are kept
+proc out_of_array {place} {
+  lassign $place x y
+  lassign [array_box_um] x0 y0 x1 y1
+  if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} { return $place }
+  if {$y - $y0 <= $x1 - $x} { return [list $x [expr {$y0 / 2.0}]] }
+  set die [[ord::get_db_block] getDieArea]
+  set x_die [expr {double([$die xMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  return [list [expr {($x1 + $x_die) / 2.0}] $y]
+}
+
+# Splits one net: a buffer at the midpoint between the driver and the worst load (out of the array)
+# drives every load nearer to that point than to the driver; returns a line for the report. A net
+# kept from repair (a tile net) is freed for the insertion and both parts are kept again.
 proc split_net {name net driver worst_load index} {
   set from [pin_place_um $driver]
   set to [pin_place_um $worst_load]
-  set middle [list [expr {([lindex $from 0] + [lindex $to 0]) / 2.0}] [expr {([lindex $from 1] + [lindex $to 1]) / 2.0}]]
+  set middle [out_of_array [list [expr {([lindex $from 0] + [lindex $to 0]) / 2.0}] [expr {([lindex $from 1] + [lindex $to 1]) / 2.0}]]]
   set moved {}
   foreach load [get_pins -of_objects $net -filter "direction==input"] {
     set place [pin_place_um $load]
     if {[manhattan_um $place $middle] < [manhattan_um $place $from]} { lappend moved $load }
   }
+  set db_net [sta::sta_to_db_net $net]
+  set kept [$db_net isDoNotTouch]
+  if {$kept} { $db_net setDoNotTouch 0 }
   set buffer [insert_buffer -buffer_cell $::split_buffer -net $net -load_pins $moved \
     -location $middle -buffer_name slew_split_$index -net_name slew_split_net_$index]
+  if {$kept} {
+    $db_net setDoNotTouch 1
+    [[ord::get_db_block] findNet slew_split_net_$index] setDoNotTouch 1
+  }
   return [format "split %s at (%.1f, %.1f) um: %s drives %d of its loads" $name {*}$middle \
     [get_full_name $buffer] [llength $moved]]
 }
@@ -256,8 +317,16 @@ puts [format "eco size: worst load slew %.1f ps at SS; %d loads above %.1f ps (%
 set hold_pins [tile_hold_inputs]
 puts "eco size: [llength $hold_pins] drivers of tile pins below $tile_hold_margin_ps ps of hold at FF get a delay buffer in front"
 
+set slow_clocks [slow_clock_pins $clock_slew_threshold_ps]
+puts "eco size: [llength [concat {*}[dict values $slow_clocks]]] register clock pins on [dict size $slow_clocks] nets above $clock_slew_threshold_ps ps at SS"
+set port_spread [port_register_spread]
+puts [format "eco size: clk port registers up to %.1f ps early and %.1f ps late at SS, %.1f and %.1f ps at FF" \
+  {*}[dict get $port_spread slow] {*}[dict get $port_spread fast]]
+set port_early [expr {max([lindex [dict get $port_spread slow] 0], [lindex [dict get $port_spread fast] 0]) > $port_skew_margin_ps}]
+
 set resized {}
-if {$setup < 0 || [llength $slew_candidates] || [dict size $splits] || [llength $hold_pins]} {
+set port_outside {}
+if {$setup < 0 || [llength $slew_candidates] || [dict size $splits] || [llength $hold_pins] || [dict size $slow_clocks] || $port_early} {
   # Repeaters on the failing paths, collected before any change
   set candidates $slew_candidates
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $setup_endpoints \
@@ -282,6 +351,12 @@ if {$setup < 0 || [llength $slew_candidates] || [dict size $splits] || [llength 
   global_route -start_incremental
   set masters_before [instance_masters]
   set nets_before [net_signatures]
+  # Clock pins first, so that the port registers' delays count from the buffered arrivals
+  set resized [buffer_slow_clock_pins $slow_clocks $clock_pin_buffer]
+  lassign [delay_port_registers $port_skew_margin_ps $port_skew_bar_ps $port_delay_room_ps $port_delay_buffer $port_delay_rounds] \
+    port_lines port_outside
+  set resized [concat $resized $port_lines]
+  puts "eco size: [llength $port_outside] clk port registers beyond $port_skew_bar_ps ps of the mean on the stage's estimate: [lrange $port_outside 0 9]"
   foreach db_inst $candidates {
     set from [[$db_inst getMaster] getName]
     set master [stronger_master $from]
@@ -359,7 +434,13 @@ if {[llength $resized]} {
     $worst_slew [llength $loads] $slew_threshold $cell_loads]
   set hold_pins [tile_hold_inputs]
   puts "eco size: resized and routed, [llength $hold_pins] drivers of tile pins below $tile_hold_margin_ps ps of hold at FF"
+  set slow_clocks [slow_clock_pins $clock_slew_threshold_ps]
+  set port_spread [port_register_spread]
 }
+set slow_clock_count [llength [concat {*}[dict values $slow_clocks]]]
+puts "eco size: $slow_clock_count register clock pins above $clock_slew_threshold_ps ps at SS: [lrange [concat {*}[dict values $slow_clocks]] 0 9]"
+puts [format "eco size: clk port registers up to %.1f ps early and %.1f ps late at SS, %.1f and %.1f ps at FF" \
+  {*}[dict get $port_spread slow] {*}[dict get $port_spread fast]]
 file delete $spef
 
 set summary [open $out_dir/reports/size.rpt w]
@@ -369,6 +450,8 @@ foreach entry $figures {
 }
 puts $summary [format "worst_load_slew_slow_ps %.1f loads_over_threshold %d standard_cell_loads_over_threshold %d tile_pin_drivers_below_hold_margin %d" \
   $worst_slew [llength $loads] $cell_loads [llength $hold_pins]]
+puts $summary [format "clock_pins_over_threshold %d port_early_slow_ps %.1f port_late_slow_ps %.1f port_early_fast_ps %.1f port_late_fast_ps %.1f" \
+  $slow_clock_count {*}[dict get $port_spread slow] {*}[dict get $port_spread fast]]
 foreach line $resized { puts $summary $line }
 puts $summary "keepout $keepout"
 close $summary
