@@ -10,6 +10,14 @@
 # Both are mended here, on the stage's own extraction, before its route of the changed nets.
 # Needs port_registers.tcl and the SDC's clock_arrival namespace.
 
+# The database net that a buffer made by insert_buffer drives (insert_buffer with load pins names the
+# new net itself, whatever -net_name says)
+proc buffer_output_net {buffer} {
+  set net [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+  if {$net eq "NULL"} { error "clock pins: [get_full_name $buffer] drives no net" }
+  return $net
+}
+
 # Register clock pins (tiles and SRAMs left out) whose slew at SS is above threshold_ps, grouped by
 # their net: a dict of net name -> list of pins
 proc slow_clock_pins {threshold_ps} {
@@ -43,7 +51,7 @@ proc buffer_slow_clock_pins {slow master} {
     set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
     set buffer [insert_buffer -buffer_cell $master -net $net -load_pins $pins -location $centre \
       -buffer_name clock_pin_buffer_$index -net_name clock_pin_buffer_net_$index]
-    [[ord::get_db_block] findNet clock_pin_buffer_net_$index] setSigType CLOCK
+    [buffer_output_net $buffer] setSigType CLOCK
     lappend lines [format "clock-pin buffer %s on %s at (%.1f, %.1f) um drives %d pins: %s" [get_full_name $buffer] $name \
       {*}$centre [llength $pins] [join [lmap pin $pins { get_full_name $pin }] " "]]
     incr index
@@ -94,9 +102,10 @@ proc register_room {clock_pin} {
 # measured on the first round's buffers. A register's delay counts about half as much at FF as at SS,
 # so one judged at SS alone can stay early at FF. Returns {lines, registers still outside the bar}.
 proc delay_port_registers {margin_ps bar_ps room_ps master rounds} {
-  # First guess of one buffer's delay (ps) beside its register, SS and FF
-  set delay_slow 25.0
-  set delay_fast 14.0
+  # First guess of one buffer's delay (ps) beside its register, SS and FF: a BUFx2 measured 22.1 and
+  # 10.9 ps on run cluster-024's database
+  set delay_slow 22.0
+  set delay_fast 11.0
   set lines {}
   set count 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -121,9 +130,9 @@ proc delay_port_registers {margin_ps bar_ps room_ps master rounds} {
       set inst [[sta::sta_to_db_pin $pin] getInst]
       lassign [$inst getLocation] x y
       set buffer port_skew_delay_$count
-      insert_buffer -buffer_cell $master -load_pins [list $pin] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
-      [[ord::get_db_block] findNet ${buffer}_net] setSigType CLOCK
+      set made [insert_buffer -buffer_cell $master -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net]
+      [buffer_output_net $made] setSigType CLOCK
       lassign [dict get $early $name] slow fast
       lappend lines [format "port register %s %.1f and %.1f ps early at SS and FF, round %d: behind %s" $name $slow $fast [expr {$round + 1}] $buffer]
       incr count

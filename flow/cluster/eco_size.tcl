@@ -85,17 +85,20 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set hold_buffer_setup_room_ps 60.0
 # Setup endpoints read, at most
 set setup_endpoints 200
-# Clock-pin slew: sign-off's bar is 60 ps at TT. Sign-off's TT read 0.91 of this stage's SS figure on
-# run cluster-024 (scan_lockup_1: 70.7 ps here, 60.8 ps there), so 50 ps here leaves about 15 ps.
-set clock_slew_threshold_ps 50.0
+# Clock-pin slew: sign-off's bar is 60 ps at TT. On run cluster-024 sign-off's TT read 0.86 to 0.94 of
+# this stage's SS figure on the four pins over its bar (scan_lockup_7: 156.7 ps here, 147.1 ps there),
+# so 55 ps here is at most 51.7 ps there.
+set clock_slew_threshold_ps 55.0
 set clock_pin_buffer BUFx8_ASAP7_75t_R
 # Port registers: sign-off's bar is 50.86 ps about the mean at each corner (5 % of 1,017.2 ps); a
 # register farther than the margin before it, at SS or FF, gets one more delay buffer a round
 set port_skew_bar_ps 50.86
 set port_skew_margin_ps 25.0
 # ...where its launched paths keep this much setup (SS) and its captured paths this much hold (FF)
-# beyond the buffer's delay; the routed nets move slack by a few ps
-set port_delay_room_ps 10.0
+# beyond the buffer's delay; the routed nets move slack by a few ps. The captured paths include the
+# scan input's, which a chain's neighbours keep short: on run cluster-024's database 10 ps of room
+# left u_apb_endpoint.response_data[20] 53.5 ps early at FF, with 21.3 ps of hold at one of its pins.
+set port_delay_room_ps 5.0
 set port_delay_buffer BUFx2_ASAP7_75t_R
 set port_delay_rounds 4
 # Each family's drives in order; a repeater takes the first with at least twice its drive
@@ -251,7 +254,7 @@ proc split_net {name net driver worst_load index} {
     -location $middle -buffer_name slew_split_$index -net_name slew_split_net_$index]
   if {$kept} {
     $db_net setDoNotTouch 1
-    [[ord::get_db_block] findNet slew_split_net_$index] setDoNotTouch 1
+    [buffer_output_net $buffer] setDoNotTouch 1
   }
   return [format "split %s at (%.1f, %.1f) um: %s drives %d of its loads" $name {*}$middle \
     [get_full_name $buffer] [llength $moved]]
@@ -327,7 +330,20 @@ set port_early [expr {max([lindex [dict get $port_spread slow] 0], [lindex [dict
 set resized {}
 set port_outside {}
 if {$setup < 0 || [llength $slew_candidates] || [dict size $splits] || [llength $hold_pins] || [dict size $slow_clocks] || $port_early} {
-  # Repeaters on the failing paths, collected before any change
+  # The global router's incremental mode first: a master change marks the cell's nets in it
+  global_route -start_incremental
+  set masters_before [instance_masters]
+  set nets_before [net_signatures]
+  # Clock pins first, so that the port registers' delays count from the buffered arrivals, and the
+  # setup paths that the new clock arrivals leave short are among the repeaters' paths below
+  set resized [buffer_slow_clock_pins $slow_clocks $clock_pin_buffer]
+  lassign [delay_port_registers $port_skew_margin_ps $port_skew_bar_ps $port_delay_room_ps $port_delay_buffer $port_delay_rounds] \
+    port_lines port_outside
+  set resized [concat $resized $port_lines]
+  puts "eco size: [llength $port_outside] clk port registers beyond $port_skew_bar_ps ps of the mean on the stage's estimate: [lrange $port_outside 0 9]"
+  size_figures "clock pins buffered (old wires' parasitics)"
+
+  # Repeaters on the failing paths
   set candidates $slew_candidates
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $setup_endpoints \
                         -endpoint_path_count 1 -slack_max 0] {
@@ -347,16 +363,6 @@ if {$setup < 0 || [llength $slew_candidates] || [dict size $splits] || [llength 
   }
   puts "eco size: [llength $candidates] repeaters to size up, [llength $slew_candidates] of them for their loads' slew"
 
-  # The global router's incremental mode first: a master change marks the cell's nets in it
-  global_route -start_incremental
-  set masters_before [instance_masters]
-  set nets_before [net_signatures]
-  # Clock pins first, so that the port registers' delays count from the buffered arrivals
-  set resized [buffer_slow_clock_pins $slow_clocks $clock_pin_buffer]
-  lassign [delay_port_registers $port_skew_margin_ps $port_skew_bar_ps $port_delay_room_ps $port_delay_buffer $port_delay_rounds] \
-    port_lines port_outside
-  set resized [concat $resized $port_lines]
-  puts "eco size: [llength $port_outside] clk port registers beyond $port_skew_bar_ps ps of the mean on the stage's estimate: [lrange $port_outside 0 9]"
   foreach db_inst $candidates {
     set from [[$db_inst getMaster] getName]
     set master [stronger_master $from]
