@@ -111,12 +111,16 @@ the worst slack and the endpoint count between each pair of clocks, and each
 port's worst setup and hold slack must equal those of the project's SDC
 within 0.1 ps, or the stage fails.
 
-OpenSTA passes no clock edge through a clock gate whose enable is held at 1,
-so with ``test_mode`` at 1 it clocks only the registers behind no gate. The
-``shift`` files' reference pins are therefore chosen among those registers,
-and the read-back check of the ``shift`` files covers only their paths; a
-timer that passes the gated clocks times every register with the same
-budgets.
+The kit's clock gates (``ICGx*``) time ``CLK`` to ``GCLK`` only ``when
+(ENA) + (!ENA * SE)``, and OpenSTA reads that condition as off where the
+test enable is held at 1 and ``ENA`` is free: with ``test_mode`` at 1 it
+would clock only the registers behind no gate. Sign-off reads the kit's
+sequential Liberty with that condition dropped from the arc (the
+pulse-width and power groups keep theirs), and the sessions that write
+and read back the SDC files do the same on a copy in the work folder, so
+the ``shift`` files' reference pins and figures are sign-off's. Time the
+``shift`` files with Liberty edited the same way; with the kit's Liberty as
+it stands, the gated registers have no clock in ``shift``.
 
 Outline
 -------

@@ -19,6 +19,8 @@ corners="slow fast"
 
 mkdir -p "$out/logs"
 export HANDOFF_LEVEL=$level
+# The sequential Liberty as sign-off reads it, clock gates passing the clock in the shift mode (session.tcl)
+export HANDOFF_ICG_LIBERTY=$out/liberty
 for mode in $modes; do
     for corner in $corners; do
         suffix=$(case $corner in slow) echo ss ;; fast) echo ff ;; esac)

@@ -23,9 +23,44 @@ if {$handoff_corner ni {slow fast}} { error "handoff: corner $handoff_corner is 
 set handoff_cell [dict get {tile cgra_tile cluster cgra_cluster} $handoff_level]
 set handoff_suffix [dict get {slow ss fast ff} $handoff_corner]
 
+# The kit's clock gates (ICG cells) time CLK to GCLK only "when (ENA) + (!ENA * SE)". OpenSTA reads
+# that condition as off where the test enable SE is held at 1 and ENA is free, so in the shift mode no
+# clock passes a gate and the registers behind the gates have no arrival: the shift files' reference
+# pin was then an ungated register 40.4 ps before sign-off's at FF (run cluster-024), and hold from
+# the scan inputs read -35.7 ps where sign-off read +4.8 ps. Sign-off reads the kit's sequential
+# Liberty with that condition dropped from the arc. With HANDOFF_ICG_LIBERTY set (a folder),
+# read_liberty takes such an edited copy of each sequential library instead, and fails on one
+# without the condition.
+set handoff_icg_when {when : "(ENA) + (!ENA * SE)";}
+proc handoff_icg_liberty {folder} {
+  file mkdir $folder
+  rename ::read_liberty ::handoff_kit_read_liberty
+  proc ::read_liberty {args} {
+    set path [lindex $args end]
+    if {![string match *_SEQ_* [file tail $path]]} { return [::handoff_kit_read_liberty {*}$args] }
+    if {[file extension $path] eq ".gz"} { error "handoff: $path is compressed; the edit reads plain Liberty" }
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    # Only the condition of the CLK-to-GCLK arc (combinational_fall), as sign-off drops it; the
+    # pulse-width and power groups keep theirs
+    set count [regsub -all -- {(timing_type : combinational_fall;\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count == 0} { error "handoff: $path has no clock-gate condition '$::handoff_icg_when' to drop" }
+    set copy [file join $::env(HANDOFF_ICG_LIBERTY) [file tail $path]]
+    set handle [open $copy w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "handoff: $path read with $count clock-gate conditions dropped ($copy)"
+    return [::handoff_kit_read_liberty {*}[lrange $args 0 end-1] $copy]
+  }
+}
+
 # Libraries of the corner and the database
 proc handoff_open_db {} {
   global platform handoff_level handoff_corner project_dir
+  if {[info exists ::env(HANDOFF_ICG_LIBERTY)] && $::env(HANDOFF_ICG_LIBERTY) ne ""} {
+    handoff_icg_liberty $::env(HANDOFF_ICG_LIBERTY)
+  }
   if {$handoff_level eq "cluster"} {
     set ::cluster_corners [list $handoff_corner]
     uplevel #0 [list source $project_dir/flow/cluster/corners.tcl]
