@@ -56,7 +56,8 @@ HANDOFF_CLUSTER_ENV := env CLUSTER_BUILD=$(HANDOFF_CLUSTER_BUILD) CLUSTER_TIMING
     HANDOFF_PARASITICS_SLOW=$(HANDOFF_CLUSTER_PARASITICS_SLOW) HANDOFF_PARASITICS_FAST=$(HANDOFF_CLUSTER_PARASITICS_FAST)
 HANDOFF_TILE_ENV := env TILE_BUILD=$(HANDOFF_TILE_BUILD) HANDOFF_DB=$(HANDOFF_TILE_DB) \
     HANDOFF_PARASITICS_SLOW=$(HANDOFF_TILE_PARASITICS_SLOW) HANDOFF_PARASITICS_FAST=$(HANDOFF_TILE_PARASITICS_FAST)
-HANDOFF_SDC_SCRIPTS := $(addprefix $(HANDOFF_FLOW)/,sdc.sh sdc_write.tcl sdc_check.tcl sdc_figures.tcl compare_figures.py)
+HANDOFF_SDC_SCRIPTS := $(addprefix $(HANDOFF_FLOW)/,sdc.sh sdc_write.tcl sdc_check.tcl sdc_figures.tcl compare_figures.py) \
+    scripts/flat_timing_liberty.py
 
 .PHONY: handoff handoff-cluster-views handoff-cluster-sdc handoff-tile-sdc handoff-cluster-check handoff-tile-check \
     handoff-sdc-selftest

@@ -28,30 +28,22 @@ set handoff_suffix [dict get {slow ss fast ff} $handoff_corner]
 # clock passes a gate and the registers behind the gates have no arrival: the shift files' reference
 # pin was then an ungated register 40.4 ps before sign-off's at FF (run cluster-024), and hold from
 # the scan inputs read -35.7 ps where sign-off read +4.8 ps. Sign-off reads the kit's sequential
-# Liberty with that condition dropped from the arc. With HANDOFF_ICG_LIBERTY set (a folder),
-# read_liberty takes such an edited copy of each sequential library instead, and fails on one
-# without the condition.
-set handoff_icg_when {when : "(ENA) + (!ENA * SE)";}
+# Liberty with that condition dropped from the arc, as flat timing does (scripts/flat_timing_liberty.py).
+# With HANDOFF_ICG_LIBERTY set (a folder), read_liberty takes that script's copy of each library that
+# has such an arc; handoff_open_db fails if no library had one.
 proc handoff_icg_liberty {folder} {
   file mkdir $folder
+  set ::handoff_icg_copies 0
   rename ::read_liberty ::handoff_kit_read_liberty
   proc ::read_liberty {args} {
     set path [lindex $args end]
-    if {![string match *_SEQ_* [file tail $path]]} { return [::handoff_kit_read_liberty {*}$args] }
-    if {[file extension $path] eq ".gz"} { error "handoff: $path is compressed; the edit reads plain Liberty" }
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    # Only the condition of the CLK-to-GCLK arc (combinational_fall), as sign-off drops it; the
-    # pulse-width and power groups keep theirs
-    set count [regsub -all -- {(timing_type : combinational_fall;\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {$count == 0} { error "handoff: $path has no clock-gate condition '$::handoff_icg_when' to drop" }
-    set copy [file join $::env(HANDOFF_ICG_LIBERTY) [file tail $path]]
-    set handle [open $copy w]
-    puts -nonewline $handle $text
-    close $handle
-    puts "handoff: $path read with $count clock-gate conditions dropped ($copy)"
-    return [::handoff_kit_read_liberty {*}[lrange $args 0 end-1] $copy]
+    set chosen [exec python3 $::project_dir/scripts/flat_timing_liberty.py $::env(HANDOFF_ICG_LIBERTY) $path 2>@ stdout]
+    set chosen [lindex [split [string trim $chosen] "\n"] end]
+    if {$chosen ne $path} {
+      incr ::handoff_icg_copies
+      puts "handoff: $path read as $chosen"
+    }
+    return [::handoff_kit_read_liberty {*}[lrange $args 0 end-1] $chosen]
   }
 }
 
@@ -68,6 +60,9 @@ proc handoff_open_db {} {
     uplevel #0 [list source $project_dir/flow/common/load.tcl]
     read_platform [handoff_env TILE_BUILD]
     read_corners [list $handoff_corner]
+  }
+  if {[info exists ::handoff_icg_copies] && $::handoff_icg_copies == 0} {
+    error "handoff: no library had a clock-gate arc condition to drop (HANDOFF_ICG_LIBERTY)"
   }
   set db [handoff_env HANDOFF_DB]
   if {![file exists $db]} { error "handoff: no database $db" }
