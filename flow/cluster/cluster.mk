@@ -217,13 +217,27 @@ cluster-eco-size: cluster-eco-hold
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_size.odb $(CLUSTER_BUILD)/eco/reports/size.rpt \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_size.tcl
 
+# Late port registers brought back toward the mean clock arrival by taking balance buffers out in
+# front of them, and hold buffers taken off failing setup paths where hold allows, their nets routed
+# again, checked on a fresh extraction (eco_clock.tcl); a database without either passes through
+.PHONY: cluster-eco-clock
+cluster-eco-clock: cluster-eco-size
+	$(CLUSTER_STAGE) cluster-eco-clock --build $(CLUSTER_BUILD) \
+	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_size.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_clock.tcl $(CLUSTER_FLOW)/legalise.tcl \
+	        $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl $(CLUSTER_FLOW)/trunk.tcl \
+	        $(CLUSTER_FLOW)/trunk_patches.tcl $(CLUSTER_FLOW)/clock_pins.tcl $(CLUSTER_FLOW)/port_registers.tcl \
+	        $(CLUSTER_FLOW)/leaf_balance.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl \
+	        flow/common/reports.tcl flow/common/load.tcl \
+	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_clock.odb $(CLUSTER_BUILD)/eco/reports/clock.rpt \
+	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_clock.tcl
+
 # Final database, DEF, netlist, SPEF per corner, GDS with the tile's and the kit's layouts, clock figures
 # from the extracted parasitics, and the pictures of placement, clock tree and routing
 CLUSTER_TILE_GDS ?= build/cgra_tile/6_final.gds
 
-cluster-final: cluster-eco-size
+cluster-final: cluster-eco-clock
 	$(CLUSTER_STAGE) cluster-final --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_size.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
+	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_clock.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
 	        $(CLUSTER_FLOW)/gds.sh $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/port_clock_report.tcl $(CLUSTER_FLOW)/port_registers.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/stage_image.tcl \
 	        flow/common/load.tcl scripts/check_keepout_gds.py scripts/def_split_wires.py \
 	    --out $(addprefix $(CLUSTER_BUILD)/final/,cgra_cluster.odb cgra_cluster.def cgra_cluster.v cgra_cluster_slow.spef \

@@ -1,0 +1,326 @@
+# Cluster clock ECO on the sized database: late port registers brought back toward the mean
+#
+# The register-tree balance (leaf_balance.tcl) only adds delay, up to its latest registers, and the
+# port registers may be among those it delays. In run cluster-025 the stream skid's output registers
+# (u_sdist/u_skid/out_data) sat 68.8 ps after the mean at SS at the clock stage, behind three
+# balance buffers (clk_skew_delay_*), against sign-off's bar of 50.86 ps at each corner; the repair
+# then put hold buffers on s_axis_tvalid's path into them, and the ECO ended with setup at -22.2 ps
+# at SS. The sizing stage can only delay early registers. This stage takes balance buffers out in
+# front of late port registers, one level a round: the buffer's loads go back on its input net.
+# A buffer comes out only where every port register below it stays within the margin of the mean
+# at SS and FF, and every register below it keeps room for the earlier clock: setup on the paths
+# it captures and hold on the paths it launches. Then hold buffers that repair put on the failing
+# setup paths come out where the path's hold keeps its margin. The changed nets are routed again,
+# the database is extracted afresh and checked, and written to eco/cgra_cluster_clock.odb. A
+# database without a late port register and without a failing setup path passes through unchanged.
+
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname [file dirname $flow_dir]]
+source $flow_dir/corners.tcl
+source $flow_dir/legalise.tcl
+source $flow_dir/geometry.tcl
+source $flow_dir/keepout.tcl
+source $flow_dir/keepout_routed.tcl
+source $project_dir/flow/common/load.tcl
+source $project_dir/flow/common/reports.tcl
+source $project_dir/flow/common/eco.tcl
+source $project_dir/flow/common/reroute.tcl
+source $flow_dir/trunk.tcl
+source $flow_dir/trunk_patches.tcl
+source $flow_dir/eco.tcl
+source $flow_dir/port_registers.tcl
+source $flow_dir/clock_pins.tcl
+source $flow_dir/leaf_balance.tcl
+set out_dir $::env(CLUSTER_BUILD)/eco
+file mkdir $out_dir/reports
+
+read_db $out_dir/cgra_cluster_size.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_SDC)
+free_test_pins
+source $platform(SET_RC_TCL)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Sign-off's port-skew bar (5 % of 1,017.2 ps) and the margin within which a port register must stay
+set port_skew_bar_ps 50.86
+set port_skew_margin_ps 25.0
+# Room (ps) beyond the change that a path must keep; a route of the changed nets moves slack by a few ps
+set clock_room_ps 5.0
+set rounds 3
+# Hold margin (ps at FF) that a path keeps when a hold buffer on it comes out, as the ECO's hold margin
+set hold_keep_ps 18.0
+set route_iterations 16
+set reroute_rounds 4
+set reroute_iterations 6
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set spef $out_dir/cgra_cluster_clock.spef
+set figures {}
+
+proc clock_figures {step} {
+  lassign [slack_figures slow max] setup setup_total
+  lassign [slack_figures fast min] hold hold_total
+  puts "eco clock: $step, setup WNS $setup ps TNS $setup_total ps at SS, hold WNS $hold ps TNS $hold_total ps at FF"
+  lappend ::figures [list $step $setup $setup_total $hold $hold_total]
+  return [list $setup $hold]
+}
+
+# The balance buffer (a *_skew_delay_* instance) that drives a clock pin's net, or ""
+proc balance_driver {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  if {![string match *_skew_delay_* [$inst getName]]} { return "" }
+  return $inst
+}
+
+# Register clock pins by database id (OpenSTA's names lack the database's escapes): a dict of id -> STA pin
+proc register_clock_pins_by_id {} {
+  set found [dict create]
+  foreach pin [all_registers -clock_pins] { dict set found [[sta::sta_to_db_pin $pin] getId] $pin }
+  return $found
+}
+
+# Register clock pins below a tree cell's output: a list of STA pins
+proc registers_below {inst} {
+  set found {}
+  set net [leaf_output_net $inst]
+  if {$net eq ""} { return $found }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[leaf_is_tree_cell $load] && [leaf_output_net $load] ne ""} {
+      set found [concat $found [registers_below $load]]
+    } elseif {[dict exists $::register_pins [$iterm getId]]} {
+      lappend found [dict get $::register_pins [$iterm getId]]
+    }
+  }
+  return $found
+}
+
+# Setup room (ps) of the paths a register captures and hold room of the paths it launches, its
+# clock pin aside: an earlier clock takes from both
+proc earlier_room {clock_pin} {
+  set inst [$clock_pin instance]
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_full_name $pin] eq [get_full_name $clock_pin]} continue
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $setup} { set setup $slack }
+    } elseif {$direction eq "output"} {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $hold} { set hold $slack }
+    }
+  }
+  return [list $setup $hold]
+}
+
+# One buffer's delay (ps) at a corner, from the clock arrivals at its input and output pins
+proc buffer_arc_delay {input output corner} {
+  set found [dict create]
+  foreach pin [list $input $output] {
+    set vertex [lindex [$pin vertices] 0]
+    set times [::clock_arrival::edges $vertex rise max]
+    set value ""
+    dict for {key time} $times {
+      if {[lindex $key 1] eq $corner} { set value $time }
+    }
+    if {$value eq ""} { error "eco clock: no $corner clock arrival at [get_full_name $pin]" }
+    dict set found [get_full_name $pin] $value
+  }
+  return [sta::time_sta_ui [expr {[dict get $found [get_full_name $output]] - [dict get $found [get_full_name $input]]}]]
+}
+
+# Rounds: the balance buffers in front of late port registers, judged and taken out
+proc bring_late_port_registers {} {
+  set lines {}
+  for {set round 0} {$round < $::rounds} {incr round} {
+    set ::register_pins [register_clock_pins_by_id]
+    set early [port_register_earliness]
+    set candidates [dict create]
+    dict for {name figures} $early {
+      lassign $figures slow fast
+      if {-$slow <= $::port_skew_margin_ps && -$fast <= $::port_skew_margin_ps} continue
+      set buffer [balance_driver [get_pins $name]]
+      if {$buffer eq ""} {
+        lappend lines [format "port register %s %.1f and %.1f ps late at SS and FF: no balance buffer drives it" $name [expr {-$slow}] [expr {-$fast}]]
+        continue
+      }
+      dict set candidates [$buffer getName] $buffer
+    }
+    if {![dict size $candidates]} break
+    set taken 0
+    dict for {name buffer} $candidates {
+      set delay_slow [buffer_arc_delay [sta::find_pin $name/A] [sta::find_pin $name/Y] slow]
+      set delay_fast [buffer_arc_delay [sta::find_pin $name/A] [sta::find_pin $name/Y] fast]
+      set verdict ""
+      foreach pin [registers_below $buffer] {
+        set pin_name [get_full_name $pin]
+        if {[dict exists $early $pin_name]} {
+          lassign [dict get $early $pin_name] slow fast
+          if {$slow + $delay_slow > $::port_skew_margin_ps || $fast + $delay_fast > $::port_skew_margin_ps} {
+            set verdict [format "port register %s would be %.1f / %.1f ps early" $pin_name [expr {$slow + $delay_slow}] [expr {$fast + $delay_fast}]]
+            break
+          }
+        }
+        lassign [earlier_room $pin] setup hold
+        if {$setup < $delay_slow + $::clock_room_ps || $hold < $delay_fast + $::clock_room_ps} {
+          set verdict [format "%s has %.1f ps of setup and %.1f ps of hold room" $pin_name $setup $hold]
+          break
+        }
+      }
+      if {$verdict ne ""} {
+        lappend lines [format "round %d: %s kept (%.1f / %.1f ps at SS / FF): %s" [expr {$round + 1}] $name $delay_slow $delay_fast $verdict]
+        continue
+      }
+      set count [llength [registers_below $buffer]]
+      leaf_remove_delay $buffer
+      incr ::taken_out
+      lappend lines [format "round %d: %s taken out (%.1f / %.1f ps at SS / FF), %d registers below it" [expr {$round + 1}] $name $delay_slow $delay_fast $count]
+      incr taken
+    }
+    if {!$taken} break
+  }
+  return $lines
+}
+
+# Hold buffers (repair's hold*) on the failing setup paths at SS, taken out where the path through
+# them keeps hold_keep_ps of hold at FF after losing the buffer's delay
+proc remove_hold_buffers {} {
+  set lines {}
+  set chosen {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} continue
+      set name [get_full_name $inst]
+      if {![string match hold* [file tail $name]] || ![regexp {^BUF} [get_property $inst ref_name]]} continue
+      if {$name in $chosen} continue
+      set input [get_pins -of_objects $inst -filter "direction==input"]
+      set hold_path [find_timing_paths -through $input -path_delay min -corner fast]
+      if {$hold_path eq ""} continue
+      set hold [get_property $hold_path slack]
+      set delay [buffer_arc_delay_data $input $pin]
+      if {$hold - $delay < $::hold_keep_ps} {
+        lappend lines [format "hold buffer %s kept: hold %.1f ps at FF, the buffer's %.1f ps" $name $hold $delay]
+        continue
+      }
+      lappend chosen $name
+      lappend lines [format "hold buffer %s taken out: hold %.1f ps at FF, the buffer's %.1f ps" $name $hold $delay]
+    }
+  }
+  if {[llength $chosen]} { remove_buffers [get_cells $chosen] }
+  incr ::taken_out [llength $chosen]
+  return $lines
+}
+
+# A data buffer's delay at FF (ps), from its pins' early arrivals
+proc buffer_arc_delay_data {input output} {
+  set arrivals {}
+  foreach pin [list $input $output] {
+    set path [find_timing_paths -through $pin -path_delay min -corner fast]
+    if {$path eq ""} { error "eco clock: no hold path through [get_full_name $pin]" }
+    set found ""
+    foreach point [get_property $path points] {
+      if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} { set found [get_property $point arrival] }
+    }
+    if {$found eq ""} { error "eco clock: no arrival at [get_full_name $pin]" }
+    lappend arrivals $found
+  }
+  return [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
+}
+
+extract_into_corners $rules $spef {slow fast}
+lassign [clock_figures "extracted"] setup hold
+set spread [port_register_spread]
+puts [format "eco clock: clk port registers up to %.1f ps early and %.1f ps late at SS, %.1f and %.1f ps at FF" \
+  {*}[dict get $spread slow] {*}[dict get $spread fast]]
+set late [expr {max([lindex [dict get $spread slow] 1], [lindex [dict get $spread fast] 1]) > $port_skew_margin_ps}]
+
+set changes {}
+set taken_out 0
+if {$late || $setup < 0} {
+  global_route -start_incremental
+  set masters_before [instance_masters]
+  set nets_before [net_signatures]
+  set changes [bring_late_port_registers]
+  foreach line $changes { puts "eco clock: $line" }
+  clock_figures "late port registers (old wires' parasitics)"
+  set hold_lines [remove_hold_buffers]
+  foreach line $hold_lines { puts "eco clock: $line" }
+  set changes [concat $changes $hold_lines]
+  clock_figures "hold buffers (old wires' parasitics)"
+}
+puts "eco clock: $taken_out buffers taken out"
+
+# Only a changed database is routed again
+if {$taken_out} {
+  remove_fillers
+  set changed [destroy_changed_wires $nets_before]
+  global_route -end_incremental -congestion_report_file $out_dir/reports/clock_congestion.rpt
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] >= 2 && [$net getWire] eq "NULL"} { incr unrouted }
+  }
+  puts "eco clock: $changed nets changed, $unrouted nets to route"
+  set drc_report $out_dir/reports/clock_drc.rpt
+  file delete $drc_report
+  set attempts [detailed_route_past_lost_access [list -output_drc $drc_report -verbose 1 \
+    -droute_end_iter [expr {$route_iterations - 1}]]]
+  set markers [count_drc_markers $drc_report]
+  puts "eco clock: $markers markers after the detailed route ($attempts runs)"
+  lassign [reroute_marked_nets $drc_report $reroute_rounds $reroute_iterations] markers drc_report
+  if {$markers > 0} {
+    write_db $out_dir/cgra_cluster_clock_failed.odb
+    error "eco clock: $markers markers remain, see $drc_report"
+  }
+  puts "eco clock: [patch_trunk_widths] trunk width patches added after the route"
+  fill_rows {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  global_connect
+  check_placement -verbose
+}
+
+# Every signal net with two or more pins keeps a wire; the keep-out stays empty
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unwired [$net getName] }
+}
+if {[llength $unwired]} {
+  write_db $out_dir/cgra_cluster_clock_failed.odb
+  error "eco clock: [llength $unwired] nets have no wire: [lrange $unwired 0 9]"
+}
+set keepout [keepout_routed_contents]
+if {[dict get $keepout cells] || [dict get $keepout pins] || [dict get $keepout wires] || [dict get $keepout supply]} {
+  write_db $out_dir/cgra_cluster_clock_failed.odb
+  error "eco clock: the keep-out is not empty: $keepout"
+}
+
+if {$taken_out} {
+  extract_into_corners $rules $spef {slow fast}
+  lassign [clock_figures "changed and routed"] setup hold
+  set spread [port_register_spread]
+}
+puts [format "eco clock: clk port registers up to %.1f ps early and %.1f ps late at SS, %.1f and %.1f ps at FF" \
+  {*}[dict get $spread slow] {*}[dict get $spread fast]]
+file delete $spef
+
+set summary [open $out_dir/reports/clock.rpt w]
+foreach entry $figures {
+  lassign $entry step setup_wns setup_total hold_wns hold_total
+  puts $summary "[string map {" " _ "(" "" ")" "" "'" ""} $step] setup_wns_slow_ps $setup_wns setup_tns_slow_ps $setup_total hold_wns_fast_ps $hold_wns hold_tns_fast_ps $hold_total"
+}
+puts $summary [format "port_early_slow_ps %.1f port_late_slow_ps %.1f port_early_fast_ps %.1f port_late_fast_ps %.1f" \
+  {*}[dict get $spread slow] {*}[dict get $spread fast]]
+foreach line $changes { puts $summary $line }
+puts $summary "keepout $keepout"
+close $summary
+write_db $out_dir/cgra_cluster_clock.odb
