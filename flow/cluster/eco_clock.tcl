@@ -10,9 +10,10 @@
 # A buffer comes out only where every port register below it stays within the margin of the mean
 # at SS and FF, and every register below it keeps room for the earlier clock: setup on the paths
 # it captures and hold on the paths it launches. Then hold buffers that repair put on the failing
-# setup paths come out where the path's hold keeps its margin. The changed nets are routed again,
-# the database is extracted afresh and checked, and written to eco/cgra_cluster_clock.odb. A
-# database without a late port register and without a failing setup path passes through unchanged.
+# setup paths come out where the path's hold keeps its margin. Hold misses left at FF get delay buffers in
+# front of their pins where setup allows. The changed nets are routed again, the database is
+# extracted afresh and checked, and written to eco/cgra_cluster_clock.odb. A database without a late
+# port register, a failing setup path or a hold miss passes through unchanged.
 
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $flow_dir]]
@@ -51,6 +52,13 @@ set clock_room_ps 5.0
 set rounds 3
 # Hold margin (ps at FF) that a path keeps when a hold buffer on it comes out, as the ECO's hold margin
 set hold_keep_ps 18.0
+# Hold misses at FF below this (ps) get a delay buffer in front of their pin, one more a round, where
+# setup at SS keeps the room for it: run cluster-025's sizing stage ended at -11.5 ps of hold at FF,
+# after the eco-hold stage had no LVT cell left to swap on its hold paths
+set hold_floor_ps 10.0
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_buffer_setup_room_ps 40.0
+set hold_rounds 3
 set route_iterations 16
 set reroute_rounds 4
 set reroute_iterations 6
@@ -220,6 +228,52 @@ proc remove_hold_buffers {} {
   return $lines
 }
 
+# Delay buffers in front of standard-cell data pins whose hold at FF is below hold_floor_ps, one a
+# round, where setup at SS through the pin keeps hold_buffer_setup_room_ps; nets kept from repair
+# (tile nets, the trunk) are left alone. Returns a line per buffer or pin kept.
+proc buffer_hold_misses {} {
+  set lines {}
+  set index 0
+  for {set round 0} {$round < $::hold_rounds} {incr round} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
+                          -slack_max $::hold_floor_ps] {
+      set pin [get_property $path_end endpoint]
+      if {[$pin is_top_level_port]} continue
+      lappend pins [list $pin [get_property $path_end slack]]
+    }
+    set made 0
+    foreach entry $pins {
+      lassign $entry pin slack
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {[[[$db_pin getInst] getMaster] isBlock]} continue
+      set net [$db_pin getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch]} continue
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $::hold_buffer_setup_room_ps} {
+        lappend lines [format "hold %s kept at %.1f ps: setup %s ps at SS" [get_full_name $pin] $slack $setup]
+        continue
+      }
+      set buffer [insert_buffer -buffer_cell $::hold_buffer -load_pins [list $pin] -location [pin_place_um $pin] \
+        -buffer_name hold_clock_$index -net_name hold_clock_net_$index]
+      lappend lines [format "hold %s at %.1f ps: %s in front, round %d" [get_full_name $pin] $slack [get_full_name $buffer] [expr {$round + 1}]]
+      incr index
+      incr made
+    }
+    incr ::taken_out $made
+    if {!$made} break
+  }
+  return $lines
+}
+
+# A pin's place in um
+proc pin_place_um {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+  if {!$ok} { error "eco clock: [get_full_name $pin] has no place" }
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+}
+
 # A data buffer's delay at FF (ps), from its pins' early arrivals
 proc buffer_arc_delay_data {input output} {
   set arrivals {}
@@ -245,7 +299,7 @@ set late [expr {max([lindex [dict get $spread slow] 1], [lindex [dict get $sprea
 
 set changes {}
 set taken_out 0
-if {$late || $setup < 0} {
+if {$late || $setup < 0 || $hold < $hold_floor_ps} {
   global_route -start_incremental
   set masters_before [instance_masters]
   set nets_before [net_signatures]
@@ -256,12 +310,19 @@ if {$late || $setup < 0} {
   foreach line $hold_lines { puts "eco clock: $line" }
   set changes [concat $changes $hold_lines]
   clock_figures "hold buffers (old wires' parasitics)"
+  set miss_lines [buffer_hold_misses]
+  foreach line $miss_lines { puts "eco clock: $line" }
+  set changes [concat $changes $miss_lines]
+  clock_figures "hold misses buffered (old wires' parasitics)"
 }
 puts "eco clock: $taken_out buffers taken out"
 
 # Only a changed database is routed again
 if {$taken_out} {
   remove_fillers
+  set_placement_padding -global -left $legalisation_padding -right $legalisation_padding
+  set locked [legalise_repaired_cells $masters_before]
+  puts "eco clock: $locked cells held in place"
   set changed [destroy_changed_wires $nets_before]
   global_route -end_incremental -congestion_report_file $out_dir/reports/clock_congestion.rpt
   set unrouted 0
