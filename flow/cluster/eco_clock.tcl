@@ -74,14 +74,21 @@ proc clock_figures {step} {
   return [list $setup $hold]
 }
 
-# The balance buffer (a *_skew_delay_* instance) that drives a clock pin's net, or ""
+# The nearest balance buffer (a *_skew_delay_* instance) above a clock pin, through the tree's
+# buffers and inverters (the leaf split's and the sizing stage's clock buffers sit below the balance
+# buffers), or "": a clock gate or the port ends the search
 proc balance_driver {pin} {
   set net [[sta::sta_to_db_pin $pin] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { return "" }
-  set inst [$driver getInst]
-  if {![string match *_skew_delay_* [$inst getName]]} { return "" }
-  return $inst
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match *_skew_delay_* [$inst getName]]} { return $inst }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return "" }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
 }
 
 # Register clock pins by database id (OpenSTA's names lack the database's escapes): a dict of id -> STA pin
