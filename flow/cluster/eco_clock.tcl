@@ -47,8 +47,14 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Sign-off's port-skew bar (5 % of 1,017.2 ps) and the margin within which a port register must stay
 set port_skew_bar_ps 50.86
 set port_skew_margin_ps 25.0
-# Room (ps) beyond the change that a path must keep; a route of the changed nets moves slack by a few ps
+# Room (ps) beyond the change that a captured path's setup must keep; a route of the changed nets
+# moves slack by a few ps
 set clock_room_ps 5.0
+# ...and that a launched path's hold must keep. Hold misses that the earlier clock leaves get delay
+# buffers afterwards (buffer_hold_misses), so the launch side needs no more than the change itself:
+# with 5 ps, run cluster-025's balance buffers in front of the skid's output registers stayed, their
+# launched paths holding 18.5 to 22.1 ps at FF against a buffer's 16 to 23 ps
+set clock_hold_room_ps 0.0
 set rounds 3
 # Hold margin (ps at FF) that a path keeps when a hold buffer on it comes out, as the ECO's hold margin
 set hold_keep_ps 18.0
@@ -83,7 +89,8 @@ proc balance_driver {pin} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    if {[string match *_skew_delay_* [$inst getName]]} { return $inst }
+    # The balance's buffers (clk_skew_delay_*, pclk_skew_delay_*), not the sizing stage's port delays
+    if {[string match *_skew_delay_* [$inst getName]] && ![string match port_skew_delay_* [$inst getName]]} { return $inst }
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return "" }
     set input [$inst findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
@@ -184,7 +191,7 @@ proc bring_late_port_registers {} {
           }
         }
         lassign [earlier_room $pin] setup hold
-        if {$setup < $delay_slow + $::clock_room_ps || $hold < $delay_fast + $::clock_room_ps} {
+        if {$setup < $delay_slow + $::clock_room_ps || $hold < $delay_fast + $::clock_hold_room_ps} {
           set verdict [format "%s has %.1f ps of setup and %.1f ps of hold room" $pin_name $setup $hold]
           break
         }
