@@ -235,7 +235,10 @@ of the collect cycle. An output register behind the FIFO drives
 beside it. A beat leaves the FIFO when the skid register is empty; it goes to
 the output register when that is empty or taken, else to the skid register,
 and the skid register's beat follows into the output register when that
-drains. ``m_axis_tvalid`` never falls without a transfer. ``m_axis_tready``
+drains. ``m_axis_tvalid`` never falls without a transfer. The output
+register has no reset and loads only with a beat, so ``m_axis_tlast`` is its
+last bit ANDed with the register's valid bit: 0 while no beat waits, and known
+once the unit reset has acted. ``m_axis_tready``
 reaches only the output and skid registers: the FIFO's read side and the
 clock gates' enables come from registers, since the port's outside budget
 (410 ps) left too little of the cycle for the read pointer and a clock gate's
@@ -492,8 +495,7 @@ ended before its check of the error responses while ``BUSY``, and in
 ``workload`` the bench waits for output beats after the first ``START``, whose
 program writes none. The plain ``workload`` run prints ``FIGURE cycles_per_re
 1.930`` and spends no cycle frozen after the 10 frozen cycles that follow its
-two ``START`` writes. The four-state reset run of the netlist
-(``make cluster-fourstate``; verification document) finds ``s_axis_tready``,
-``m_axis_tvalid``, ``apb_pready`` and ``apb_pslverr`` at 0 or 1 once their
-resets have acted, and ``m_axis_tlast`` unknown: it comes from the output
-register's beat, which has no reset and loads only with a beat.
+two ``START`` writes. The four-state reset run of the final netlist
+(``make cluster-fourstate``; verification document) finds all five control
+outputs, ``m_axis_tlast`` included, at 0 or 1 once their resets have acted
+(run cluster-025).

@@ -929,13 +929,47 @@ time, taken at the tile's own input slew: flat-006 read one such path
 read every tile pin above 10 ps where sign-off read +1.6 ps, so the margin
 covers both differences. A tile pin driven straight from a register keeps
 its slack; the stage prints it.
+
+The last tile net of each scan column, from a row-0 tile's ``scan_out`` to
+its lockup latch in a strip, is kept from repair like the other tile nets,
+but its load is a standard cell: a slow load there gets the midpoint
+buffer too, moved out of the array into the nearer strip (run cluster-024
+drew the net to ``scan_lockup_2`` 260 um long, and sign-off read its D pin
+at 326.6 ps at SS against 320 ps).
+
+Two clock-pin repairs come first (``clock_pins.tcl``), since sign-off
+holds every register's clock pin to 60 ps of slew at TT and every port
+register to 5 % of the period (50.86 ps) of the mean clock arrival at each
+corner, and the clock stage balances on estimated wires:
+
+- A register clock pin above 55 ps at SS (tiles and SRAMs aside) gets a
+  ``BUFx8`` at the centre of its net's slow pins, which drives them. On run
+  cluster-024 sign-off's TT figure was 0.86 to 0.94 of the stage's SS figure
+  on the four pins over its bar (``scan_lockup_7/CLK``: 156.7 ps here,
+  147.1 ps there, 108 um from a level-3 buffer of the ungated tree).
+- A port register of ``clk`` more than 25 ps before the mean at SS or at FF
+  gets one more ``BUFx2`` in front of its clock pin a round, for up to four
+  rounds, while it stays within 25 ps of the mean at the other corner and
+  the paths it launches keep 5 ps of setup room and the paths it captures
+  (its scan input's included) 5 ps of hold room beyond the buffer's delay.
+  The first round measures one buffer's delay. A delay counts about half as
+  much at FF as at SS, so the ECO stage's single buffer, judged at SS alone,
+  left run cluster-024's ``u_apb_regs/pilot_lo_q[24]`` 54.8 ps early at SS
+  and 58.7 ps at FF, and 85 port registers beyond the bar at FF. Since the
+  ``rst_n`` pin gates the APB access, the APB registers of the ``clk``
+  domain are port registers too (723 in all).
+
+These come before the setup repeaters are collected, so that a path that
+the new clock arrivals leave short is among them.
 The fillers come out, only the resized and new cells are legalised (every other cell
 held in place), the global router's incremental mode routes their nets
 again, and the detailed router routes them. Then come the width patches of
 the trunk, the fill, the wire and keep-out checks and a fresh extraction,
-whose figures go to ``eco/reports/size.rpt``. A database without a setup
-miss and without a slow load passes through unchanged. The stage writes
-``eco/cgra_cluster_size.odb``, which the final stage reads. Run
+whose figures go to ``eco/reports/size.rpt``, with the clock pins still
+above 55 ps and the port registers' spread at SS and FF. A database
+without a setup miss, a slow load, a slow clock pin or an early port
+register passes through unchanged. The stage writes
+``eco/cgra_cluster_size.odb``, which the clock ECO reads. Run
 cluster-021 needed it: its last swaps left one setup endpoint at -12.6 ps
 at SS and sign-off counted 15 pins over the slew limit. All of them lay
 behind ``BUFx2`` repeaters that the ECO's repair had put on the pilot
@@ -944,6 +978,26 @@ to 38 fF (record 034). Run cluster-022 ran the stage with the wire splits
 and the tile-pin hold buffers on the same hold-swapped database: 10 nets
 split, 3 repeaters sized up, 33 hold buffers, 89 nets routed again, and
 sign-off's electrical and slack checks pass (record 035).
+
+``make cluster-eco-clock`` (``eco_clock.tcl``) then brings late port
+registers back toward the mean. The register-tree balance only adds
+delay, up to its latest registers, and port registers may be among those
+it delays: in run cluster-025 the stream skid's output registers
+(``u_sdist/u_skid/out_data``) sat 68.8 ps after the mean at SS at the
+clock stage, behind three balance buffers, the repair put hold buffers on
+``s_axis_tvalid``'s path into them, and the ECO ended at -22.2 ps of setup
+at SS. The stage takes the balance buffer (``*_skew_delay_*``) out in front
+of each port register more than 25 ps after the mean at SS or FF, one
+level a round for up to three rounds, where every port register below it
+stays within 25 ps of the mean at both corners and every register below
+it keeps 5 ps of setup room on the paths it captures and of hold room on
+the paths it launches beyond the buffer's delay. Then the hold buffers
+that repair put on failing setup paths come out where the path keeps
+18 ps of hold at FF. The changed nets are routed again, the database is
+extracted afresh, and the figures and every change go to
+``eco/reports/clock.rpt``; the stage writes ``eco/cgra_cluster_clock.odb``,
+which the final stage reads. A database without a late port register and
+without a failing setup path passes through unchanged.
 
 Run cluster-008 reached the detailed route without overflow (15.8 % of the
 global router's resources), and was stopped in the detailed route after

@@ -75,7 +75,7 @@ APB ports are on ``pclk``.
      - out
      - 1
      - clk
-     - 1 on the last RE of a resource block's data section
+     - 1 on the last RE of a resource block's data section; 0 while no beat waits in the output register, so known after reset
    * - ``m_axis_tvalid``
      - out
      - 1

@@ -383,11 +383,11 @@ netlists after the cluster's sign-off:
   ``scan_out`` are not checked. The self-test fails on a copy whose register
   behind one of these outputs has no reset.
 
-On the files of record 037 (the tile's final netlist of run tile-023 and,
-for the cluster, the scan-stage netlist of an early build) both flushes
-pass, and the four-state run fails on ``m_axis_tlast``, which is x in every
-sample: its register in ``cgra_scol`` has no reset. That is a listed miss
-(``signoff/pending`` row ``cluster_fourstate``).
+On the final netlists of runs tile-023 and cluster-025 (record 038) the
+four-state run passes: each of the five control outputs is 0 or 1 in
+every sample (284 ``clk`` and 276 ``pclk`` samples), ``m_axis_tlast``
+included, since ``cgra_scol`` ANDs it with the output register's valid
+bit. On the RTL before that (record 037) it was x in every sample.
 
 Open points
 ~~~~~~~~~~~

@@ -13,17 +13,16 @@ and placed sixteen times.
 ![Signed-off tile, run tile-019: 75.6 x 75.6 um core, routed without a marker, M5 stripes at a 5.4 um pitch](runs/tile-019-final.png)
 
 The cluster is **not signed off**; the tile is. The tile's whole `signoff`
-run passes: SIGNOFF PASS, 25 checks (run tile-023, rebuilt from a clean
-clone with run tile-022's figures; record 037). The cluster's RTL now gates
-`s_axis_tready`, `m_axis_tvalid` and the APB access with the `rst_n` pin
-(commit 2afef67), and its grid was mended for sign-off on the documented
-bump array alone (commit 7063e67). Its layout on that RTL and grid (run
-cluster-024) ran to its final database and GDS without a router marker,
-with setup +14.9 ps at SS and hold +6.2 ps at FF on the final stage's own
-extraction, but no cluster sign-off has run on it. The last whole cluster sign-off,
-on the RTL and feed points before those commits (run cluster-023, record
-036), read **SIGNOFF OPEN**: 27 checks passed, lvs open on its keyed
-'tool:' row `wells` alone. See Status.
+run passes: SIGNOFF PASS, 25 checks (run tile-023; record 037). The
+cluster's RTL now gates `s_axis_tready`, `m_axis_tvalid` and the APB access
+with the `rst_n` pin (commit 2afef67) and ANDs `m_axis_tlast` with its
+output register's valid bit (commit aa38c94), and its grid is signed off on
+the documented bump array alone (IR 1.62 % VDD and 1.36 % VSS, run
+cluster-024). Its layout on that RTL (run cluster-025; record 038) reads
+**SIGNOFF FAIL**: setup -7.3 ps at SS on 2 endpoints and hold -1.1 ps at FF
+on 4, and port skew 66.4 ps at SS against 50.86 ps; every other check
+passes but lvs, open on its keyed 'tool:' row `wells`. The final netlists'
+chains flush and the four-state run passes. See Status.
 
 ## Targets and measured results
 
@@ -36,10 +35,10 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 | compute clock, tile | 1.0172 ns at SS | tile-021 (one load on the clk port): +20.9 ps at SS, +101.1 ps at TT, +139.0 ps at FF in both modes (sign-off PASS). Earlier, tile-019: setup WNS +21.3 ps at SS, +101.6 ps at TT, +139.2 ps at FF in both modes (sign-off PASS) | tile-021, tile-019 |
 | hold, tile | >= 0 at SS, TT, FF | tile-021: +19.0 / +9.5 / +3.9 ps at SS / TT / FF (sign-off); -8.6 ps at FF after the clock-entry change, before 192 swaps and one buffer round. Earlier, tile-019: +10.3 / +5.6 / +1.3 ps at SS / TT / FF (sign-off); -2.2 ps at FF before 194 launch registers went from LVT to RVT | tile-019 |
 | tile routing | no marker | no router or DRC marker in sign-off; no marker after nine iterations (9,406 / 1,983 / 1,581 / 237 / 90 / 42 / 23 / 23 / 0 after iterations 0 to 8, 5 h 06 min on 10 threads, tile-017; the same markers in 1 h 42 min, tile-020); the ECO changes no wire | tile-017, tile-019, tile-020 |
-| compute clock, cluster | 1.0172 ns at SS | cluster-022: setup met at SS, TT and FF in both modes, +13.6 / +160.1 / +217.0 ps at SS / TT / FF in func mode (sign-off); +13.6 ps at SS at the trunk's drawn width (`make cluster-trunk-check`). Earlier, cluster-021 (tile-021's views): ECO's extraction after the sizing stage +14.6 ps at SS; sign-off before that stage -12.6 ps on one endpoint (SRAM read data through two BUFx2 repeaters); routed -61.2 ps, after the ECO -12.6 ps. Earlier, cluster-020: setup met at SS, TT and FF in both modes, +7.2 ps at SS (sign-off, cluster-020; routed -45.7 ps, after 283 swaps -17.9 ps, after the repair and a whole second route -7.6 ps, after 138 last swaps +4.2 ps, ECO's figures). Earlier, routed tile's views (cluster-019): setup met at SS, TT and FF in both modes (sign-off); the ECO's own figures: routed -25.6 ps, after 228 RVT-to-LVT swaps +15.0 ps, after the repair and a whole second route +10.0 ps at SS. Clock stage -85.1 ps, global route after repair -19.4 ps (estimates). Clock-treed tile's views (cluster-017): -51.4 ps routed and extracted, no repair after routing | cluster-022, cluster-019, cluster-017 |
-| hold, cluster | >= 0 at SS, TT, FF | cluster-022: met at every corner in both modes, +19.3 / +15.2 / +3.8 ps at SS / TT / FF (sign-off), after 33 hold buffers in front of tile-pin drivers. Earlier, cluster-021: +3.5 ps at FF (sign-off before the sizing stage, and the stage's extraction after it). Earlier, cluster-020: met at every corner in both modes, +8.8 ps at FF (sign-off, cluster-020; ECO hold margin 18 ps, 2,179 hold buffers). Earlier (cluster-019): -8.5 ps at FF on 7 of 30,610 endpoints (sign-off; top-to-tile `cfg_wdata` into r3c2 and r2c2, `u_scol` skid registers, two program-store scan inputs); routed -45.3 ps before the ECO's 990 hold buffers | cluster-022, cluster-019 |
+| compute clock, cluster | 1.0172 ns at SS | cluster-025: -7.3 ps at SS on 2 endpoints (`u_seq/u_fetch/address[6]` to `u_seq/queue_step[106]`; sign-off FAIL), after a clock ECO at -7.3 ps and a sizing stage at -5.9 ps (ECO's extraction). cluster-024: +14.9 ps at SS (sign-off). Earlier, cluster-022: setup met at SS, TT and FF in both modes, +13.6 / +160.1 / +217.0 ps at SS / TT / FF in func mode (sign-off); +13.6 ps at SS at the trunk's drawn width (`make cluster-trunk-check`). Earlier, cluster-021 (tile-021's views): ECO's extraction after the sizing stage +14.6 ps at SS; sign-off before that stage -12.6 ps on one endpoint (SRAM read data through two BUFx2 repeaters); routed -61.2 ps, after the ECO -12.6 ps. Earlier, cluster-020: setup met at SS, TT and FF in both modes, +7.2 ps at SS (sign-off, cluster-020; routed -45.7 ps, after 283 swaps -17.9 ps, after the repair and a whole second route -7.6 ps, after 138 last swaps +4.2 ps, ECO's figures). Earlier, routed tile's views (cluster-019): setup met at SS, TT and FF in both modes (sign-off); the ECO's own figures: routed -25.6 ps, after 228 RVT-to-LVT swaps +15.0 ps, after the repair and a whole second route +10.0 ps at SS. Clock stage -85.1 ps, global route after repair -19.4 ps (estimates). Clock-treed tile's views (cluster-017): -51.4 ps routed and extracted, no repair after routing | cluster-022, cluster-019, cluster-017 |
+| hold, cluster | >= 0 at SS, TT, FF | cluster-025: -1.1 ps at FF on 4 endpoints in both modes (`s_axis_tdata[113]` into the skid; sign-off FAIL). cluster-024: +4.8 ps at FF (sign-off). Earlier, cluster-022: met at every corner in both modes, +19.3 / +15.2 / +3.8 ps at SS / TT / FF (sign-off), after 33 hold buffers in front of tile-pin drivers. Earlier, cluster-021: +3.5 ps at FF (sign-off before the sizing stage, and the stage's extraction after it). Earlier, cluster-020: met at every corner in both modes, +8.8 ps at FF (sign-off, cluster-020; ECO hold margin 18 ps, 2,179 hold buffers). Earlier (cluster-019): -8.5 ps at FF on 7 of 30,610 endpoints (sign-off; top-to-tile `cfg_wdata` into r3c2 and r2c2, `u_scol` skid registers, two program-store scan inputs); routed -45.3 ps before the ECO's 990 hold buffers | cluster-022, cluster-019 |
 | cluster routing | no marker | cluster-022: sign-off's routing passes with 0 router violations, drc passes; the sizing stage's route of 89 nets went 730 / 47 / 11 / 0 markers. Earlier, sign-off's routing check: 0 shorts, 0 violations, 0 opens; drc passes (cluster-020: trunk alone with width patches, route 19,510 to 0 in seven iterations, 49 min; ECO's whole second route 20,370 to 0 in seven). Earlier: the trunk alone, then eight detailed-routing iterations (19,483 to 0, 50 min on 14 threads); after the ECO's repair every net but the trunk routed again, seven iterations (20,013 to 0, 42 min) (cluster-019). The incremental route of only the repaired nets diverged (cluster-017) | cluster-019 |
-| cluster register tree | | cluster-022 final stage: top registers 96.1 ps spread at SS and 102.3 ps at FF; sign-off's clock checks pass (16 of 16). Earlier, cluster-021 final stage: top registers 96.3 ps spread at SS and 104.2 ps at FF, worst register clock slew 60.9 ps at SS. Earlier, cluster-020 routed: top registers 101.1 ps spread at SS and 118.9 ps at FF, worst register clock slew 59.7 ps at SS, port registers within 32.4 ps of the mean; sign-off's clock checks pass (16 of 16). Earlier: top registers 82.8 ps spread at SS and 74.0 ps at FF at the clock stage (estimate), 113.6 and 125.8 ps routed and extracted; worst register clock slew 57.6 ps at SS at the clock stage, 64.1 ps routed; clock-slew and port-skew items of sign-off pass, port registers at most 34.1 ps from the mean at SS | cluster-019 |
+| cluster register tree | | cluster-025 final stage: top registers 124.7 ps spread at SS and 94.9 ps at FF; port registers up to 66.4 ps after the mean at SS (sign-off's port skew fails at SS, 258 of 723 over 50.86 ps; TT and FF pass; clock-pin slew passes). cluster-024: port skew fails at every corner (58.7 ps at FF) and clock-pin slew at TT (147.1 ps). Earlier, cluster-022 final stage: top registers 96.1 ps spread at SS and 102.3 ps at FF; sign-off's clock checks pass (16 of 16). Earlier, cluster-021 final stage: top registers 96.3 ps spread at SS and 104.2 ps at FF, worst register clock slew 60.9 ps at SS. Earlier, cluster-020 routed: top registers 101.1 ps spread at SS and 118.9 ps at FF, worst register clock slew 59.7 ps at SS, port registers within 32.4 ps of the mean; sign-off's clock checks pass (16 of 16). Earlier: top registers 82.8 ps spread at SS and 74.0 ps at FF at the clock stage (estimate), 113.6 and 125.8 ps routed and extracted; worst register clock slew 57.6 ps at SS at the clock stage, 64.1 ps routed; clock-slew and port-skew items of sign-off pass, port registers at most 34.1 ps from the mean at SS | cluster-019 |
 | tile clock pins (trunk) | 15 ps skew at SS (plan) | cluster-022: 11.8 ps at SS, 11.7 ps at FF at the drawn width (slew 89.0 ps at SS), 92.2 ps at SS in the kit's extraction. Earlier, cluster-021: 11.9 ps at SS, 11.7 ps at FF at the drawn width, 92.3 ps at SS in the kit's extraction (`make cluster-trunk-check`, final stage). Earlier, cluster-020: 13.2 ps at SS, 12.4 ps at FF at the drawn width, 87.1 ps in the kit's extraction (cluster-020, `make cluster-trunk-check`). Earlier: 10.8 ps at SS, 10.3 ps at FF at the trunk's drawn width (`make cluster-trunk-check`); 82.3 ps at SS as the kit's extraction reads it (minimum-width resistance for the 0.544 um wires) | cluster-019 |
 | throughput | <= 2.0 cycles per RE | 1.930 over 8 RBs, each with a new channel (RTL bench, plain workload; model 1.930) | bench `case=workload` at 25e4211 |
 | 4x4 back-substitution cycles | equal to the model | 110 on the RTL, 110 in the model | bench `case=backsub` at 25e4211 |
@@ -51,7 +50,7 @@ routing uses estimated parasitics: it is an estimate of the final figure.
 | tile die, core | | 77.76 x 77.76 um, core 75.6 x 75.6 um (sign-off) | tile-019 |
 | channels between tiles | <= 10 um | 8.208 and 8.640 um, no cell inside | cluster-003, `scripts/check_channels.py` |
 | north-east keep-out 40 x 40 um | empty on every layer | empty in the placed database | cluster-003, `scripts/check_keepout.sh` |
-| static IR drop | tile 1.0 %, top 2.0 % | tile 0.221 % (1.39 mV, sign-off, fed over the M5 pins, 5.4 um stripes); cluster with the documented bump array alone: not signed off yet; estimate 1.85 % VDD and 1.38 % VSS at `u_pilot0/u_ram` with the committed grid (M9 at 5.4 um, M6 over the SRAMs), 2.61 % and 2.14 % with the grid before it (`flow/cluster/ir_probe.tcl`, early placed database, record 037). With feed points added at the die's edges, which no document gives an integrator: cluster 1.54 % on each rail, 9.71 mV VDD and 9.70 mV VSS (sign-off, cluster-022); 1.542 % VDD, 1.539 % VSS at `u_tile_r2c2` (sign-off, cluster-020: SRAM grid, M8 at 5.4 um). Earlier: cluster 3.806 % VDD and 3.502 % VSS at the pilot SRAMs (sign-off, feed points of commit c2751d7); with bumps at the die's edges (commit b8aae92) 2.114 % VDD and 2.460 % VSS, still at `u_pilot0` (sign-off `--only ir`) | tile-019, cluster-019 |
+| static IR drop | tile 1.0 %, top 2.0 % | tile 0.221 % (1.39 mV, sign-off, fed over the M5 pins, 5.4 um stripes); cluster on the documented bump array alone: 1.62 % VDD (10.2 mV) and 1.36 % VSS (8.55 mV), sign-off of cluster-024; 1.64 % VDD on cluster-025 (sign-off); estimate before, 1.85 % VDD and 1.38 % VSS at `u_pilot0/u_ram` with the committed grid (M9 at 5.4 um, M6 over the SRAMs), 2.61 % and 2.14 % with the grid before it (`flow/cluster/ir_probe.tcl`, early placed database, record 037). With feed points added at the die's edges, which no document gives an integrator: cluster 1.54 % on each rail, 9.71 mV VDD and 9.70 mV VSS (sign-off, cluster-022); 1.542 % VDD, 1.539 % VSS at `u_tile_r2c2` (sign-off, cluster-020: SRAM grid, M8 at 5.4 um). Earlier: cluster 3.806 % VDD and 3.502 % VSS at the pilot SRAMs (sign-off, feed points of commit c2751d7); with bumps at the die's edges (commit b8aae92) 2.114 % VDD and 2.460 % VSS, still at `u_pilot0` (sign-off `--only ir`) | tile-019, cluster-019 |
 | power at SS | | tile 8.12 mW on the bench workload (leakage 0.17 mW, clock 1.49 mW; sign-off); cluster 144.94 mW on the workload (sign-off, cluster-022); 145.11 mW (sign-off, cluster-020; cluster-019 145.04 mW: each tile at its own 8.118 mW, the top's cells 3.61 mW, each SRAM 2.77 mW) | tile-019, cluster-019 |
 | tile clock tree | | insertion 240.6 ps at SS, 141.8 ps at FF, skew 62.2 ps at SS (sign-off) | tile-019 |
 | coverage | >= 90 % lines and branches | tile 100 % and 100 % (tile-019 sign-off); cluster 99.7 % and 99.6 % | sign-off at 25e4211 |
@@ -95,7 +94,7 @@ when the contents of its inputs change):
 | `make tile-scan-test`, `tile-scan-selftest` | the tile's chain flush test, and the same on a broken chain (must fail) |
 | `make cluster-synth`, `cluster-floorplan`, `cluster-place` | the cluster's stages to placement |
 | `make cluster-scan`, `cluster-cts` | the cluster's chains and its clock trunk and trees |
-| `make cluster-route`, `cluster-eco`, `cluster-eco-hold`, `cluster-eco-size`, `cluster-final` | the cluster's routing: the clock trunk alone (then width patches over its wide segments, so that later routes see its drawn width), global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute); repair on extracted parasitics (threshold swaps, port-register clock buffers, then buffers and sizes with every net but the trunk routed again, `CLUSTER_ECO_ROUNDS` rounds, default 1) and fill; hold swaps LVT to RVT along whole hold paths, extracted in a process of its own; repeaters on failing setup paths or before slow loads sized up, long wires to slow loads split by a midpoint buffer, delay buffers in front of the drivers of tile pins short of hold, and their nets routed again; final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS`, `CLUSTER_ROUTE_THREADS` and `CLUSTER_ECO_THREADS` set the tile views and threads from routing on; `CLUSTER_BUILD` sets the build folder (sign-off then takes `-D cluster_build=FOLDER`) |
+| `make cluster-route`, `cluster-eco`, `cluster-eco-hold`, `cluster-eco-size`, `cluster-eco-clock`, `cluster-final` | the cluster's routing: the clock trunk alone (then width patches over its wide segments, so that later routes see its drawn width), global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute); repair on extracted parasitics (threshold swaps, port-register clock buffers, then buffers and sizes with every net but the trunk routed again, `CLUSTER_ECO_ROUNDS` rounds, default 1) and fill; hold swaps LVT to RVT along whole hold paths, extracted in a process of its own; repeaters on failing setup paths or before slow loads sized up, long wires to slow loads split by a midpoint buffer, delay buffers in front of the drivers of tile pins short of hold, clock buffers before register clock pins above 55 ps of slew and delay buffers before early port registers, and their nets routed again; balance buffers taken out in front of late port registers and hold buffers off failing setup paths, their nets routed again; final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS`, `CLUSTER_ROUTE_THREADS` and `CLUSTER_ECO_THREADS` set the tile views and threads from routing on; `CLUSTER_BUILD` sets the build folder (sign-off then takes `-D cluster_build=FOLDER`) |
 | `make signoff` | both levels to GDS, `signoff run --record` at the tile, then at the cluster, then the hand-off set (`make handoff`), flat timing, the clock report, the scan flush of both final netlists and the four-state reset run; the run time is in Status |
 | `make cluster-tile-pin-slew` | the slew at every tile input pin above 304 ps at SS on the final database, with its driver, distance and fanout (sign-off does not judge a tile pin's slew) |
 | `make cluster-wells-check` | every n-well inside the tiles of the cluster's GDS reaches a tap of the tile (sign-off's cluster lvs counts the tiles' n-wells but not their taps) |
@@ -133,10 +132,13 @@ the GDS step now stops on it.
 ## Status
 
 Figures above come from the commits and runs named in the table; the
-README states them as of 24 December 2026: run tile-023 (commit 7063e67,
-signoff 1.6d; record 037), which repeats run tile-022 figure for figure,
-and run cluster-024's stages to its final database (commits 7063e67 to 6e2974a;
-record 037); runs tile-022, cluster-023 and
+README states them as of 25 December 2026: run cluster-025 and its
+sign-off, flat timing (run flat-009) and scripts on the tile of run
+tile-023 (RTL of commit aa38c94, flow of commit dbafbd9, scripts of commit
+f7d5c50, signoff 1.6d; record 038), the sign-off of run cluster-024 (record
+038); run tile-023 (commit 7063e67, signoff 1.6d; record 037), which
+repeats run tile-022 figure for figure, and run cluster-024's stages to
+its final database (commits 7063e67 to 6e2974a; record 037); runs tile-022, cluster-023 and
 flat-008, one `make signoff` on a clean clone of commit 35edf3d (signoff
 1.6d; record 036), which repeat runs tile-021 and cluster-022 figure for
 figure; run cluster-022 (flow of commit e3e4323, signoff 1.6d; record 035), runs tile-021 and cluster-021 (flow of
@@ -159,7 +161,10 @@ and 99.6 % branches, mutants 100 % and control mutants 95 %); commit
 every edge that samples it low; reason: failing bench cases, both ports 1
 at power-up and in mid-traffic and 8 waiting accesses acknowledged without
 `apb_pslverr`; after it the bench passes 14 of 14 items, mutants 30 of 30
-and control mutants 19 of 20 in CI).
+and control mutants 19 of 20 in CI); commit aa38c94 (`cgra_scol`:
+`m_axis_tlast` ANDed with the output register's valid bit; reason: the
+four-state run of the netlist found it x after reset; after it the bench
+passes 14 of 14 items, coverage and mutants pass, 30 of 30 and 19 of 20).
 
 Closed:
 - Specification, interface and review table; reference model with unit
@@ -279,36 +284,61 @@ Closed in record 037:
   1.85 % and 1.38 %).
 - The chain check and flush of both levels' final netlists, the four-state
   run and the hand-off set (`make handoff`, integration notes in
-  `doc/integration.rst`) exist and run in `make signoff`.
+  `doc/integration.rst`) exist and run in `make signoff`; on the final
+  netlists they failed until commit f7d5c50 (a netlist without physical
+  cells ended both scripts with status 1).
 - The tile is rebuilt and signed off (run tile-023, SIGNOFF PASS).
 
+Closed in record 038:
+- `m_axis_tlast` after reset: `cgra_scol` ANDs it with the output
+  register's valid bit (commit aa38c94); the four-state run of the final
+  netlists (runs tile-023 and cluster-025) passes, all five control
+  outputs 0 or 1 in every sample.
+- The chains of both levels' final netlists flush: 7,392 bits over the
+  tile's 4 chains and 169,264 bits over the cluster's 9 chains, no mismatch,
+  after the chain check against the stitching reports (run cluster-025).
+- IR drop on the documented bump array alone, signed off: 1.62 % VDD and
+  1.36 % VSS (sign-off of run cluster-024, 182 and 185 feed points).
+- Hand-off SDCs of the `shift` mode take sign-off's reference register:
+  the sessions read the kit's sequential Liberty with the clock gates'
+  CLK-to-GCLK condition dropped, as sign-off does (commits d5965e3,
+  18c9d9f).
+- Flow: register clock pins above 55 ps of slew get a clock buffer, early
+  port registers get delay buffers at SS and FF, slow loads on tile nets
+  get a split buffer outside the array (sizing stage); a clock ECO stage
+  takes balance buffers out in front of late port registers and buffers
+  hold misses (`make cluster-eco-clock`). On run cluster-025 sign-off's
+  electrical check and its clock-pin slew items pass, where run
+  cluster-024 failed them.
+
 Open:
-- Cluster layout and sign-off on the RTL of commit 2afef67 and the grid of
-  commit 7063e67: run cluster-024 ran to its final database and GDS (final
-  stage's extraction: setup +14.9 ps at SS, hold +6.2 ps at FF); the sign-off, flat timing, the final
-  netlists' flush and four-state run, and the cluster's hand-off views are
-  still to run on it (`signoff/pending` rows `cluster_signoff`,
-  `cluster_ir_bump_array`, `cluster_scan_final`, `cluster_handoff`). The
-  last whole cluster sign-off (run cluster-023, previous RTL and feed
-  points) read SIGNOFF OPEN on the keyed 'tool:' row `wells` alone.
-- Four-state run, a miss: `m_axis_tlast` is x after reset (its output
-  register has no reset), so `make signoff` stops at its last step
-  (`signoff/pending` row `cluster_fourstate`); the other four control
-  outputs are 0 or 1.
+- Cluster sign-off, a miss: run cluster-025 reads SIGNOFF FAIL on slack
+  (setup -7.3 ps at SS on 2 endpoints in the sequencer's fetch, hold
+  -1.1 ps at FF on 4 endpoints from `s_axis_tdata` into the skid) and on
+  clocks (port skew 66.4 ps at SS, 258 of 723 port registers beyond
+  50.86 ps; TT and FF pass). The clock stage's register-tree balance
+  delays port registers up to its latest registers; the mend is in the
+  clock stage and needs a new layout (`signoff/pending` row
+  `cluster_signoff`). The hand-off set is built from that database
+  (row `cluster_handoff`).
 - lvs `wells` at the cluster, a 'tool:' row (`cgra_cluster:lvs:wells`): the
   cluster's lvs counts the tiles' 2,240 n-wells but not the tiles' taps;
-  `make cluster-wells-check` stands in (passed on runs cluster-019,
-  cluster-020, cluster-022 and cluster-023).
+  `make cluster-wells-check` stands in (passed on runs cluster-019 to
+  cluster-025).
 - Clock trunk in sign-off's view ('tool:' row `cluster_clock_trunk`).
-- Register-tree skew routed: 96.1 ps at SS, 102.3 ps at FF (cluster-022,
+- Register-tree skew routed: 124.7 ps at SS, 94.9 ps at FF (cluster-025,
   final stage).
 - Tile input slews: the tile's view has no slew limit on its input pins, so
-  sign-off does not judge them; `make cluster-tile-pin-slew` reads 496 of
-  6,336 tile input pins above 304 ps at SS, the worst 540.2 ps, 495 of
-  them on the broadcast launch inverters (`INVx8`) whose nets climb one
-  column to four tiles, 227 um on average (run cluster-023;
-  `signoff/pending` row `cluster_tile_input_slew`). Flat timing times the
-  tile's paths at that slew.
+  sign-off does not judge them; `make cluster-tile-pin-slew` reads 483 of
+  6,336 tile input pins above 304 ps at SS, the worst 576.4 ps, all on the
+  broadcast launch inverters (`INVx8`) whose nets climb one column to four
+  tiles, 225.7 um on average (run cluster-025; `signoff/pending` row
+  `cluster_tile_input_slew`). Flat timing times the tile's paths at that
+  slew.
 - `set_global_routing_region_adjustment` in this OpenROAD build raises the
   resources it should lower (GRT-0053), so the strips cannot be held back
   apart from the channels; the layer figures act on both.
+- Known weaknesses, not mended: the sizing stage's log names the register
+  clock pins still over its bar by OpenSTA's object handles, not their
+  names; the hand-off Liberty models carry no derate; there is no
+  capture-mode SDC.
