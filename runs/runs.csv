@@ -91,3 +91,11 @@ cluster-024,cgra_cluster,6e2974a,route-extracted,-68.9,-8214.5,-54.4,,0,,037-res
 cluster-024,cgra_cluster,6e2974a,eco-swaps,-37.6,-1775.6,-53.4,,,,037-reset-gating-bump-array-handoff.rst
 cluster-024,cgra_cluster,6e2974a,eco-extracted,-0.0,0.0,0.3,,,,037-reset-gating-bump-array-handoff.rst
 cluster-024,cgra_cluster,6e2974a,final,14.9,0.0,6.2,,0,,037-reset-gating-bump-array-handoff.rst
+cluster-024,cgra_cluster,6e2974a,signoff-fail,14.9,0.0,4.8,,0,8658.0,038-tlast-clock-repairs-cluster-025.rst
+cluster-025,cgra_cluster,ada4296,placement,-108.5,-323.9,,,,,038-tlast-clock-repairs-cluster-025.rst
+cluster-025,cgra_cluster,ada4296,cts,-441.8,-810.9,4.1,,,,038-tlast-clock-repairs-cluster-025.rst
+cluster-025,cgra_cluster,ada4296,global-route-repaired,-36.4,,-11.1,0,,,038-tlast-clock-repairs-cluster-025.rst
+cluster-025,cgra_cluster,ada4296,route-extracted,-51.2,-1481.6,-45.6,,0,,038-tlast-clock-repairs-cluster-025.rst
+cluster-025,cgra_cluster,ada4296,eco-extracted,-22.2,-22.2,2.3,,,,038-tlast-clock-repairs-cluster-025.rst
+cluster-025,cgra_cluster,a223262,eco-size-extracted,-5.9,-5.9,-11.5,,0,,038-tlast-clock-repairs-cluster-025.rst
+cluster-025,cgra_cluster,dbafbd9,eco-clock-extracted,-7.3,-7.6,3.6,,0,,038-tlast-clock-repairs-cluster-025.rst

@@ -20,9 +20,10 @@ output register's valid bit (commit aa38c94), and its grid is signed off on
 the documented bump array alone (IR 1.62 % VDD and 1.36 % VSS, run
 cluster-024). Its layout on that RTL (run cluster-025; record 038) reads
 **SIGNOFF FAIL**: setup -7.3 ps at SS on 2 endpoints and hold -1.1 ps at FF
-on 4, and port skew 66.4 ps at SS against 50.86 ps; every other check
-passes but lvs, open on its keyed 'tool:' row `wells`. The final netlists'
-chains flush and the four-state run passes. See Status.
+on 4, port skew 66.4 ps at SS against 50.86 ps, and one DRC marker (M6.W.2
+at the foot of column 1's clock spine); 24 checks pass, and lvs is open on
+its keyed 'tool:' row `wells`. The final netlists' chains flush and the
+four-state run passes. See Status.
 
 ## Targets and measured results
 
@@ -314,9 +315,11 @@ Closed in record 038:
 Open:
 - Cluster sign-off, a miss: run cluster-025 reads SIGNOFF FAIL on slack
   (setup -7.3 ps at SS on 2 endpoints in the sequencer's fetch, hold
-  -1.1 ps at FF on 4 endpoints from `s_axis_tdata` into the skid) and on
+  -1.1 ps at FF on 4 endpoints from `s_axis_tdata` into the skid), on
   clocks (port skew 66.4 ps at SS, 258 of 723 port registers beyond
-  50.86 ps; TT and FF pass). The clock stage's register-tree balance
+  50.86 ps; TT and FF pass) and on drc (one M6.W.2 marker, an M6 shape
+  0.548 x 1.056 um at x 144.3 to 144.9 um, y 25.4 to 26.5 um, the foot of
+  column 1's clock spine; not yet looked into). The clock stage's register-tree balance
   delays port registers up to its latest registers; the mend is in the
   clock stage and needs a new layout (`signoff/pending` row
   `cluster_signoff`). The hand-off set is built from that database
@@ -340,5 +343,7 @@ Open:
   apart from the channels; the layer figures act on both.
 - Known weaknesses, not mended: the sizing stage's log names the register
   clock pins still over its bar by OpenSTA's object handles, not their
-  names; the hand-off Liberty models carry no derate; there is no
-  capture-mode SDC.
+  names; the clock ECO's count line ("59 buffers taken out" on run
+  cluster-025) counts the hold buffers it put in (49) with the balance
+  buffers it took out (10); the hand-off Liberty models carry no derate;
+  there is no capture-mode SDC.
