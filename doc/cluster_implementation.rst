@@ -382,8 +382,11 @@ an estimate; record 037) read 2.61 % on ``VDD`` and 2.14 % on ``VSS`` at
 ``u_pilot0/u_ram`` on the cluster's early placed database; with M9 at
 5.4 um 1.98 % and 1.52 %, and with the SRAM grid's M6 straps as well
 1.85 % and 1.38 %. The same probe read 1.69 % and 1.55 % with the feed
-points of run cluster-023, where sign-off read 1.542 % and 1.539 %. Earlier
-steps of the grid and their sign-off figures are in record 033.
+points of run cluster-023, where sign-off read 1.542 % and 1.539 %.
+Sign-off on the documented array read 1.62 % on ``VDD`` and 1.36 % on
+``VSS`` on run cluster-024, and 1.64 % and 1.36 % on run cluster-025
+(record 038), against the 2.0 % share. Earlier steps of the grid and their
+sign-off figures are in record 033.
 
 .. list-table::
    :header-rows: 1
