@@ -77,10 +77,10 @@ unconstrained endpoints, unmatched constraints, illegal placement and
 unconnected supplies, the floorplan, utilisation and SLVT checks on the
 placed tile, the tile's views from its placed database, the cluster's
 synthesis on them, and `signoff run --early` at both levels. It ends with the
-line `ci: N passed, N failed`. It took 1,467 s with `THREADS=3` on a
-15-core machine beside the cluster's build (16 passed, 0 failed, at commit
-cf35070, from a clean clone with an empty HOME); later commits add records
-and documents.
+line `ci: N passed, N failed`. Its checks took 1,506 s together with
+`THREADS=3` on a 15-core machine beside the cluster's sign-off and flat
+timing (16 passed, 0 failed, at commit 60de834, from a clean clone with an
+empty HOME); later commits add records and documents.
 
 Flow targets, one database per stage under `build/` (a stage runs again only
 when the contents of its inputs change):
