@@ -120,6 +120,7 @@ cluster-cts: cluster-scan
 	$(CLUSTER_STAGE) cluster-cts-tree --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/scan/cgra_cluster.odb $(CLUSTER_BACK_SETUP) $(CLUSTER_FLOW)/cts.tcl $(CLUSTER_FLOW)/trunk.tcl \
 	        $(CLUSTER_FLOW)/leaf_balance.tcl $(CLUSTER_FLOW)/leaf_split.tcl $(CLUSTER_FLOW)/clock_trace.tcl $(CLUSTER_FLOW)/supply_check.tcl flow/common/load.tcl \
+	        $(CLUSTER_FLOW)/port_registers.tcl \
 	    --out $(CLUSTER_BUILD)/cts/cgra_cluster_tree.odb \
 	    -- $(CLUSTER_BACK_ENV) $(CLUSTER_OPENROAD) $(CLUSTER_FLOW)/cts.tcl
 	$(CLUSTER_STAGE) cluster-cts --build $(CLUSTER_BUILD) \

@@ -156,12 +156,14 @@ proc snapshot_places {} {
 }
 set places_before [snapshot_places]
 
-# Delay the early branches of each register tree up to its latest registers. The tree builder balances
+# Delay the early branches of each register tree up to its latest registers, and its port registers to
+# near the mean (leaf_balance.tcl). The tree builder balances
 # the gated branches against the free flops only coarsely (run cluster-007: 327 ps of skew at SS). The
 # buffers are legalised before each measurement, so that each step sees the places they keep. SS and FF
 # weigh alike: balanced at SS alone, the tree met 44.5 ps at SS but spread 120.9 ps at FF (run
 # cluster-009-skew-4).
 source $flow_dir/leaf_balance.tcl
+source $flow_dir/port_registers.tcl
 set_propagated_clock [all_clocks]
 set skew_delay_master BUFx4_ASAP7_75t_R
 set skew_threshold 20.0
@@ -169,13 +171,24 @@ set skew_overshoot 12.0
 set skew_chain_step 40.0
 set skew_fast_weight 1.0
 set skew_steps 16
+# Port registers end between the mean less (threshold - margin) and the mean plus (margin + overshoot):
+# -10 to +22 ps of SS delay, inside sign-off's port skew bar (5 % of the period, 50.9 ps) with room for
+# routing and repair (run cluster-025 moved its port registers by 2.4 to 3.4 ps from the clock stage to
+# the final one at SS).
+set skew_port_margin 10.0
 set skew_parasitics {
   legalise_new_cells $places_before $displacement_limit
   estimate_parasitics -placement
 }
+# Port registers by clock pin database id (port_registers.tcl), both clocks together
+set skew_port_ids [dict create]
+dict for {name one} [port_register_clock_pins] {
+  dict set skew_port_ids [[sta::sta_to_db_pin [get_pins $name]] getId] 1
+}
+puts "cts: [dict size $skew_port_ids] port registers"
 foreach port {clk pclk} {
   set added [balance_register_tree $port [[$block findBTerm $port] getNet] $skew_delay_master $skew_threshold \
-    $skew_overshoot $skew_chain_step $skew_fast_weight $skew_steps $skew_parasitics]
+    $skew_overshoot $skew_chain_step $skew_fast_weight $skew_steps $skew_port_ids $skew_port_margin $skew_parasitics]
   puts "cts: $added delay buffers in the $port register tree"
 }
 set places_before [snapshot_places]

@@ -9,6 +9,12 @@
 # balanced on a metric that weighs its FF arrival against its SS arrival, scaled to SS delay by the
 # corners' delay ratio; a weight of 1 splits the corners' residual evenly, 0 balances SS alone. Only
 # delay is added: the latest registers set the target.
+#
+# Port registers (those on the cluster's port paths) have a target of their own: the mean of all the
+# clock's registers plus a margin, measured again each step, since sign-off holds them to the mean and
+# the port budgets count from it. Balanced to the latest registers with the rest, the stream skid's
+# registers ended 68.8 ps after the mean at SS while the mean stayed 57 ps below the target (run
+# cluster-025).
 
 # Clock arrival (ps) at each register clock pin of one clock at the slow and fast corners, midway
 # between early and late, keyed by the pin's database id (OpenSTA's names lack the database's escapes)
@@ -74,14 +80,22 @@ proc leaf_loads {net metric} {
   return $loads
 }
 
-# Delay still needed (ps) below a net: the least over its registers of target less metric; empty when
-# no register hangs below it. Records the need of every tree net by name in ::leaf_need.
+# The target (ps of SS delay) of one register: the tree's, or for a port register the port target
+# (::leaf_port_target) where that is earlier
+proc leaf_register_target {id target} {
+  if {[dict exists $::leaf_port_ids $id]} { return [expr {min($target, $::leaf_port_target)}] }
+  return $target
+}
+
+# Delay still needed (ps) below a net: the least over its registers of own target less metric; empty
+# when no register hangs below it. Records the need of every tree net by name in ::leaf_need.
 proc leaf_net_need {net metric target} {
   set least ""
   foreach load [leaf_loads $net $metric] {
     lassign $load iterm kind
+    set id [$iterm getId]
     switch $kind {
-      register { set value [expr {$target - [dict get $metric [$iterm getId]]}] }
+      register { set value [expr {[leaf_register_target $id $target] - [dict get $metric $id]}] }
       cell { set value [leaf_net_need [leaf_output_net [$iterm getInst]] $metric $target] }
       default { set value "" }
     }
@@ -94,20 +108,24 @@ proc leaf_net_need {net metric target} {
 proc leaf_load_need {load metric target} {
   lassign $load iterm kind
   switch $kind {
-    register { return [expr {$target - [dict get $metric [$iterm getId]]}] }
+    register {
+      set id [$iterm getId]
+      return [expr {[leaf_register_target $id $target] - [dict get $metric $id]}]
+    }
     cell { return [dict get $::leaf_need [[leaf_output_net [$iterm getInst]] getName]] }
     default { return "" }
   }
 }
 
-# The latest metric below a net (ps)
-proc leaf_net_latest {net metric} {
+# The largest lateness below a net (ps): metric less own target, over its registers
+proc leaf_net_latest {net metric target} {
   set latest ""
   foreach load [leaf_loads $net $metric] {
     lassign $load iterm kind
+    set id [$iterm getId]
     switch $kind {
-      register { set value [dict get $metric [$iterm getId]] }
-      cell { set value [leaf_net_latest [leaf_output_net [$iterm getInst]] $metric] }
+      register { set value [expr {[dict get $metric $id] - [leaf_register_target $id $target]}] }
+      cell { set value [leaf_net_latest [leaf_output_net [$iterm getInst]] $metric $target] }
       default { set value "" }
     }
     if {$value ne "" && ($latest eq "" || $value > $latest)} { set latest $value }
@@ -251,24 +269,45 @@ proc leaf_report {clock label arrivals} {
     $fast_mean $fast_earliest $fast_latest [expr {$fast_latest - $fast_earliest}]]
 }
 
+# Port registers' arrivals against the mean of all the clock's registers at each corner
+proc leaf_port_report {clock label arrivals} {
+  foreach corner {slow fast} name {SS FF} {
+    set values [dict get $arrivals $corner]
+    set mean [lindex [leaf_spread $values] 0]
+    set offsets [lmap id [dict keys $::leaf_port_ids] {
+      expr {[dict exists $values $id] ? [dict get $values $id] - $mean : ""}}]
+    set offsets [lsearch -all -inline -not -exact $offsets ""]
+    if {![llength $offsets]} return
+    puts [format "leaf balance: %s %s: %d port registers %s, %.1f to %.1f ps from the mean" $clock $label \
+      [llength $offsets] $name [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+}
+
 # Balance the register tree of one clock from its port net. A buffer whose subtree then lies more than
-# overshoot (ps) past the target takes its LVT twin, and if that overshoots too, it comes out again and
-# its group is split. parasitics_script legalises and re-estimates after each change. Returns the
-# number of delay buffers left in.
-proc balance_register_tree {clock root_net master threshold overshoot chain_step fast_weight steps parasitics_script} {
+# overshoot (ps) past its registers' targets takes its LVT twin, and if that overshoots too, it comes out
+# again and its group is split. Port registers (port_ids, a dict of clock pin database ids) are held to
+# the mean of the clock's registers plus port_margin (ps of SS delay), measured at the start of each
+# step. parasitics_script legalises and re-estimates after each change. Returns the number of delay
+# buffers left in.
+proc balance_register_tree {clock root_net master threshold overshoot chain_step fast_weight steps port_ids port_margin parasitics_script} {
   set ::leaf_clock $clock
   set ::leaf_chain_step $chain_step
   set ::leaf_fast_weight $fast_weight
+  set ::leaf_port_ids $port_ids
   uplevel #0 $parasitics_script
   set arrivals [leaf_register_arrivals $clock]
   set ratio [expr {[lindex [leaf_spread [dict get $arrivals fast]] 0] / [lindex [leaf_spread [dict get $arrivals slow]] 0]}]
   set metric [leaf_metric $arrivals $ratio]
   set target [lindex [leaf_spread $metric] 2]
   leaf_report $clock before $arrivals
+  leaf_port_report $clock before $arrivals
   puts [format "leaf balance: %s: %d registers, FF-to-SS ratio %.3f, target %.1f ps" $clock [dict size $metric] $ratio $target]
   set ::leaf_frozen [dict create]
   set total 0
   for {set step 0} {$step < $steps} {incr step} {
+    # The port target follows the mean as the balance delays the rest; it is fixed within a step, so
+    # that the overshoot checks judge the buffers against the target they were added for.
+    set ::leaf_port_target [expr {[lindex [leaf_spread $metric] 0] + $port_margin}]
     set ::leaf_need [dict create]
     leaf_net_need $root_net $metric $target
     set ::leaf_added {}
@@ -285,8 +324,8 @@ proc balance_register_tree {clock root_net master threshold overshoot chain_step
     foreach entry [lreverse $::leaf_added] {
       set inst [lindex $entry 0]
       set master [[$inst getMaster] getName]
-      set latest [leaf_net_latest [[$inst findITerm Y] getNet] $metric]
-      if {$latest ne "" && $latest > $target + $overshoot && [string match *_R $master]} {
+      set latest [leaf_net_latest [[$inst findITerm Y] getNet] $metric $target]
+      if {$latest ne "" && $latest > $overshoot && [string match *_R $master]} {
         $inst swapMaster [[ord::get_db] findMaster [string range $master 0 end-1]L]
         incr swapped
       }
@@ -300,8 +339,8 @@ proc balance_register_tree {clock root_net master threshold overshoot chain_step
     foreach entry $::leaf_added {
       lassign $entry inst key last
       if {!$last} continue
-      set latest [leaf_net_latest [[$inst findITerm Y] getNet] $metric]
-      if {$latest ne "" && $latest > $target + $overshoot} {
+      set latest [leaf_net_latest [[$inst findITerm Y] getNet] $metric $target]
+      if {$latest ne "" && $latest > $overshoot} {
         leaf_remove_delay $inst
         dict set ::leaf_frozen $key 1
         incr removed
@@ -314,6 +353,7 @@ proc balance_register_tree {clock root_net master threshold overshoot chain_step
     }
     incr total [expr {$added - $removed}]
     leaf_report $clock "step $step, $added delay buffers, $swapped to LVT, $removed taken out" $arrivals
+    leaf_port_report $clock "step $step" $arrivals
   }
   if {$step == $steps} { puts "leaf balance: WARNING: $clock still had early branches after $steps steps" }
   return $total
