@@ -168,7 +168,8 @@ cluster-route: cluster-cts
 	$(CLUSTER_STAGE) cluster-route-trunk --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/cts/cgra_cluster.odb $(CLUSTER_BUILD)/platform.tcl $(CLUSTER_FLOW)/corners.tcl $(CLUSTER_FLOW)/geometry.tcl \
 	        $(addprefix $(CLUSTER_ROUTE_VIEWS)/,cgra_tile_ss.lib cgra_tile_ff.lib) \
-	        $(CLUSTER_FLOW)/route_trunk.tcl $(CLUSTER_FLOW)/route_resources.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/trunk_patches.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/load.tcl \
+	        $(CLUSTER_FLOW)/route_trunk.tcl $(CLUSTER_FLOW)/route_resources.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/trunk_patches.tcl $(CLUSTER_FLOW)/trunk_width_check.tcl \
+	        $(CLUSTER_FLOW)/eco.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/route/cgra_cluster_trunk.odb \
 	    -- $(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) $(CLUSTER_FLOW)/route_trunk.tcl
 	$(CLUSTER_STAGE) cluster-route-global --build $(CLUSTER_BUILD) \

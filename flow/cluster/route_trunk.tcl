@@ -12,6 +12,7 @@ source $flow_dir/corners.tcl
 source $flow_dir/geometry.tcl
 source $flow_dir/trunk.tcl
 source $flow_dir/trunk_patches.tcl
+source $flow_dir/trunk_width_check.tcl
 source $flow_dir/eco.tcl
 source $project_dir/flow/common/load.tcl
 set out_dir $::env(CLUSTER_BUILD)/route
@@ -33,6 +34,17 @@ source $flow_dir/route_resources.tcl
 # nothing, and it is the setting that routed run cluster-017's trunk.
 set trunk_m2_adjustment 0.9
 hold_back_routing [dict replace $cluster_routing_adjustments M2 $trunk_m2_adjustment]
+
+# The rule's M6 width down from the clock stage's 0.544 um to 0.288 um (in the kit's width table, an odd
+# multiple of 32 nm as M6.W.3 asks). M6 carries the trunk only in via landings and stubs, and two
+# landings of one spine closer than 0.544 um merge taller than sign-off's 640 nm (M6.W.2, run
+# cluster-025); at 0.288 um two such landings merge to 0.544 um at most. M7, the spines' layer, keeps
+# 0.544 um. Estimate: at most about 1.4 ohm more per spine.
+set trunk_m6_width 0.288
+set trunk_m6_rule [[$block findNonDefaultRule clock_trunk] getLayerRule [[ord::get_db_tech] findLayer M6]]
+if {$trunk_m6_rule eq "NULL"} { error "route trunk: the clock_trunk rule has no M6 width" }
+$trunk_m6_rule setWidth [ord::microns_to_dbu $trunk_m6_width]
+puts "route trunk: clock_trunk rule at $trunk_m6_width um on M6"
 
 set trunk [trunk_nets]
 if {[llength $trunk] < 7} { error "route trunk: found [llength $trunk] trunk nets, expected at least 7" }
@@ -68,5 +80,10 @@ set patched [patch_trunk_widths]
 set unpatched [unpatched_trunk_segments]
 puts "route trunk: $patched width patches, $unpatched wide segments without one"
 if {$patched == 0 || $unpatched > 0} { error "route trunk: $patched width patches added, $unpatched wide segments without one" }
+
+# No merged trunk shape beyond sign-off's widest M6 or M7 (trunk_width_check.tcl)
+set over [trunk_width_violations]
+puts "route trunk: [llength $over] trunk shapes over [set trunk_max_cross_extent_nm] nm across their layer"
+if {[llength $over]} { error "route trunk: trunk shapes over $trunk_max_cross_extent_nm nm: $over" }
 
 write_db $out_dir/cgra_cluster_trunk.odb
