@@ -213,7 +213,7 @@ cluster-eco-size: cluster-eco-hold
 	$(CLUSTER_STAGE) cluster-eco-size --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_hold.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_size.tcl $(CLUSTER_FLOW)/legalise.tcl \
 	        $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl $(CLUSTER_FLOW)/trunk.tcl \
-	        $(CLUSTER_FLOW)/clock_pins.tcl $(CLUSTER_FLOW)/port_registers.tcl \
+	        $(CLUSTER_FLOW)/clock_pins.tcl $(CLUSTER_FLOW)/port_registers.tcl $(CLUSTER_FLOW)/port_reference.tcl \
 	        $(CLUSTER_FLOW)/trunk_patches.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl \
 	        flow/common/reports.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_size.odb $(CLUSTER_BUILD)/eco/reports/size.rpt \
@@ -228,7 +228,7 @@ cluster-eco-clock: cluster-eco-size
 	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_size.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_clock.tcl $(CLUSTER_FLOW)/legalise.tcl \
 	        $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl $(CLUSTER_FLOW)/trunk.tcl \
 	        $(CLUSTER_FLOW)/trunk_patches.tcl $(CLUSTER_FLOW)/clock_pins.tcl $(CLUSTER_FLOW)/port_registers.tcl \
-	        $(CLUSTER_FLOW)/leaf_balance.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl \
+	        $(CLUSTER_FLOW)/port_reference.tcl $(CLUSTER_FLOW)/leaf_balance.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl \
 	        flow/common/reports.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_clock.odb $(CLUSTER_BUILD)/eco/reports/clock.rpt \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_clock.tcl

@@ -31,6 +31,7 @@ source $flow_dir/trunk_patches.tcl
 source $flow_dir/eco.tcl
 source $flow_dir/port_registers.tcl
 source $flow_dir/clock_pins.tcl
+source $flow_dir/port_reference.tcl
 source $flow_dir/leaf_balance.tcl
 set out_dir $::env(CLUSTER_BUILD)/eco
 file mkdir $out_dir/reports
@@ -305,6 +306,7 @@ proc buffer_arc_delay_data {input output} {
 }
 
 extract_into_corners $rules $spef {slow fast}
+reread_port_reference $spef {slow fast}
 lassign [clock_figures "extracted"] setup hold
 set spread [port_register_spread]
 puts [format "eco clock: clk port registers up to %.1f ps early and %.1f ps late at SS, %.1f and %.1f ps at FF" \
@@ -381,6 +383,7 @@ if {[dict get $keepout cells] || [dict get $keepout pins] || [dict get $keepout 
 
 if {$taken_out} {
   extract_into_corners $rules $spef {slow fast}
+  reread_port_reference $spef {slow fast}
   lassign [clock_figures "changed and routed"] setup hold
   set spread [port_register_spread]
 }

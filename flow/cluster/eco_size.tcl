@@ -45,6 +45,7 @@ source $flow_dir/trunk_patches.tcl
 source $flow_dir/eco.tcl
 source $flow_dir/port_registers.tcl
 source $flow_dir/clock_pins.tcl
+source $flow_dir/port_reference.tcl
 set out_dir $::env(CLUSTER_BUILD)/eco
 file mkdir $out_dir/reports
 
@@ -310,6 +311,7 @@ proc buffer_hold_input {input slack pin index} {
 }
 
 extract_into_corners $rules $spef {slow fast}
+reread_port_reference $spef {slow fast}
 lassign [size_figures "extracted"] setup hold
 set slew_threshold [expr {$slew_limit_ps * (1.0 - $slew_margin_percent / 100.0)}]
 lassign [slow_loads $slew_threshold] loads worst_slew cell_loads
@@ -434,6 +436,7 @@ if {[dict get $keepout cells] || [dict get $keepout pins] || [dict get $keepout 
 # The result on a fresh extraction of the new wires
 if {[llength $resized]} {
   extract_into_corners $rules $spef {slow fast}
+  reread_port_reference $spef {slow fast}
   lassign [size_figures "resized and routed"] setup hold
   lassign [slow_loads $slew_threshold] loads worst_slew cell_loads
   puts [format "eco size: resized and routed, worst load slew %.1f ps at SS; %d loads above %.1f ps, %d of them on standard cells" \
