@@ -220,7 +220,8 @@ cluster-eco-size: cluster-eco-hold
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_size.tcl
 
 # Late port registers brought back toward the mean clock arrival by taking balance buffers out in
-# front of them, and hold buffers taken off failing setup paths where hold allows, their nets routed
+# front of them, hold buffers and series buffers taken off failing setup paths where hold allows, and
+# delay buffers in front of hold misses where setup allows, their nets routed
 # again, checked on a fresh extraction (eco_clock.tcl); a database without either passes through
 .PHONY: cluster-eco-clock
 cluster-eco-clock: cluster-eco-size

@@ -1,17 +1,15 @@
 # Cluster clock ECO on the sized database: late port registers brought back toward the mean
 #
-# The register-tree balance (leaf_balance.tcl) only adds delay, up to its latest registers, and the
-# port registers may be among those it delays. In run cluster-025 the stream skid's output registers
-# (u_sdist/u_skid/out_data) sat 68.8 ps after the mean at SS at the clock stage, behind three
-# balance buffers (clk_skew_delay_*), against sign-off's bar of 50.86 ps at each corner; the repair
-# then put hold buffers on s_axis_tvalid's path into them, and the ECO ended with setup at -22.2 ps
-# at SS. The sizing stage can only delay early registers. This stage takes balance buffers out in
+# The register-tree balance (leaf_balance.tcl) holds port registers near the mean at the clock stage,
+# against sign-off's bar of 50.86 ps at each corner, but routing and repair move them. The sizing
+# stage can only delay early registers. This stage takes balance buffers (clk_skew_delay_*) out in
 # front of late port registers, one level a round: the buffer's loads go back on its input net.
 # A buffer comes out only where every port register below it stays within the margin of the mean
 # at SS and FF, and every register below it keeps room for the earlier clock: setup on the paths
 # it captures and hold on the paths it launches. Then hold buffers that repair put on the failing
-# setup paths come out where the path's hold keeps its margin. Hold misses left at FF get delay buffers in
-# front of their pins where setup allows. The changed nets are routed again, the database is
+# setup paths come out where the path's hold keeps its margin, and so do buffers on them whose one load
+# is another buffer close by. Hold misses left at FF get delay buffers in front of their pins where
+# setup allows. The changed nets are routed again, the database is
 # extracted afresh and checked, and written to eco/cgra_cluster_clock.odb. A database without a late
 # port register, a failing setup path or a hold miss passes through unchanged.
 
@@ -64,6 +62,9 @@ set hold_keep_ps 18.0
 # after the eco-hold stage had no LVT cell left to swap on its hold paths
 set hold_floor_ps 10.0
 set hold_buffer BUFx2_ASAP7_75t_R
+# Farthest (um, Manhattan) that a buffer's one buffer load may stand for the pair to count as series
+# buffers (remove_series_buffers)
+set series_reach_um 20.0
 set hold_buffer_setup_room_ps 40.0
 set hold_rounds 3
 set route_iterations 16
@@ -217,26 +218,91 @@ proc bring_late_port_registers {} {
 proc remove_hold_buffers {} {
   set lines {}
   set chosen {}
+  # The hold buffers' output pins on the failing paths first: a later path search frees these paths'
+  # points (a search inside this loop ended a probe with signal 11)
+  set outputs {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
       if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} continue
-      set name [get_full_name $inst]
-      if {![string match hold* [file tail $name]] || ![regexp {^BUF} [get_property $inst ref_name]]} continue
-      if {$name in $chosen} continue
-      set input [get_pins -of_objects $inst -filter "direction==input"]
-      set hold_path [find_timing_paths -through $input -path_delay min -corner fast]
-      if {$hold_path eq ""} continue
-      set hold [get_property $hold_path slack]
-      set delay [buffer_arc_delay_data $input $pin]
-      if {$hold - $delay < $::hold_keep_ps} {
-        lappend lines [format "hold buffer %s kept: hold %.1f ps at FF, the buffer's %.1f ps" $name $hold $delay]
-        continue
-      }
-      lappend chosen $name
-      lappend lines [format "hold buffer %s taken out: hold %.1f ps at FF, the buffer's %.1f ps" $name $hold $delay]
+      if {![string match hold* [file tail [get_full_name $inst]]] || ![regexp {^BUF} [get_property $inst ref_name]]} continue
+      if {[get_full_name $pin] ni $outputs} { lappend outputs [get_full_name $pin] }
     }
+  }
+  foreach pin_name $outputs {
+    set pin [get_pins $pin_name]
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    set input [get_pins -of_objects $inst -filter "direction==input"]
+    set hold_path [find_timing_paths -through $input -path_delay min -corner fast]
+    if {$hold_path eq ""} continue
+    set hold [get_property $hold_path slack]
+    set delay [buffer_arc_delay_data $input $pin]
+    if {$hold - $delay < $::hold_keep_ps} {
+      lappend lines [format "hold buffer %s kept: hold %.1f ps at FF, the buffer's %.1f ps" $name $hold $delay]
+      continue
+    }
+    lappend chosen $name
+    lappend lines [format "hold buffer %s taken out: hold %.1f ps at FF, the buffer's %.1f ps" $name $hold $delay]
+  }
+  if {[llength $chosen]} { remove_buffers [get_cells $chosen] }
+  incr ::taken_out [llength $chosen]
+  return $lines
+}
+
+# Buffers on the failing setup paths at SS whose one load is another buffer's input within
+# series_reach_um: the pair spends a stage's delay for no drive, so the first comes out and the second
+# takes its input net, where the path through it keeps hold_keep_ps of hold at FF after losing the
+# buffer's delay. Run cluster-026's sizing stage left rst_n to m_axis_tvalid at -8.7 ps at SS through
+# u_scol/rebuffer13399 (BUFx6f, 35.5 ps), whose one load, u_scol/place11577, stands 12 um away.
+proc remove_series_buffers {} {
+  set lines {}
+  set chosen {}
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  # The buffers' output pins on the failing paths first: a later path search frees these paths' points
+  set outputs {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} continue
+      if {![regexp {^BUF} [get_property $inst ref_name]]} continue
+      if {[get_full_name $pin] ni $outputs} { lappend outputs [get_full_name $pin] }
+    }
+  }
+  foreach pin_name $outputs {
+    set pin [get_pins $pin_name]
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    set db_output [sta::sta_to_db_pin $pin]
+    set db_inst [$db_output getInst]
+    set output_net [$db_output getNet]
+    set input_net [[$db_inst findITerm A] getNet]
+    if {$output_net eq "NULL" || $input_net eq "NULL" || [$output_net isDoNotTouch] || [$input_net isDoNotTouch]
+        || [$db_inst isDoNotTouch] || [$output_net getSigType] ne "SIGNAL"} continue
+    set loads [lsearch -all -inline -not -exact [lmap iterm [$output_net getITerms] {
+      expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+    if {[llength $loads] != 1 || [$output_net getBTermCount] > 0} continue
+    set load [lindex $loads 0]
+    if {![string match BUF* [[[$load getInst] getMaster] getName]]} continue
+    lassign [$db_output getAvgXY] ok_out x_out y_out
+    lassign [$load getAvgXY] ok_load x_load y_load
+    if {!$ok_out || !$ok_load} continue
+    set reach [expr {double(abs($x_out - $x_load) + abs($y_out - $y_load)) / $unit}]
+    if {$reach > $::series_reach_um} continue
+    set input [get_pins -of_objects $inst -filter "direction==input"]
+    set hold_path [find_timing_paths -through $input -path_delay min -corner fast]
+    if {$hold_path eq ""} continue
+    set hold [get_property $hold_path slack]
+    set delay [buffer_arc_delay_data $input $pin]
+    if {$hold - $delay < $::hold_keep_ps} {
+      lappend lines [format "series buffer %s kept: hold %.1f ps at FF, the buffer's %.1f ps" $name $hold $delay]
+      continue
+    }
+    lappend chosen $name
+    lappend lines [format "series buffer %s taken out: its one load %s %.1f um away; hold %.1f ps at FF, the buffer's %.1f ps" \
+      $name [[$load getInst] getName] $reach $hold $delay]
   }
   if {[llength $chosen]} { remove_buffers [get_cells $chosen] }
   incr ::taken_out [llength $chosen]
@@ -326,6 +392,10 @@ if {$late || $setup < 0 || $hold < $hold_floor_ps} {
   foreach line $hold_lines { puts "eco clock: $line" }
   set changes [concat $changes $hold_lines]
   clock_figures "hold buffers (old wires' parasitics)"
+  set series_lines [remove_series_buffers]
+  foreach line $series_lines { puts "eco clock: $line" }
+  set changes [concat $changes $series_lines]
+  clock_figures "series buffers (old wires' parasitics)"
   set miss_lines [buffer_hold_misses]
   foreach line $miss_lines { puts "eco clock: $line" }
   set changes [concat $changes $miss_lines]
