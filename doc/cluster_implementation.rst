@@ -626,21 +626,22 @@ the columns see one latency. Within a column, the wide spine keeps row 3
 close to row 0.
 
 Every trunk net carries the non-default rule ``clock_trunk``: 0.544 um wide
-and 0.144 um apart on M6 and M7. The kit's width table for M6 and M7 allows
-0.032, 0.16, 0.288, 0.416 and 0.544 um, and the layout deck rejects an even
-multiple of the minimum width (M7.W.3), so twice the minimum width, 0.064
-um, cannot be drawn there. The widest step, 0.544 um, has a seventeenth of
-the minimum width's resistance, as the plan asks; the spacing is twice the
-wide-wire spacing of 0.072 um. The trunk's cells and nets are kept from
-repair.
+and 0.144 um apart on M6 and M7 in the clock stage. The kit's width table
+for M6 and M7 allows 0.032, 0.16, 0.288, 0.416 and 0.544 um, and the layout
+deck rejects an even multiple of the minimum width (M6.W.3, M7.W.3), so
+twice the minimum width, 0.064 um, cannot be drawn there. The widest step,
+0.544 um, has a seventeenth of the minimum width's resistance, as the plan
+asks; the spacing is twice the wide-wire spacing of 0.072 um. The trunk's
+cells and nets are kept from repair. The clock stage's figures below assume
+the wide rule.
 
-No route with the rule has run to its end yet. A first route with the
-trunk's nets on it was stopped after 40 minutes in which the detailed
-router wrote nothing after reading its guides; a second route with every
-rule taken off showed the same silence while its workers were routing
-(run cluster-008), so the silence does not show the rule at fault. The
-routing stage keeps the trunk's rule and takes only the tree builder's
-off. The clock stage's figures below assume the wide rule.
+The trunk route narrows the rule's M6 width to 0.288 um before it routes.
+The spines run on M7; M6 carries the trunk only in via landings and short
+stubs. The deck's M6.W.2 rejects any M6 shape taller than 640 nm, and two
+M6 landings of one spine less than 0.544 um apart merge taller than that:
+run cluster-025's one DRC marker was such a pair on column 1's spine, 0.512
+um apart, 1.056 um tall. At 0.288 um two landings merge to 0.544 um at
+most. The added resistance is at most about 1.4 ohm per spine (estimate).
 
 The top's registers, clock gates and lockup latches are clocked by trees
 that ``clock_tree_synthesis`` builds from the ``clk`` and ``pclk`` ports
@@ -758,8 +759,17 @@ Since commit a2d4a6c the clock stage therefore balances the register trees
 of ``clk`` and ``pclk`` itself, after the tree builder and before the trunk
 (``flow/cluster/leaf_balance.tcl``): it measures every register's arrival
 at SS and FF, and puts delay buffers of the driver's own type in front of
-the loads that arrive 20 ps or more before the latest registers, legalising
-and measuring again after each step. Run cluster-009-skew-3 (record
+the loads that arrive 20 ps or more before their target, legalising
+and measuring again after each step. A register's target is the latest
+registers' arrival; a port register's is the mean of all the clock's
+registers plus 10 ps, measured again at the start of each step, since
+sign-off holds port registers within 5 % of the period (50.86 ps) of that
+mean at every corner and the port budgets count from it. Balanced to the
+latest registers like the rest, the stream skid's registers ended 68.8 ps
+after the mean at SS at the clock stage of run cluster-025; the balance
+of run cluster-026 held all 723 port registers of ``clk`` within 19.3 ps
+of the mean at SS and 39.7 ps at FF at the clock stage (placement
+parasitics, ``port_clock_slow.txt`` and ``port_clock_fast.txt``). Run cluster-009-skew-3 (record
 *Runs cluster-009-skew-0 to -4*) brought the top's registers from 232.7 to
 97.0 ps at SS and from 148.2 to 79.1 ps at FF, and the port registers
 within 27.6 ps (SS) and 30.8 ps (FF) of the mean, with 705 delay buffers;
@@ -983,13 +993,8 @@ split, 3 repeaters sized up, 33 hold buffers, 89 nets routed again, and
 sign-off's electrical and slack checks pass (record 035).
 
 ``make cluster-eco-clock`` (``eco_clock.tcl``) then brings late port
-registers back toward the mean. The register-tree balance only adds
-delay, up to its latest registers, and port registers may be among those
-it delays: in run cluster-025 the stream skid's output registers
-(``u_sdist/u_skid/out_data``) sat 68.8 ps after the mean at SS at the
-clock stage, behind three balance buffers, the repair put hold buffers on
-``s_axis_tvalid``'s path into them, and the ECO ended at -22.2 ps of setup
-at SS. The stage takes the balance buffer (``*_skew_delay_*``) out in front
+registers back toward the mean, where routing and repair moved them
+beyond what the clock stage's balance left. The stage takes the balance buffer (``*_skew_delay_*``) out in front
 of each port register more than 25 ps after the mean at SS or FF, one
 level a round for up to three rounds, where every port register below it
 stays within 25 ps of the mean at both corners and every register below

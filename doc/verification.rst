@@ -353,11 +353,7 @@ In ``clk_reset`` (``signoff run --only bench``, record 037), 30 of the 40
 pulses find the access waiting, with their first low edge 0 to 3 ``clk``
 edges after the access edge, and end it with ``apb_pslverr`` = 1; the 10
 whose first low edge comes 4 to 6 edges after it find the access performed
-and complete it normally. The same bench on the RTL before the ``rst_n`` pin
-gated the stream handshakes and the access (commit 3ddbab1) fails 8 of these
-pulses, at 2 and 3 edges after the access edge, with ``apb_pslverr`` = 0, and
-fails the stream checks at power-up (``+case=regs +verilator+rand+reset+1``)
-and at two pulses in mid-traffic. In ``apb_reset``, a pulse that falls 0 or 1
+and complete it normally. In ``apb_reset``, a pulse that falls 0 or 1
 ``pclk`` edges after ``apb_psel`` rises leaves the write without effect, and
 one at 2 to 4 edges finds it taken once.
 
@@ -385,9 +381,7 @@ netlists after the cluster's sign-off:
 
 On the final netlists of runs tile-023 and cluster-025 (record 038) the
 four-state run passes: each of the five control outputs is 0 or 1 in
-every sample (284 ``clk`` and 276 ``pclk`` samples), ``m_axis_tlast``
-included, since ``cgra_scol`` ANDs it with the output register's valid
-bit. On the RTL before that (record 037) it was x in every sample.
+every sample (284 ``clk`` and 276 ``pclk`` samples).
 
 Open points
 ~~~~~~~~~~~

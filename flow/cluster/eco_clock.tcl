@@ -219,7 +219,7 @@ proc remove_hold_buffers {} {
   set lines {}
   set chosen {}
   # The hold buffers' output pins on the failing paths first: a later path search frees these paths'
-  # points (a search inside this loop ended a probe with signal 11)
+  # points (such a search inside the loop over them ended a probe of remove_series_buffers with signal 11)
   set outputs {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
     foreach point [get_property $path_end points] {
