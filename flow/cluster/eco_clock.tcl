@@ -300,13 +300,27 @@ proc remove_series_buffers {} {
       lappend lines [format "series buffer %s kept: hold %.1f ps at FF, the buffer's %.1f ps" $name $hold $delay]
       continue
     }
-    lappend chosen $name
+    lappend chosen $db_inst
     lappend lines [format "series buffer %s taken out: its one load %s %.1f um away; hold %.1f ps at FF, the buffer's %.1f ps" \
       $name [[$load getInst] getName] $reach $hold $delay]
   }
-  if {[llength $chosen]} { remove_buffers [get_cells $chosen] }
+  # Taken out in the database: the resizer's remove_buffers keeps a buffer on a path from an input to
+  # an output port (RSZ-0097 on u_scol/rebuffer13399)
+  foreach db_inst $chosen { remove_series_buffer $db_inst }
   incr ::taken_out [llength $chosen]
   return $lines
+}
+
+# One buffer out of the database: its loads go on its input net
+proc remove_series_buffer {db_inst} {
+  set input_net [[$db_inst findITerm A] getNet]
+  set output_net [[$db_inst findITerm Y] getNet]
+  set loads [lsearch -all -inline -not -exact [lmap iterm [$output_net getITerms] {
+    expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+  foreach iterm $loads { $iterm disconnect }
+  odb::dbInst_destroy $db_inst
+  odb::dbNet_destroy $output_net
+  foreach iterm $loads { $iterm connect $input_net }
 }
 
 # Delay buffers in front of standard-cell data pins whose hold at FF is below hold_floor_ps, one a
