@@ -234,13 +234,23 @@ cluster-eco-clock: cluster-eco-size
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_clock.odb $(CLUSTER_BUILD)/eco/reports/clock.rpt \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_clock.tcl
 
+# Setup swaps on the clock ECO's database, extracted in a process of its own (eco_swap.tcl): RVT cells
+# of the setup paths below the margin at SS to LVT; no wire moves
+.PHONY: cluster-eco-swap
+cluster-eco-swap: cluster-eco-clock
+	$(CLUSTER_STAGE) cluster-eco-swap --build $(CLUSTER_BUILD) \
+	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_clock.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_swap.tcl $(CLUSTER_FLOW)/port_reference.tcl \
+	        $(CLUSTER_FLOW)/eco.tcl flow/common/vt_swap.tcl flow/common/extract.tcl flow/common/reports.tcl flow/common/load.tcl \
+	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_swap.odb $(CLUSTER_BUILD)/eco/reports/setup_swaps.rpt \
+	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_swap.tcl
+
 # Final database, DEF, netlist, SPEF per corner, GDS with the tile's and the kit's layouts, clock figures
 # from the extracted parasitics, and the pictures of placement, clock tree and routing
 CLUSTER_TILE_GDS ?= build/cgra_tile/6_final.gds
 
-cluster-final: cluster-eco-clock
+cluster-final: cluster-eco-swap
 	$(CLUSTER_STAGE) cluster-final --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_clock.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
+	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_swap.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
 	        $(CLUSTER_FLOW)/gds.sh $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/port_clock_report.tcl $(CLUSTER_FLOW)/port_registers.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/stage_image.tcl \
 	        flow/common/load.tcl scripts/check_keepout_gds.py scripts/def_split_wires.py \
 	    --out $(addprefix $(CLUSTER_BUILD)/final/,cgra_cluster.odb cgra_cluster.def cgra_cluster.v cgra_cluster_slow.spef \

@@ -8,7 +8,7 @@ source $project_dir/flow/common/load.tcl
 set out_dir $::env(CLUSTER_BUILD)/final
 file mkdir $out_dir/reports
 
-read_db $::env(CLUSTER_BUILD)/eco/cgra_cluster_clock.odb
+read_db $::env(CLUSTER_BUILD)/eco/cgra_cluster_swap.odb
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_SDC)
 free_test_pins
