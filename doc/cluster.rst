@@ -498,4 +498,4 @@ program writes none. The plain ``workload`` run prints ``FIGURE cycles_per_re
 two ``START`` writes. The four-state reset run of the final netlist
 (``make cluster-fourstate``; verification document) finds all five control
 outputs, ``m_axis_tlast`` included, at 0 or 1 once their resets have acted
-(run cluster-025).
+(run cluster-026).

@@ -383,9 +383,8 @@ an estimate; record 037) read 2.61 % on ``VDD`` and 2.14 % on ``VSS`` at
 5.4 um 1.98 % and 1.52 %, and with the SRAM grid's M6 straps as well
 1.85 % and 1.38 %. The same probe read 1.69 % and 1.55 % with the feed
 points of run cluster-023, where sign-off read 1.542 % and 1.539 %.
-Sign-off on the documented array read 1.62 % on ``VDD`` and 1.36 % on
-``VSS`` on run cluster-024, and 1.64 % and 1.36 % on run cluster-025
-(record 038), against the 2.0 % share. Earlier steps of the grid and their
+Sign-off on the documented array reads 1.67 % on ``VDD`` and 1.36 % on
+``VSS`` on run cluster-026 (record 039), against the 2.0 % share. Earlier steps of the grid and their
 sign-off figures are in record 033.
 
 .. list-table::
@@ -1001,11 +1000,33 @@ stays within 25 ps of the mean at both corners and every register below
 it keeps 5 ps of setup room on the paths it captures and of hold room on
 the paths it launches beyond the buffer's delay. Then the hold buffers
 that repair put on failing setup paths come out where the path keeps
-18 ps of hold at FF. The changed nets are routed again, the database is
-extracted afresh, and the figures and every change go to
-``eco/reports/clock.rpt``; the stage writes ``eco/cgra_cluster_clock.odb``,
-which the final stage reads. A database without a late port register and
-without a failing setup path passes through unchanged.
+18 ps of hold at FF, and so does a buffer on such a path whose one load is
+another buffer within 20 um (run cluster-026: ``u_scol/rebuffer13399`` on
+``rst_n`` to ``m_axis_tvalid``, 15.4 um from its load). That buffer is taken
+out in the database, since the resizer's ``remove_buffers`` keeps a buffer
+on a path from an input to an output port. Hold misses below 10 ps at FF
+get a ``BUFx2`` in front of their pin where setup keeps 40 ps. The changed
+nets are routed again, the database is extracted afresh, and the figures
+and every change go to ``eco/reports/clock.rpt``; the stage writes
+``eco/cgra_cluster_clock.odb``. A database without a late port register,
+a failing setup path or a hold miss passes through unchanged.
+
+``make cluster-eco-swap`` (``eco_swap.tcl``) extracts that database in a
+process of its own and swaps the RVT cells of every setup path below 5 ps
+at SS to LVT, taking back a path's swaps where hold falls below its floor;
+no wire moves. It writes ``eco/cgra_cluster_swap.odb``, which the final
+stage reads, and its figures to ``eco/reports/setup_swaps.rpt``.
+
+The sizing, clock ECO and swap stages read the SDC again after each
+extraction, and the parasitics after it (``port_reference.tcl``), as the
+final stage does: the SDC's ``at_mean_arrival`` picks the port budgets'
+reference register when the SDC is read, and read before the extraction
+it picks on wire-less delays. On run cluster-026's hold-swapped database
+the register so picked lay 69 ps after the mean at SS on the extraction:
+the hold stage, which reads the SDC so, ended at setup -38.1 ps at SS and
+hold +2.1 ps at FF, where the sizing stage reads -23.3 ps and -2.9 ps on
+the same database with the reference picked on the extraction. The ECO and hold stages still read the SDC before their
+extraction, so their figures on port paths carry that error.
 
 Run cluster-008 reached the detailed route without overflow (15.8 % of the
 global router's resources), and was stopped in the detailed route after

@@ -68,7 +68,7 @@ Findings
      - medium
      - The locked limits give 2.0% to the top and 1.0% to the tile; the top is fed from bump-like points on M9.
      - ``signoff run`` power and IR at both levels.
-     - closed at both levels: tile 0.221 % in sign-off (run tile-019, fed over its M5 pins); cluster within 2 % on both rails in sign-off from 110 VDD and 118 VSS bump feed points (run cluster-020, record 033), after the pilot SRAMs' own grid and M8 at 5.4 um
+     - closed at both levels: tile 0.221 % in sign-off (run tile-023, fed over its M5 pins); cluster 1.67 % on ``VDD`` and 1.36 % on ``VSS`` in sign-off (run cluster-026, record 039), fed from the documented bump array alone, with M9 at 5.4 um and M6 straps over the pilot SRAMs
    * - DR-9
      - Minimum-width M7 clock spines give 57 to 71 ps of row-to-row skew and up to 250 ps of far-end slew.
      - high
@@ -139,37 +139,37 @@ answers it and its state at the commit the README names.
      - met at the floorplan
    * - aspect at most 1.3; 40 x 40 um keep-out in the north-east (Interfaces and floorplan)
      - cluster floorplan; own keep-out and floorplan checks
-     - open: no final layout
+     - met: aspect 1.172; keep-out empty in the final database and GDS (run cluster-026)
    * - 983.04 MHz at SS; hold at FF (Targets)
-     - tile: +1.5 ps setup, +3.2 ps hold after the clock tree (run tile-007); cluster: see the runs
-     - open: no routed level signed off
+     - sign-off's slack check at SS, TT and FF in both modes
+     - tile met (run tile-023: +20.9 ps setup at SS, +3.9 ps hold at FF); cluster open (run cluster-026: setup -11.4 ps and hold -16.2 ps at SS)
    * - APB 100 MHz asynchronous; scan shift 100 MHz (Targets)
      - constraints by mode; crossings bounded
-     - open: no sign-off run
+     - met in sign-off's sdc, constrained and crossings checks (run cluster-026); the ``shift`` mode's setup passes, its hold at SS does not (the same stream inputs as ``func``)
    * - uncertainty 30 / 8 ps; port delays 460, 410 ps and 5 ns (Targets)
      - constraints; ``signoff --early``
      - met in the constraints
    * - tile utilisation 60 %; channels at most 10 um (Targets)
-     - tile 60.64 % (tile-005); channels by the own check
-     - tile met; channels open
+     - own utilisation and channel checks on the final databases
+     - met: tile 61.35 % (run tile-023); channels 8.208 and 8.640 um with no cell (run cluster-026)
    * - tiles on M1-M5, top on M1-M7, M8-M9 power (Targets)
-     - flow settings; own floorplan check
-     - met at placement
+     - flow settings; own floorplan check; sign-off's routing check
+     - met: no tile net above M5 (run tile-023), no cluster net above M7 (run cluster-026)
    * - SLVT at most 32 % (Targets)
-     - tile 0 % (tile-005)
-     - met at placement
+     - own SLVT check on the final databases
+     - met: tile 0 % (run tile-023), cluster 0 % (run cluster-026)
    * - IR drop 3 % per rail, 3 mW per SRAM (Targets)
-     - locked split 1.0 % tile, 2.0 % top
-     - open: no sign-off run
+     - locked split 1.0 % tile, 2.0 % top; sign-off's ir check
+     - met: tile 0.221 % (run tile-023), cluster 1.67 % and 1.36 % on the documented bump array (run cluster-026)
    * - modes functional and scan shift, full scan and clock gating (Targets)
-     - clock gates in the RTL; tile chains stitched (run tile-006) and flushed
-     - tile met; cluster chains open
+     - clock gates in the RTL; chains stitched; chain check and flush of the final netlists
+     - met: 7,392 bits over the tile's 4 chains and 169,264 bits over the cluster's 9 chains flushed without a mismatch (runs tile-023, cluster-026)
    * - flat top-level timing report of the accumulate loop in all sixteen tiles (Additional deliverables)
-     - not built
-     - open
+     - ``make flat-timing`` on the sign-off files of both levels
+     - open: built and run (run flat-010); the accumulate loop meets setup and hold in all sixteen copies (+220.7 ps at SS, +5.7 ps at FF), while three classes of the top's own paths fail with sign-off's misses
    * - measured cycle count of a 4x4 back-substitution matching the model (Additional deliverables)
      - ``backsub`` run: ``CYCLES`` 110 on the RTL, equal to the model
      - met on the RTL
    * - GDS, LEF, Liberty at SS and FF, netlists, SDC, run records (Hand-over and acceptance)
-     - tile views from the flow; cluster not routed
-     - open
+     - ``make handoff``; run records in ``runs/``
+     - open: the set is built (run cluster-026), from a cluster that sign-off reads FAIL

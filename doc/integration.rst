@@ -195,7 +195,7 @@ from the clock pin. An input with *d* ps outside must be at its pin within
 must not change before it; an output with *d* ps outside is due *d* ps
 before the next edge reaches them. Each SDC's header names its reference
 register and gives the arrival at it and the mean. As the ``func`` SDC
-computes it on run cluster-025's final database and SPEF (``make
+computes it on run cluster-026's final database and SPEF (``make
 handoff-cluster-sdc``), each arrival midway between early and late:
 
 .. list-table::
@@ -208,12 +208,12 @@ handoff-cluster-sdc``), each arrival midway between early and late:
      - FF
    * - ``clk``, the top's registers
      - 12,171
-     - 893.67 ps
-     - 508.11 ps
+     - 905.93 ps
+     - 521.55 ps
    * - ``pclk``
      - 88
-     - 187.44 ps
-     - 101.13 ps
+     - 186.54 ps
+     - 100.63 ps
 
 The tile's files count from the mean arrival at the tile's 3,696 registers,
 257.28 ps at SS and 153.79 ps at FF after its ``clk`` pin (run tile-023,
@@ -309,7 +309,7 @@ Supply
 One supply pair, ``VDD`` and ``VSS``. The macro's supply pins are its M9
 straps, 1.6 um wide, running north to south over the whole die except the
 keep-out (*Cluster implementation*, section Cluster power grid); run
-run cluster-025's abstract has 79 of each net. The chip
+run cluster-026's abstract has 79 of each net. The chip
 feeds them from bumps on the documented array (*Cluster implementation*,
 section Feed points): one bump of each rail every 50 um in x and y, ``VDD``
 at (25 + 50i, 25 + 50j) um and ``VSS`` offset by 25 um in both axes, each a

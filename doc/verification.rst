@@ -379,7 +379,7 @@ netlists after the cluster's sign-off:
   ``scan_out`` are not checked. The self-test fails on a copy whose register
   behind one of these outputs has no reset.
 
-On the final netlists of runs tile-023 and cluster-025 (record 038) the
+On the final netlists of runs tile-023 and cluster-026 (record 039) the
 four-state run passes: each of the five control outputs is 0 or 1 in
 every sample (284 ``clk`` and 276 ``pclk`` samples).
 
