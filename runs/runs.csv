@@ -99,3 +99,11 @@ cluster-025,cgra_cluster,ada4296,route-extracted,-51.2,-1481.6,-45.6,,0,,038-tla
 cluster-025,cgra_cluster,ada4296,eco-extracted,-22.2,-22.2,2.3,,,,038-tlast-clock-repairs-cluster-025.rst
 cluster-025,cgra_cluster,a223262,eco-size-extracted,-5.9,-5.9,-11.5,,0,,038-tlast-clock-repairs-cluster-025.rst
 cluster-025,cgra_cluster,dbafbd9,eco-clock-extracted,-7.3,-7.6,3.6,,0,,038-tlast-clock-repairs-cluster-025.rst
+cluster-026,cgra_cluster,fb86faa,cts,-428.6,-735.4,4.5,,,,039-port-balance-trunk-m6-cluster-026.rst
+cluster-026,cgra_cluster,3a5a3f0,global-route-repaired,-26.6,,14.8,0,,,039-port-balance-trunk-m6-cluster-026.rst
+cluster-026,cgra_cluster,3a5a3f0,route-extracted,-54.3,-3481.2,-34.8,,0,,039-port-balance-trunk-m6-cluster-026.rst
+cluster-026,cgra_cluster,3a5a3f0,eco-extracted,-38.1,-659.9,0.8,,,,039-port-balance-trunk-m6-cluster-026.rst
+cluster-026,cgra_cluster,fdaa5c4,eco-size-extracted,-9.0,-10.5,-1.8,,0,,039-port-balance-trunk-m6-cluster-026.rst
+cluster-026,cgra_cluster,fd31097,eco-clock-extracted,-6.3,-8.2,9.4,,0,,039-port-balance-trunk-m6-cluster-026.rst
+cluster-026,cgra_cluster,1d13e42,eco-swap-extracted,-6.3,-6.7,9.4,,,,039-port-balance-trunk-m6-cluster-026.rst
+cluster-026,cgra_cluster,1d13e42,signoff-fail,-11.4,-11.4,-16.2,,0,8729.2,039-port-balance-trunk-m6-cluster-026.rst
