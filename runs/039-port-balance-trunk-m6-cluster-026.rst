@@ -87,7 +87,9 @@ cluster-025, so their databases were kept). The first pass was stopped in
 global routing to take in the trunk's M6 width, the sizing stage's first
 pass after 14 minutes to take in the reference register, and the clock
 ECO's first pass at its start to take in the series buffers; each stage
-ran to its end once on the committed flow. Stage figures at SS (setup)
+ran to its end once on the committed flow. On commit 5f90f94,
+``make cluster-final`` in the build folder skips every stage from
+synthesis to the final stage: each stage's inputs are those it ran on. Stage figures at SS (setup)
 and FF (hold), from the stages' own reports (excerpts in
 ``runs/cluster-026-stages-excerpt.txt``):
 
