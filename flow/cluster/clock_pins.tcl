@@ -8,7 +8,7 @@
 # - u_apb_regs/pilot_lo_q[24] 54.8 ps before the mean at SS and 58.7 ps at FF, and 85 port
 #   registers beyond the bar at FF, after the ECO's single delay buffer judged at SS alone.
 # Both are mended here, on the stage's own extraction, before its route of the changed nets.
-# Needs port_registers.tcl and the SDC's clock_arrival namespace.
+# Needs port_registers.tcl, hold_corners.tcl and the SDC's clock_arrival namespace.
 
 # The database net that a buffer made by insert_buffer drives (insert_buffer with load pins names the
 # new net itself, whatever -net_name says)
@@ -76,12 +76,13 @@ proc port_register_earliness {} {
   return $early
 }
 
-# Worst setup slack (ps) of the paths that a register launches and worst hold slack (ps) of the
-# paths that it captures, its clock and test pins aside
+# Worst setup slack (ps) of the paths that a register launches, and worst hold slack (ps) of the
+# paths that it captures at SS and at FF (hold_corners.tcl), its clock pin aside: {setup hold_slow hold_fast}.
+# A delay buffer costs hold at each corner by its delay there, about twice as much at SS as at FF.
 proc register_room {clock_pin} {
   set inst [$clock_pin instance]
   set setup 1e9
-  set hold 1e9
+  set hold [dict create slow 1e9 fast 1e9]
   foreach pin [get_pins -of_objects $inst] {
     if {[get_full_name $pin] eq [get_full_name $clock_pin]} continue
     set direction [get_property $pin direction]
@@ -89,17 +90,20 @@ proc register_room {clock_pin} {
       set slack [get_property $pin slack_max]
       if {[string is double -strict $slack] && $slack < $setup} { set setup $slack }
     } elseif {$direction eq "input"} {
-      set slack [get_property $pin slack_min]
-      if {[string is double -strict $slack] && $slack < $hold} { set hold $slack }
+      foreach corner {slow fast} {
+        set slack [hold_through $pin $corner]
+        if {[string is double -strict $slack] && $slack < [dict get $hold $corner]} { dict set hold $corner $slack }
+      }
     }
   }
-  return [list $setup $hold]
+  return [list $setup [dict get $hold slow] [dict get $hold fast]]
 }
 
 # Delay buffers in front of the clock pins of port registers that arrive more than margin_ps before
 # the mean at SS or at FF, one more per round while the register stays within margin_ps of the mean
-# at the other corner and its paths keep room_ps beyond the buffer's delay; the buffer's delay is
-# measured on the first round's buffers. A register's delay counts about half as much at FF as at SS,
+# at the other corner and its paths keep room_ps beyond the buffer's delay at each corner (setup at
+# SS, hold at SS and at FF: an input's hold at SS goes first); the buffer's delay is measured on the
+# first round's buffers. A register's delay counts about half as much at FF as at SS,
 # so one judged at SS alone can stay early at FF. Returns {lines, registers still outside the bar}.
 proc delay_port_registers {margin_ps bar_ps room_ps master rounds} {
   # First guess of one buffer's delay (ps) beside its register, SS and FF: a BUFx2 measured 22.1 and
@@ -116,10 +120,10 @@ proc delay_port_registers {margin_ps bar_ps room_ps master rounds} {
       if {$slow <= $margin_ps && $fast <= $margin_ps} continue
       if {$slow - $delay_slow < -$margin_ps || $fast - $delay_fast < -$margin_ps} continue
       set pin [get_pins $name]
-      lassign [register_room $pin] setup hold
-      if {$setup < $delay_slow + $room_ps || $hold < $delay_fast + $room_ps} {
-        lappend lines [format "port register %s keeps its clock (%.1f and %.1f ps early at SS and FF): setup room %.1f ps, hold room %.1f ps" \
-          $name $slow $fast $setup $hold]
+      lassign [register_room $pin] setup hold_slow hold_fast
+      if {$setup < $delay_slow + $room_ps || $hold_slow < $delay_slow + $room_ps || $hold_fast < $delay_fast + $room_ps} {
+        lappend lines [format "port register %s keeps its clock (%.1f and %.1f ps early at SS and FF): setup room %.1f ps, hold room %.1f ps at SS and %.1f ps at FF" \
+          $name $slow $fast $setup $hold_slow $hold_fast]
         continue
       }
       lappend chosen $name

@@ -192,6 +192,7 @@ cluster-eco: cluster-route
 	    --in $(CLUSTER_BUILD)/route/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route_eco.tcl $(CLUSTER_FLOW)/legalise.tcl $(CLUSTER_FLOW)/eco.tcl \
 	        $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl flow/common/reports.tcl \
 	        flow/common/load.tcl flow/common/vt_swap.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/trunk_patches.tcl $(CLUSTER_FLOW)/port_registers.tcl \
+	        $(CLUSTER_FLOW)/port_reference.tcl $(CLUSTER_FLOW)/hold_corners.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster.odb \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/route_eco.tcl
 
@@ -201,7 +202,8 @@ cluster-eco: cluster-route
 cluster-eco-hold: cluster-eco
 	$(CLUSTER_STAGE) cluster-eco-hold --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/eco/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_hold.tcl $(CLUSTER_FLOW)/hold_swaps.tcl \
-	        $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl flow/common/reports.tcl flow/common/load.tcl \
+	        $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/port_reference.tcl $(CLUSTER_FLOW)/hold_corners.tcl \
+	        flow/common/extract.tcl flow/common/reports.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_hold.odb $(CLUSTER_BUILD)/eco/reports/hold_swaps.rpt \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_hold.tcl
 
@@ -215,7 +217,7 @@ cluster-eco-size: cluster-eco-hold
 	        $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl $(CLUSTER_FLOW)/trunk.tcl \
 	        $(CLUSTER_FLOW)/clock_pins.tcl $(CLUSTER_FLOW)/port_registers.tcl $(CLUSTER_FLOW)/port_reference.tcl \
 	        $(CLUSTER_FLOW)/trunk_patches.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl \
-	        flow/common/reports.tcl flow/common/load.tcl \
+	        flow/common/reports.tcl flow/common/load.tcl $(CLUSTER_FLOW)/hold_corners.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_size.odb $(CLUSTER_BUILD)/eco/reports/size.rpt \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_size.tcl
 
@@ -230,7 +232,7 @@ cluster-eco-clock: cluster-eco-size
 	        $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl $(CLUSTER_FLOW)/trunk.tcl \
 	        $(CLUSTER_FLOW)/trunk_patches.tcl $(CLUSTER_FLOW)/clock_pins.tcl $(CLUSTER_FLOW)/port_registers.tcl \
 	        $(CLUSTER_FLOW)/port_reference.tcl $(CLUSTER_FLOW)/leaf_balance.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl \
-	        flow/common/reports.tcl flow/common/load.tcl \
+	        flow/common/reports.tcl flow/common/load.tcl $(CLUSTER_FLOW)/hold_corners.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_clock.odb $(CLUSTER_BUILD)/eco/reports/clock.rpt \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_clock.tcl
 
@@ -240,7 +242,7 @@ cluster-eco-clock: cluster-eco-size
 cluster-eco-swap: cluster-eco-clock
 	$(CLUSTER_STAGE) cluster-eco-swap --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_clock.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_swap.tcl $(CLUSTER_FLOW)/port_reference.tcl \
-	        $(CLUSTER_FLOW)/eco.tcl flow/common/vt_swap.tcl flow/common/extract.tcl flow/common/reports.tcl flow/common/load.tcl \
+	        $(CLUSTER_FLOW)/hold_corners.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/vt_swap.tcl flow/common/extract.tcl flow/common/reports.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_swap.odb $(CLUSTER_BUILD)/eco/reports/setup_swaps.rpt \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_swap.tcl
 
@@ -250,7 +252,7 @@ CLUSTER_TILE_GDS ?= build/cgra_tile/6_final.gds
 
 cluster-final: cluster-eco-swap
 	$(CLUSTER_STAGE) cluster-final --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_swap.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl \
+	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_swap.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl flow/common/reports.tcl \
 	        $(CLUSTER_FLOW)/gds.sh $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/port_clock_report.tcl $(CLUSTER_FLOW)/port_registers.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/stage_image.tcl \
 	        flow/common/load.tcl scripts/check_keepout_gds.py scripts/def_split_wires.py \
 	    --out $(addprefix $(CLUSTER_BUILD)/final/,cgra_cluster.odb cgra_cluster.def cgra_cluster.v cgra_cluster_slow.spef \

@@ -8,8 +8,8 @@
 # at SS and FF, and every register below it keeps room for the earlier clock: setup on the paths
 # it captures and hold on the paths it launches. Then hold buffers that repair put on the failing
 # setup paths come out where the path's hold keeps its margin, and so do buffers on them whose one load
-# is another buffer close by. Hold misses left at FF get delay buffers in front of their pins where
-# setup allows. The changed nets are routed again, the database is
+# is another buffer close by. Hold misses left at SS or FF get delay buffers in front of their pins
+# where setup allows. Hold is judged at SS and at FF throughout (hold_corners.tcl). The changed nets are routed again, the database is
 # extracted afresh and checked, and written to eco/cgra_cluster_clock.odb. A database without a late
 # port register, a failing setup path or a hold miss passes through unchanged.
 
@@ -31,6 +31,7 @@ source $flow_dir/port_registers.tcl
 source $flow_dir/clock_pins.tcl
 source $flow_dir/port_reference.tcl
 source $flow_dir/leaf_balance.tcl
+source $flow_dir/hold_corners.tcl
 set out_dir $::env(CLUSTER_BUILD)/eco
 file mkdir $out_dir/reports
 
@@ -55,9 +56,9 @@ set clock_room_ps 5.0
 # launched paths holding 18.5 to 22.1 ps at FF against a buffer's 16 to 23 ps
 set clock_hold_room_ps 0.0
 set rounds 3
-# Hold margin (ps at FF) that a path keeps when a hold buffer on it comes out, as the ECO's hold margin
+# Hold margin (ps at SS and at FF) that a path keeps when a hold buffer on it comes out, as the ECO's hold margin
 set hold_keep_ps 18.0
-# Hold misses at FF below this (ps) get a delay buffer in front of their pin, one more a round, where
+# Hold misses at SS or FF below this (ps) get a delay buffer in front of their pin, one more a round, where
 # setup at SS keeps the room for it: run cluster-025's sizing stage ended at -11.5 ps of hold at FF,
 # after the eco-hold stage had no LVT cell left to swap on its hold paths
 set hold_floor_ps 10.0
@@ -76,10 +77,10 @@ set figures {}
 
 proc clock_figures {step} {
   lassign [slack_figures slow max] setup setup_total
-  lassign [slack_figures fast min] hold hold_total
-  puts "eco clock: $step, setup WNS $setup ps TNS $setup_total ps at SS, hold WNS $hold ps TNS $hold_total ps at FF"
-  lappend ::figures [list $step $setup $setup_total $hold $hold_total]
-  return [list $setup $hold]
+  set holds [hold_corner_figures]
+  puts "eco clock: $step, setup WNS $setup ps TNS $setup_total ps at SS, [hold_text $holds]"
+  lappend ::figures [list $step $setup $setup_total $holds]
+  return [list $setup [worst_hold $holds]]
 }
 
 # The nearest balance buffer (a *_skew_delay_* instance) above a clock pin, through the tree's
@@ -124,12 +125,12 @@ proc registers_below {inst} {
   return $found
 }
 
-# Setup room (ps) of the paths a register captures and hold room of the paths it launches, its
-# clock pin aside: an earlier clock takes from both
+# Setup room (ps) of the paths a register captures and hold room of the paths it launches at SS and
+# at FF, its clock pin aside: an earlier clock takes from both. Returns {setup hold_slow hold_fast}.
 proc earlier_room {clock_pin} {
   set inst [$clock_pin instance]
   set setup 1e9
-  set hold 1e9
+  set hold [dict create slow 1e9 fast 1e9]
   foreach pin [get_pins -of_objects $inst] {
     if {[get_full_name $pin] eq [get_full_name $clock_pin]} continue
     set direction [get_property $pin direction]
@@ -137,11 +138,13 @@ proc earlier_room {clock_pin} {
       set slack [get_property $pin slack_max]
       if {[string is double -strict $slack] && $slack < $setup} { set setup $slack }
     } elseif {$direction eq "output"} {
-      set slack [get_property $pin slack_min]
-      if {[string is double -strict $slack] && $slack < $hold} { set hold $slack }
+      foreach corner {slow fast} {
+        set slack [hold_through $pin $corner]
+        if {[string is double -strict $slack] && $slack < [dict get $hold $corner]} { dict set hold $corner $slack }
+      }
     }
   }
-  return [list $setup $hold]
+  return [list $setup [dict get $hold slow] [dict get $hold fast]]
 }
 
 # One buffer's delay (ps) at a corner, from the clock arrivals at its input and output pins
@@ -192,9 +195,11 @@ proc bring_late_port_registers {} {
             break
           }
         }
-        lassign [earlier_room $pin] setup hold
-        if {$setup < $delay_slow + $::clock_room_ps || $hold < $delay_fast + $::clock_hold_room_ps} {
-          set verdict [format "%s has %.1f ps of setup and %.1f ps of hold room" $pin_name $setup $hold]
+        lassign [earlier_room $pin] setup hold_slow hold_fast
+        if {$setup < $delay_slow + $::clock_room_ps || $hold_slow < $delay_slow + $::clock_hold_room_ps
+            || $hold_fast < $delay_fast + $::clock_hold_room_ps} {
+          set verdict [format "%s has %.1f ps of setup room, %.1f ps of hold room at SS and %.1f ps at FF" \
+            $pin_name $setup $hold_slow $hold_fast]
           break
         }
       }
@@ -214,7 +219,7 @@ proc bring_late_port_registers {} {
 }
 
 # Hold buffers (repair's hold*) on the failing setup paths at SS, taken out where the path through
-# them keeps hold_keep_ps of hold at FF after losing the buffer's delay
+# them keeps hold_keep_ps of hold at SS and at FF after losing the buffer's delay at each
 proc remove_hold_buffers {} {
   set lines {}
   set chosen {}
@@ -235,26 +240,40 @@ proc remove_hold_buffers {} {
     set inst [$pin instance]
     set name [get_full_name $inst]
     set input [get_pins -of_objects $inst -filter "direction==input"]
-    set hold_path [find_timing_paths -through $input -path_delay min -corner fast]
-    if {$hold_path eq ""} continue
-    set hold [get_property $hold_path slack]
-    set delay [buffer_arc_delay_data $input $pin]
-    if {$hold - $delay < $::hold_keep_ps} {
-      lappend lines [format "hold buffer %s kept: hold %.1f ps at FF, the buffer's %.1f ps" $name $hold $delay]
+    lassign [hold_after_removal $input $pin] verdict keeps
+    if {$verdict eq ""} continue
+    if {!$keeps} {
+      lappend lines "hold buffer $name kept: $verdict"
       continue
     }
     lappend chosen $name
-    lappend lines [format "hold buffer %s taken out: hold %.1f ps at FF, the buffer's %.1f ps" $name $hold $delay]
+    lappend lines "hold buffer $name taken out: $verdict"
   }
   if {[llength $chosen]} { remove_buffers [get_cells $chosen] }
   incr ::taken_out [llength $chosen]
   return $lines
 }
 
+# Whether the hold paths through a buffer keep hold_keep_ps at SS and at FF once it is taken out: the
+# buffer's delay at each corner comes off that corner's hold. Returns {verdict keeps}, with an empty
+# verdict where no hold path passes the buffer.
+proc hold_after_removal {input output} {
+  set parts {}
+  set keeps 1
+  foreach corner $::hold_corners {
+    set hold [hold_through $input $corner]
+    if {$hold eq ""} continue
+    set delay [buffer_arc_delay_data $input $output $corner]
+    if {$hold - $delay < $::hold_keep_ps} { set keeps 0 }
+    lappend parts [format "hold %.1f ps at %s, the buffer's %.1f ps" $hold [dict get $::hold_corner_labels $corner] $delay]
+  }
+  return [list [join $parts "; "] $keeps]
+}
+
 # Buffers on the failing setup paths at SS whose one load is another buffer's input within
 # series_reach_um: the pair spends a stage's delay for no drive, so the first comes out and the second
-# takes its input net, where the path through it keeps hold_keep_ps of hold at FF after losing the
-# buffer's delay. Run cluster-026's sizing stage left rst_n to m_axis_tvalid at -8.7 ps at SS through
+# takes its input net, where the path through it keeps hold_keep_ps of hold at SS and at FF after
+# losing the buffer's delay. Run cluster-026's sizing stage left rst_n to m_axis_tvalid at -8.7 ps at SS through
 # u_scol/rebuffer13399 (BUFx6f, 35.5 ps), whose one load, u_scol/place11577, stands 12 um away.
 proc remove_series_buffers {} {
   set lines {}
@@ -292,17 +311,15 @@ proc remove_series_buffers {} {
     set reach [expr {double(abs($x_out - $x_load) + abs($y_out - $y_load)) / $unit}]
     if {$reach > $::series_reach_um} continue
     set input [get_pins -of_objects $inst -filter "direction==input"]
-    set hold_path [find_timing_paths -through $input -path_delay min -corner fast]
-    if {$hold_path eq ""} continue
-    set hold [get_property $hold_path slack]
-    set delay [buffer_arc_delay_data $input $pin]
-    if {$hold - $delay < $::hold_keep_ps} {
-      lappend lines [format "series buffer %s kept: hold %.1f ps at FF, the buffer's %.1f ps" $name $hold $delay]
+    lassign [hold_after_removal $input $pin] verdict keeps
+    if {$verdict eq ""} continue
+    if {!$keeps} {
+      lappend lines "series buffer $name kept: $verdict"
       continue
     }
     lappend chosen $db_inst
-    lappend lines [format "series buffer %s taken out: its one load %s %.1f um away; hold %.1f ps at FF, the buffer's %.1f ps" \
-      $name [[$load getInst] getName] $reach $hold $delay]
+    lappend lines [format "series buffer %s taken out: its one load %s %.1f um away; %s" \
+      $name [[$load getInst] getName] $reach $verdict]
   }
   # Taken out in the database: the resizer's remove_buffers keeps a buffer on a path from an input to
   # an output port (RSZ-0097 on u_scol/rebuffer13399)
@@ -323,7 +340,7 @@ proc remove_series_buffer {db_inst} {
   foreach iterm $loads { $iterm connect $input_net }
 }
 
-# Delay buffers in front of standard-cell data pins whose hold at FF is below hold_floor_ps, one a
+# Delay buffers in front of standard-cell data pins whose hold at SS or FF is below hold_floor_ps, one a
 # round, where setup at SS through the pin keeps hold_buffer_setup_room_ps; nets kept from repair
 # (tile nets, the trunk) are left alone. Returns a line per buffer or pin kept.
 proc buffer_hold_misses {} {
@@ -331,27 +348,27 @@ proc buffer_hold_misses {} {
   set index 0
   for {set round 0} {$round < $::hold_rounds} {incr round} {
     set pins {}
-    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
-                          -slack_max $::hold_floor_ps] {
-      set pin [get_property $path_end endpoint]
+    foreach entry [hold_endpoints_below $::hold_floor_ps 500] {
+      lassign $entry pin slack corner
       if {[$pin is_top_level_port]} continue
-      lappend pins [list $pin [get_property $path_end slack]]
+      lappend pins [list $pin $slack [dict get $::hold_corner_labels $corner]]
     }
     set made 0
     foreach entry $pins {
-      lassign $entry pin slack
+      lassign $entry pin slack corner
       set db_pin [sta::sta_to_db_pin $pin]
       if {[[[$db_pin getInst] getMaster] isBlock]} continue
       set net [$db_pin getNet]
       if {$net eq "NULL" || [$net isDoNotTouch]} continue
       set setup [get_property $pin slack_max]
       if {![string is double -strict $setup] || $setup < $::hold_buffer_setup_room_ps} {
-        lappend lines [format "hold %s kept at %.1f ps: setup %s ps at SS" [get_full_name $pin] $slack $setup]
+        lappend lines [format "hold %s kept at %.1f ps at %s: setup %s ps at SS" [get_full_name $pin] $slack $corner $setup]
         continue
       }
       set buffer [insert_buffer -buffer_cell $::hold_buffer -load_pins [list $pin] -location [pin_place_um $pin] \
         -buffer_name hold_clock_$index -net_name hold_clock_net_$index]
-      lappend lines [format "hold %s at %.1f ps: %s in front, round %d" [get_full_name $pin] $slack [get_full_name $buffer] [expr {$round + 1}]]
+      lappend lines [format "hold %s at %.1f ps at %s: %s in front, round %d" [get_full_name $pin] $slack $corner \
+        [get_full_name $buffer] [expr {$round + 1}]]
       incr index
       incr made
     }
@@ -369,11 +386,11 @@ proc pin_place_um {pin} {
   return [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
 }
 
-# A data buffer's delay at FF (ps), from its pins' early arrivals
-proc buffer_arc_delay_data {input output} {
+# A data buffer's delay (ps) at a corner, from its pins' early arrivals
+proc buffer_arc_delay_data {input output corner} {
   set arrivals {}
   foreach pin [list $input $output] {
-    set path [find_timing_paths -through $pin -path_delay min -corner fast]
+    set path [find_timing_paths -through $pin -path_delay min -corner $corner]
     if {$path eq ""} { error "eco clock: no hold path through [get_full_name $pin]" }
     set found ""
     foreach point [get_property $path points] {
@@ -477,8 +494,8 @@ file delete $spef
 
 set summary [open $out_dir/reports/clock.rpt w]
 foreach entry $figures {
-  lassign $entry step setup_wns setup_total hold_wns hold_total
-  puts $summary "[string map {" " _ "(" "" ")" "" "'" ""} $step] setup_wns_slow_ps $setup_wns setup_tns_slow_ps $setup_total hold_wns_fast_ps $hold_wns hold_tns_fast_ps $hold_total"
+  lassign $entry step setup_wns setup_total holds
+  puts $summary "[string map {" " _ "(" "" ")" "" "'" ""} $step] setup_wns_slow_ps $setup_wns setup_tns_slow_ps $setup_total [hold_fields $holds]"
 }
 puts $summary [format "port_early_slow_ps %.1f port_late_slow_ps %.1f port_early_fast_ps %.1f port_late_fast_ps %.1f" \
   {*}[dict get $spread slow] {*}[dict get $spread fast]]

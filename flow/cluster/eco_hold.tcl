@@ -11,6 +11,8 @@ set project_dir [file dirname [file dirname $flow_dir]]
 source $flow_dir/corners.tcl
 source $flow_dir/eco.tcl
 source $flow_dir/hold_swaps.tcl
+source $flow_dir/port_reference.tcl
+source $flow_dir/hold_corners.tcl
 source $project_dir/flow/common/load.tcl
 source $project_dir/flow/common/reports.tcl
 set out_dir $::env(CLUSTER_BUILD)/eco
@@ -27,14 +29,17 @@ set_propagated_clock [all_clocks]
 set hold_margin 18.0
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef $out_dir/cgra_cluster_hold.spef
+# The port budgets' reference register picked again on the extraction (port_reference.tcl)
 extract_into_corners $rules $spef {slow fast}
+reread_port_reference $spef {slow fast}
 file delete $spef
 
+# Hold at SS and FF (hold_corners.tcl)
 proc figures {step} {
   lassign [slack_figures slow max] setup setup_total
-  lassign [slack_figures fast min] hold hold_total
-  puts "eco hold: $step, setup WNS $setup ps TNS $setup_total ps at SS, hold WNS $hold ps TNS $hold_total ps at FF"
-  return [list $step $setup $setup_total $hold $hold_total]
+  set holds [hold_corner_figures]
+  puts "eco hold: $step, setup WNS $setup ps TNS $setup_total ps at SS, [hold_text $holds]"
+  return [list $step $setup $setup_total $holds]
 }
 # Passes until one swaps nothing: a pass takes each path's worst path as it finds it, and paths
 # that its swaps made the worst come in the next
@@ -51,8 +56,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 
 set summary [open $out_dir/reports/hold_swaps.rpt w]
 foreach row $rows {
-  lassign $row step setup setup_total hold hold_total
-  puts $summary "[string map {" " _} $step] setup_wns_slow_ps $setup setup_tns_slow_ps $setup_total hold_wns_fast_ps $hold hold_tns_fast_ps $hold_total"
+  lassign $row step setup setup_total holds
+  puts $summary "[string map {" " _} $step] setup_wns_slow_ps $setup setup_tns_slow_ps $setup_total [hold_fields $holds]"
 }
 foreach row $swap_rows {
   lassign $row pass paths kept taken_back

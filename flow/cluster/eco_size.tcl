@@ -18,7 +18,7 @@
 # quarter of the whole wire's RC delay.
 #
 # The stage also puts a delay buffer in front of the driver of each tile input pin whose hold
-# slack at FF is below a margin (see tile_hold_margin_ps), since the tile's timing view reads hold
+# slack at SS or FF is below a margin (see tile_hold_margin_ps), since the tile's timing view reads hold
 # at the pin with one figure per pin.
 #
 # The last tile net of each scan column (a row-0 tile's scan_out to its lockup latch in a strip) is
@@ -46,6 +46,7 @@ source $flow_dir/eco.tcl
 source $flow_dir/port_registers.tcl
 source $flow_dir/clock_pins.tcl
 source $flow_dir/port_reference.tcl
+source $flow_dir/hold_corners.tcl
 set out_dir $::env(CLUSTER_BUILD)/eco
 file mkdir $out_dir/reports
 
@@ -74,7 +75,7 @@ set slew_margin_percent 5.0
 set split_distance_um 80.0
 # The midpoint buffer: after the split each part drives about 90 um of wire and two or three pins
 set split_buffer BUFx6f_ASAP7_75t_L
-# Hold at a tile's input pins (ps at FF): a tile's timing view gives each input one hold time,
+# Hold at a tile's input pins (ps at SS and at FF): a tile's timing view gives each input one hold time,
 # taken at the tile's own input slew. Flat-006 read scan_in[2] into u_tile_r3c1's first scan
 # register at -0.9 ps at FF where the cluster's own sign-off read +1.6 ps at the tile pin, so a
 # path into a tile pin below this margin gets a delay buffer in front of its driver. This stage's own
@@ -95,8 +96,8 @@ set clock_pin_buffer BUFx8_ASAP7_75t_R
 # register farther than the margin before it, at SS or FF, gets one more delay buffer a round
 set port_skew_bar_ps 50.86
 set port_skew_margin_ps 25.0
-# ...where its launched paths keep this much setup (SS) and its captured paths this much hold (FF)
-# beyond the buffer's delay; the routed nets move slack by a few ps. The captured paths include the
+# ...where its launched paths keep this much setup (SS) and its captured paths this much hold (SS
+# and FF) beyond the buffer's delay at that corner; the routed nets move slack by a few ps. The captured paths include the
 # scan input's, which a chain's neighbours keep short: on run cluster-024's database 10 ps of room
 # left u_apb_endpoint.response_data[20] 53.5 ps early at FF, with 21.3 ps of hold at one of its pins.
 set port_delay_room_ps 5.0
@@ -114,12 +115,13 @@ set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef $out_dir/cgra_cluster_size.spef
 set figures {}
 
+# Hold at SS and FF (hold_corners.tcl)
 proc size_figures {step} {
   lassign [slack_figures slow max] setup setup_total
-  lassign [slack_figures fast min] hold hold_total
-  puts "eco size: $step, setup WNS $setup ps TNS $setup_total ps at SS, hold WNS $hold ps TNS $hold_total ps at FF"
-  lappend ::figures [list $step $setup $setup_total $hold $hold_total]
-  return [list $setup $hold]
+  set holds [hold_corner_figures]
+  puts "eco size: $step, setup WNS $setup ps TNS $setup_total ps at SS, [hold_text $holds]"
+  lappend ::figures [list $step $setup $setup_total $holds]
+  return [list $setup [worst_hold $holds]]
 }
 
 # The stronger master for a repeater's master, or "" if it is none or the strongest
@@ -261,19 +263,18 @@ proc split_net {name net driver worst_load index} {
     [get_full_name $buffer] [llength $moved]]
 }
 
-# Tile input pins on hold paths below the tile hold margin at FF. The nets into the tiles are kept
+# Tile input pins on hold paths below the tile hold margin at SS or FF (hold_corners.tcl). The nets into the tiles are kept
 # from repair (they cross the array, where no cell can stand), so the delay goes in front of the
 # pin's driver when that is a buffer or an inverter: a list of {driver input, hold slack, tile pin}
 # with one entry for each driver, where setup at SS through that input has room for a buffer
 proc tile_hold_inputs {} {
   # The pins and slacks are read out first: a later search frees these path ends
   set hold_ends {}
-  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
-                        -endpoint_path_count 1 -slack_max $::tile_hold_margin_ps] {
-    set pin [get_property $path_end endpoint]
+  foreach entry [hold_endpoints_below $::tile_hold_margin_ps 1000] {
+    lassign $entry pin slack
     if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] ne "cgra_tile"} continue
-    lappend hold_ends [list $pin [get_property $path_end slack]]
+    lappend hold_ends [list $pin $slack]
   }
   set found [dict create]
   foreach entry $hold_ends {
@@ -306,7 +307,7 @@ proc tile_hold_inputs {} {
 proc buffer_hold_input {input slack pin index} {
   set buffer [insert_buffer -buffer_cell $::hold_buffer -load_pins [list $input] \
     -location [pin_place_um $input] -buffer_name tile_hold_$index -net_name tile_hold_net_$index]
-  return [format "hold buffer %s before %s, driver of %s (hold %.1f ps at FF)" [get_full_name $buffer] \
+  return [format "hold buffer %s before %s, driver of %s (hold %.1f ps at SS or FF)" [get_full_name $buffer] \
     [get_full_name $input] [get_full_name $pin] $slack]
 }
 
@@ -320,7 +321,7 @@ puts [format "eco size: worst load slew %.1f ps at SS; %d loads above %.1f ps (%
   $worst_slew [llength $loads] $slew_threshold $cell_loads [dict size $splits] [llength $slew_candidates]]
 
 set hold_pins [tile_hold_inputs]
-puts "eco size: [llength $hold_pins] drivers of tile pins below $tile_hold_margin_ps ps of hold at FF get a delay buffer in front"
+puts "eco size: [llength $hold_pins] drivers of tile pins below $tile_hold_margin_ps ps of hold at SS or FF get a delay buffer in front"
 
 set slow_clocks [slow_clock_pins $clock_slew_threshold_ps]
 puts "eco size: [llength [concat {*}[dict values $slow_clocks]]] register clock pins on [dict size $slow_clocks] nets above $clock_slew_threshold_ps ps at SS"
@@ -442,7 +443,7 @@ if {[llength $resized]} {
   puts [format "eco size: resized and routed, worst load slew %.1f ps at SS; %d loads above %.1f ps, %d of them on standard cells" \
     $worst_slew [llength $loads] $slew_threshold $cell_loads]
   set hold_pins [tile_hold_inputs]
-  puts "eco size: resized and routed, [llength $hold_pins] drivers of tile pins below $tile_hold_margin_ps ps of hold at FF"
+  puts "eco size: resized and routed, [llength $hold_pins] drivers of tile pins below $tile_hold_margin_ps ps of hold at SS or FF"
   set slow_clocks [slow_clock_pins $clock_slew_threshold_ps]
   set port_spread [port_register_spread]
 }
@@ -454,8 +455,8 @@ file delete $spef
 
 set summary [open $out_dir/reports/size.rpt w]
 foreach entry $figures {
-  lassign $entry step setup_wns setup_total hold_wns hold_total
-  puts $summary "[string map {" " _ "(" "" ")" "" "'" ""} $step] setup_wns_slow_ps $setup_wns setup_tns_slow_ps $setup_total hold_wns_fast_ps $hold_wns hold_tns_fast_ps $hold_total"
+  lassign $entry step setup_wns setup_total holds
+  puts $summary "[string map {" " _ "(" "" ")" "" "'" ""} $step] setup_wns_slow_ps $setup_wns setup_tns_slow_ps $setup_total [hold_fields $holds]"
 }
 puts $summary [format "worst_load_slew_slow_ps %.1f loads_over_threshold %d standard_cell_loads_over_threshold %d tile_pin_drivers_below_hold_margin %d" \
   $worst_slew [llength $loads] $cell_loads [llength $hold_pins]]

@@ -13,6 +13,7 @@ set project_dir [file dirname [file dirname $flow_dir]]
 source $flow_dir/corners.tcl
 source $flow_dir/eco.tcl
 source $flow_dir/port_reference.tcl
+source $flow_dir/hold_corners.tcl
 source $project_dir/flow/common/load.tcl
 source $project_dir/flow/common/reports.tcl
 source $project_dir/flow/common/vt_swap.tcl
@@ -36,11 +37,12 @@ extract_into_corners $rules $spef {slow fast}
 reread_port_reference $spef {slow fast}
 file delete $spef
 
+# Hold at SS and FF (hold_corners.tcl)
 proc figures {step} {
   lassign [slack_figures slow max] setup setup_total
-  lassign [slack_figures fast min] hold hold_total
-  puts "eco swap: $step, setup WNS $setup ps TNS $setup_total ps at SS, hold WNS $hold ps TNS $hold_total ps at FF"
-  return [list $step $setup $setup_total $hold $hold_total]
+  set holds [hold_corner_figures]
+  puts "eco swap: $step, setup WNS $setup ps TNS $setup_total ps at SS, [hold_text $holds]"
+  return [list $step $setup $setup_total $holds]
 }
 # Passes until one swaps nothing: the paths that a pass's swaps left the worst come in the next
 set rows [list [figures "extracted"]]
@@ -53,12 +55,13 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   if {$kept == 0} break
 }
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end
 
 set summary [open $out_dir/reports/setup_swaps.rpt w]
 foreach row $rows {
-  lassign $row step setup setup_total hold hold_total
-  puts $summary "[string map {" " _} $step] setup_wns_slow_ps $setup setup_tns_slow_ps $setup_total hold_wns_fast_ps $hold hold_tns_fast_ps $hold_total"
+  lassign $row step setup setup_total holds
+  puts $summary "[string map {" " _} $step] setup_wns_slow_ps $setup setup_tns_slow_ps $setup_total [hold_fields $holds]"
 }
 foreach row $swap_rows {
   lassign $row pass kept taken_back

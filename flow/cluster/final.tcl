@@ -5,6 +5,7 @@ set project_dir [file dirname [file dirname $flow_dir]]
 source $flow_dir/corners.tcl
 source $flow_dir/eco.tcl
 source $project_dir/flow/common/load.tcl
+source $project_dir/flow/common/reports.tcl
 set out_dir $::env(CLUSTER_BUILD)/final
 file mkdir $out_dir/reports
 
@@ -45,12 +46,14 @@ foreach corner {slow fast} { read_spef -corner $corner $out_dir/cgra_cluster_$co
 # Figures
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end > $out_dir/reports/setup_endpoints.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end > $out_dir/reports/hold_endpoints.rpt
+report_checks -path_delay min -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end > $out_dir/reports/hold_endpoints_slow.rpt
 report_checks -path_delay max -scenes slow -digits 1 -fields {slew cap fanout} > $out_dir/reports/setup_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/electrical.rpt
 set summary [open $out_dir/reports/summary.rpt w]
 puts $summary [format "setup_wns_slow_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "setup_tns_slow_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $summary [format "hold_wns_fast_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $summary [format "hold_wns_slow_ps %.1f" [lindex [slack_figures slow min] 0]]
+puts $summary [format "hold_wns_fast_ps %.1f" [lindex [slack_figures fast min] 0]]
 set cells 0
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -22,6 +22,8 @@ source $flow_dir/trunk.tcl
 source $flow_dir/legalise.tcl
 source $flow_dir/trunk_patches.tcl
 source $flow_dir/port_registers.tcl
+source $flow_dir/port_reference.tcl
+source $flow_dir/hold_corners.tcl
 # extract_into_corners: extraction in a child process, which keeps the router's patches
 source $flow_dir/eco.tcl
 set out_dir $::env(CLUSTER_BUILD)/eco
@@ -72,17 +74,20 @@ set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef $out_dir/cgra_cluster.spef
 set figures {}
 
-# Slack figures after a step, printed and kept for the summary
+# Slack figures after a step, printed and kept for the summary; hold at SS and FF (hold_corners.tcl)
 proc eco_figures {step} {
   lassign [slack_figures slow max] setup setup_total
-  lassign [slack_figures fast min] hold hold_total
-  puts "eco: after $step, setup WNS $setup ps TNS $setup_total ps at SS, hold WNS $hold ps TNS $hold_total ps at FF"
-  lappend ::figures [list $step $setup $setup_total $hold $hold_total]
-  return [list $setup $hold]
+  set holds [hold_corner_figures]
+  puts "eco: after $step, setup WNS $setup ps TNS $setup_total ps at SS, [hold_text $holds]"
+  lappend ::figures [list $step $setup $setup_total $holds]
+  return [list $setup [worst_hold $holds]]
 }
 
 for {set round 0} {1} {incr round} {
+  # The port budgets' reference register picked again on the extraction (port_reference.tcl): read
+  # before it, on wire-less delays, it lay 69 ps off the mean at SS on run cluster-026's database
   extract_into_corners $rules $spef {slow fast}
+  reread_port_reference $spef {slow fast}
   lassign [eco_figures "extraction $round"] setup hold
   if {$setup >= 0 && $hold >= 0} break
   if {$eco_rounds == 0} {
@@ -181,8 +186,8 @@ if {[dict get $keepout cells] || [dict get $keepout pins] || [dict get $keepout 
 }
 set summary [open $out_dir/reports/summary.rpt w]
 foreach entry $figures {
-  lassign $entry step setup setup_total hold hold_total
-  puts $summary "[string map {" " _} $step] setup_wns_slow_ps $setup setup_tns_slow_ps $setup_total hold_wns_fast_ps $hold hold_tns_fast_ps $hold_total"
+  lassign $entry step setup setup_total holds
+  puts $summary "[string map {" " _} $step] setup_wns_slow_ps $setup setup_tns_slow_ps $setup_total [hold_fields $holds]"
 }
 puts $summary "antenna_nets $antenna_nets"
 puts $summary "keepout $keepout"
