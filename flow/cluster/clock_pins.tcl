@@ -76,36 +76,45 @@ proc port_register_earliness {} {
   return $early
 }
 
-# Worst setup slack (ps) of the paths that a register launches, and worst hold slack (ps) of the
-# paths that it captures at SS and at FF (hold_corners.tcl), its clock pin aside: {setup hold_slow hold_fast}.
-# A delay buffer costs hold at each corner by its delay there, about twice as much at SS as at FF.
-proc register_room {clock_pin} {
+# Whether a register's clock may take a delay of delay_slow and delay_fast ps (SS, FF): "" if so,
+# else the reason. The paths that it launches must keep room_ps of setup at SS beyond the delay. A
+# path that it captures loses hold by the delay at each corner, about twice as much at SS as at FF;
+# where it would keep less than room_ps, its data pin must keep mend_room_ps of setup at SS, so that
+# the clock ECO's hold buffers (eco_clock.tcl) can mend it. The clock pin is left aside.
+proc register_delay_verdict {clock_pin delay_slow delay_fast room_ps mend_room_ps} {
   set inst [$clock_pin instance]
-  set setup 1e9
-  set hold [dict create slow 1e9 fast 1e9]
   foreach pin [get_pins -of_objects $inst] {
     if {[get_full_name $pin] eq [get_full_name $clock_pin]} continue
     set direction [get_property $pin direction]
     if {$direction eq "output"} {
       set slack [get_property $pin slack_max]
-      if {[string is double -strict $slack] && $slack < $setup} { set setup $slack }
+      if {[string is double -strict $slack] && $slack < $delay_slow + $room_ps} {
+        return [format "setup room %.1f ps at %s" $slack [get_full_name $pin]]
+      }
     } elseif {$direction eq "input"} {
-      foreach corner {slow fast} {
+      set short {}
+      foreach corner {slow fast} delay [list $delay_slow $delay_fast] {
         set slack [hold_through $pin $corner]
-        if {[string is double -strict $slack] && $slack < [dict get $hold $corner]} { dict set hold $corner $slack }
+        if {[string is double -strict $slack] && $slack < $delay + $room_ps} {
+          lappend short [format "hold %.1f ps at %s" $slack [dict get $::hold_corner_labels $corner]]
+        }
+      }
+      if {![llength $short]} continue
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $mend_room_ps} {
+        return [format "%s at %s, setup %s ps for a hold buffer" [join $short ", "] [get_full_name $pin] $setup]
       }
     }
   }
-  return [list $setup [dict get $hold slow] [dict get $hold fast]]
+  return ""
 }
 
 # Delay buffers in front of the clock pins of port registers that arrive more than margin_ps before
 # the mean at SS or at FF, one more per round while the register stays within margin_ps of the mean
-# at the other corner and its paths keep room_ps beyond the buffer's delay at each corner (setup at
-# SS, hold at SS and at FF: an input's hold at SS goes first); the buffer's delay is measured on the
-# first round's buffers. A register's delay counts about half as much at FF as at SS,
+# at the other corner and register_delay_verdict allows the buffer's delay; the buffer's delay is
+# measured on the first round's buffers. A register's delay counts about half as much at FF as at SS,
 # so one judged at SS alone can stay early at FF. Returns {lines, registers still outside the bar}.
-proc delay_port_registers {margin_ps bar_ps room_ps master rounds} {
+proc delay_port_registers {margin_ps bar_ps room_ps mend_room_ps master rounds} {
   # First guess of one buffer's delay (ps) beside its register, SS and FF: a BUFx2 measured 22.1 and
   # 10.9 ps on run cluster-024's database
   set delay_slow 22.0
@@ -119,11 +128,10 @@ proc delay_port_registers {margin_ps bar_ps room_ps master rounds} {
       lassign $figures slow fast
       if {$slow <= $margin_ps && $fast <= $margin_ps} continue
       if {$slow - $delay_slow < -$margin_ps || $fast - $delay_fast < -$margin_ps} continue
-      set pin [get_pins $name]
-      lassign [register_room $pin] setup hold_slow hold_fast
-      if {$setup < $delay_slow + $room_ps || $hold_slow < $delay_slow + $room_ps || $hold_fast < $delay_fast + $room_ps} {
-        lappend lines [format "port register %s keeps its clock (%.1f and %.1f ps early at SS and FF): setup room %.1f ps, hold room %.1f ps at SS and %.1f ps at FF" \
-          $name $slow $fast $setup $hold_slow $hold_fast]
+      set verdict [register_delay_verdict [get_pins $name] $delay_slow $delay_fast $room_ps $mend_room_ps]
+      if {$verdict ne ""} {
+        lappend lines [format "port register %s keeps its clock (%.1f and %.1f ps early at SS and FF): %s" \
+          $name $slow $fast $verdict]
         continue
       }
       lappend chosen $name

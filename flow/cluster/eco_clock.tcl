@@ -68,6 +68,9 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set series_reach_um 20.0
 set hold_buffer_setup_room_ps 40.0
 set hold_rounds 3
+# Hold endpoints read at each corner a round: the sizing stage may delay the clocks of some 700 port
+# registers (run cluster-026: 709), each with one to three captured paths
+set hold_endpoints 2000
 set route_iterations 16
 set reroute_rounds 4
 set reroute_iterations 6
@@ -348,7 +351,7 @@ proc buffer_hold_misses {} {
   set index 0
   for {set round 0} {$round < $::hold_rounds} {incr round} {
     set pins {}
-    foreach entry [hold_endpoints_below $::hold_floor_ps 500] {
+    foreach entry [hold_endpoints_below $::hold_floor_ps $::hold_endpoints] {
       lassign $entry pin slack corner
       if {[$pin is_top_level_port]} continue
       lappend pins [list $pin $slack [dict get $::hold_corner_labels $corner]]

@@ -101,6 +101,11 @@ set port_skew_margin_ps 25.0
 # scan input's, which a chain's neighbours keep short: on run cluster-024's database 10 ps of room
 # left u_apb_endpoint.response_data[20] 53.5 ps early at FF, with 21.3 ps of hold at one of its pins.
 set port_delay_room_ps 5.0
+# A captured path that would keep less hold than that may still take the delay where its data pin
+# keeps this much setup (ps at SS): the clock ECO's hold buffers need 40 ps there (eco_clock.tcl), and
+# the delay gives the pin its own delay back. Without this, run cluster-026's stream-skid registers,
+# 55.8 ps early at FF after the ECO stage, would keep their clocks on the SS hold of their inputs.
+set port_delay_mend_room_ps 60.0
 set port_delay_buffer BUFx2_ASAP7_75t_R
 set port_delay_rounds 4
 # Each family's drives in order; a repeater takes the first with at least twice its drive
@@ -340,7 +345,8 @@ if {$setup < 0 || [llength $slew_candidates] || [dict size $splits] || [llength 
   # Clock pins first, so that the port registers' delays count from the buffered arrivals, and the
   # setup paths that the new clock arrivals leave short are among the repeaters' paths below
   set resized [buffer_slow_clock_pins $slow_clocks $clock_pin_buffer]
-  lassign [delay_port_registers $port_skew_margin_ps $port_skew_bar_ps $port_delay_room_ps $port_delay_buffer $port_delay_rounds] \
+  lassign [delay_port_registers $port_skew_margin_ps $port_skew_bar_ps $port_delay_room_ps $port_delay_mend_room_ps \
+    $port_delay_buffer $port_delay_rounds] \
     port_lines port_outside
   set resized [concat $resized $port_lines]
   puts "eco size: [llength $port_outside] clk port registers beyond $port_skew_bar_ps ps of the mean on the stage's estimate: [lrange $port_outside 0 9]"
