@@ -875,7 +875,7 @@ to a routed wire.
 Each round extracts the parasitics with the platform's rules, which
 sign-off uses for ASAP7 too, in a child process that works on a copy of the
 block (the extraction drops the router's patches from the block it runs
-on). If setup at SS or hold at FF misses:
+on). If setup at SS or hold at SS or FF misses:
 
 1. Threshold swaps, which need no routing, since the kit's LVT and RVT
    cells share one layout: the combinational cells of every setup path
@@ -913,7 +913,7 @@ wires and supply shapes.
 
 ``make cluster-eco-hold`` (``eco_hold.tcl``) then extracts the filled
 database in a process of its own, as the final stage does, and swaps the
-LVT cells of every hold path below 18 ps at FF to RVT, combinational cells
+LVT cells of every hold path below 18 ps at SS or FF to RVT, combinational cells
 and buffers too (``hold_swaps.tcl``), taking back a path's swaps that take
 the worst setup slack at SS below zero; passes run until one swaps nothing.
 It writes ``eco/cgra_cluster_hold.odb``. No wire moves, since the kit's
@@ -931,7 +931,7 @@ mend; that net is split instead: a ``BUFx6f`` at the midpoint between the
 driver and the worst load takes over every load nearer to it than to the
 driver (run cluster-021's sized database kept two D pins at 340.4 and
 339.4 ps at SS, 179 and 172 um from their drivers). A path into a tile
-input pin whose hold slack at FF is below 20 ps gets a ``BUFx2`` in front
+input pin whose hold slack at SS or FF is below 20 ps gets a ``BUFx2`` in front
 of the pin's driver, when that driver is a buffer or an inverter and setup
 at SS through it keeps 60 ps of room. The nets into the tiles themselves
 are kept from repair, since they cross the array where no cell can stand.
@@ -962,9 +962,12 @@ corner, and the clock stage balances on estimated wires:
 - A port register of ``clk`` more than 25 ps before the mean at SS or at FF
   gets one more ``BUFx2`` in front of its clock pin a round, for up to four
   rounds, while it stays within 25 ps of the mean at the other corner and
-  the paths it launches keep 5 ps of setup room and the paths it captures
-  (its scan input's included) 5 ps of hold room beyond the buffer's delay.
-  The first round measures one buffer's delay. A delay counts about half as
+  the paths it launches keep 5 ps of setup room at SS beyond the buffer's
+  delay (``register_delay_verdict``). A path that it captures (its scan
+  input's included) with less than 5 ps of hold room beyond the buffer's
+  delay at SS or at FF (about 22 and 11 ps) holds the clock back unless its
+  data pin keeps 60 ps of setup at SS, room for the clock ECO's hold
+  buffers, which then mend it. The first round measures one buffer's delay. A delay counts about half as
   much at FF as at SS, so the ECO stage's single buffer, judged at SS alone,
   left run cluster-024's ``u_apb_regs/pilot_lo_q[24]`` 54.8 ps early at SS
   and 58.7 ps at FF, and 85 port registers beyond the bar at FF. Since the
@@ -997,15 +1000,17 @@ beyond what the clock stage's balance left. The stage takes the balance buffer (
 of each port register more than 25 ps after the mean at SS or FF, one
 level a round for up to three rounds, where every port register below it
 stays within 25 ps of the mean at both corners and every register below
-it keeps 5 ps of setup room on the paths it captures and of hold room on
-the paths it launches beyond the buffer's delay. Then the hold buffers
-that repair put on failing setup paths come out where the path keeps
-18 ps of hold at FF, and so does a buffer on such a path whose one load is
+it keeps 5 ps of setup room on the paths it captures beyond the buffer's
+delay at SS, and the paths it launches keep their hold beyond its delay at
+SS and at FF. Then the hold buffers that repair put on failing setup paths
+come out where the path keeps 18 ps of hold at SS and at FF after losing
+the buffer's delay at each, and so does a buffer on such a path whose one load is
 another buffer within 20 um (run cluster-026: ``u_scol/rebuffer13399`` on
 ``rst_n`` to ``m_axis_tvalid``, 15.4 um from its load). That buffer is taken
 out in the database, since the resizer's ``remove_buffers`` keeps a buffer
-on a path from an input to an output port. Hold misses below 10 ps at FF
-get a ``BUFx2`` in front of their pin where setup keeps 40 ps. The changed
+on a path from an input to an output port. Hold misses below 10 ps at SS
+or FF (up to 2,000 endpoints a corner) get a ``BUFx2`` in front of their
+pin where setup keeps 40 ps, one more a round for up to three rounds. The changed
 nets are routed again, the database is extracted afresh, and the figures
 and every change go to ``eco/reports/clock.rpt``; the stage writes
 ``eco/cgra_cluster_clock.odb``. A database without a late port register,
@@ -1017,16 +1022,22 @@ at SS to LVT, taking back a path's swaps where hold falls below its floor;
 no wire moves. It writes ``eco/cgra_cluster_swap.odb``, which the final
 stage reads, and its figures to ``eco/reports/setup_swaps.rpt``.
 
-The sizing, clock ECO and swap stages read the SDC again after each
-extraction, and the parasitics after it (``port_reference.tcl``), as the
-final stage does: the SDC's ``at_mean_arrival`` picks the port budgets'
-reference register when the SDC is read, and read before the extraction
-it picks on wire-less delays. On run cluster-026's hold-swapped database
-the register so picked lay 69 ps after the mean at SS on the extraction:
-the hold stage, which reads the SDC so, ended at setup -38.1 ps at SS and
-hold +2.1 ps at FF, where the sizing stage reads -23.3 ps and -2.9 ps on
-the same database with the reference picked on the extraction. The ECO and hold stages still read the SDC before their
-extraction, so their figures on port paths carry that error.
+Every ECO stage reads the SDC again after each extraction, and the
+parasitics after it (``port_reference.tcl``), as the final stage does: the
+SDC's ``at_mean_arrival`` picks the port budgets' reference register when
+the SDC is read, and read before the extraction it picks on wire-less
+delays. On run cluster-026's hold-swapped database the register so picked
+lay 69 ps after the mean at SS on the extraction, so input paths read
+69 ps too little setup and too much hold.
+
+Every ECO stage judges hold at SS and at FF (``hold_corners.tcl``), and
+prints and reports both. Sign-off judges hold at SS, TT and FF, and the
+SDC's 5 % early and late derates act on a clock insertion of about 900 ps
+at SS and 520 ps at FF, so the on-chip variation between two registers is
+nearly twice as large at SS: run cluster-026, whose ECO stages judged hold
+at FF alone, read -16.2 ps at SS and -0.06 ps at TT at sign-off on stream
+inputs into the skid registers, and +6.6 ps at FF. TT is not loaded in the
+ECO stages; on these paths it lies between SS and FF.
 
 Run cluster-008 reached the detailed route without overflow (15.8 % of the
 global router's resources), and was stopped in the detailed route after
@@ -1068,8 +1079,9 @@ Final files
        tile's GDS (``CLUSTER_TILE_GDS``, default
        ``build/cgra_tile/6_final.gds``) merged in
    * - ``reports/``
-     - setup and hold endpoints, electrical checks, a summary, the clock
-       figures at SS and FF from the extracted parasitics, and the pictures
+     - setup endpoints at SS, hold endpoints at SS and at FF, electrical
+       checks, a summary, the clock figures at SS and FF from the extracted
+       parasitics, and the pictures
        ``clock.png`` (trunk and register trees) and ``route.png``
 
 The kit ships no layout of ``fakeram_256x64``, so its cell stays empty in
