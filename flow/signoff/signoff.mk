@@ -11,6 +11,15 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: signoff-cluster handoff flat-timing clock-levels signoff-scan signoff-fourstate
 
+# The hand-off set, flat timing and the clock report read the cluster's final files and sign-off's own
+# (flat timing reads its layout and parasitics), and name no stage, so under 'make -j signoff' they
+# wait for the cluster's sign-off
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+handoff-cluster-views handoff-cluster-sdc handoff-tile-sdc handoff-tile-check flat-timing clock-levels: | signoff-cluster
+# The cluster's synthesis reads the tile's views, which its rule does not name (CI gives it early views)
+cluster-synth: | tile-views
+endif
+
 # Each run empties its own folder; the verdict line is the last of its log.
 signoff-tile: tile-views
 	mkdir -p $(SIGNOFF_OUT)
