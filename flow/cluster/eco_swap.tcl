@@ -5,8 +5,9 @@
 # RVT. This stage extracts the routed database in a new process as the final stage does, picks the
 # port budgets' reference register on that extraction (port_reference.tcl), swaps the RVT cells of
 # the setup paths below the margin at SS to LVT (flow/common/vt_swap.tcl; a swap that takes hold
-# below its floor is taken back), which moves no wire, and writes eco/cgra_cluster_swap.odb. A
-# database whose setup meets the margin passes through unchanged.
+# below its floor is taken back), then the capture registers of the paths still below the margin
+# (endpoint_swaps.tcl), which moves no wire, and writes eco/cgra_cluster_swap.odb. A database whose
+# setup meets the margin passes through unchanged.
 
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $flow_dir]]
@@ -17,6 +18,7 @@ source $flow_dir/hold_corners.tcl
 source $project_dir/flow/common/load.tcl
 source $project_dir/flow/common/reports.tcl
 source $project_dir/flow/common/vt_swap.tcl
+source $flow_dir/endpoint_swaps.tcl
 set out_dir $::env(CLUSTER_BUILD)/eco
 file mkdir $out_dir/reports
 
@@ -31,6 +33,10 @@ set_propagated_clock [all_clocks]
 # same wires has read within 1 ps of the stages' (run cluster-025: -7.3 ps in both)
 set setup_margin 5.0
 set passes 4
+# Hold (ps, SS and FF) that the paths through a swapped capture register keep (endpoint_swaps.tcl):
+# sign-off's hold has read within 1.4 ps of the stages' on the same wires (run cluster-026)
+set endpoint_hold_margin 10.0
+set endpoint_count 1000
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef $out_dir/cgra_cluster_swap.spef
 extract_into_corners $rules $spef {slow fast}
@@ -54,6 +60,11 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   lappend rows [figures "after pass $pass"]
   if {$kept == 0} break
 }
+# Capture registers of the paths still below the margin, RVT to LVT (endpoint_swaps.tcl)
+lassign [swap_setup_endpoints $setup_margin $endpoint_hold_margin $endpoint_count] endpoints_kept endpoints_back endpoint_lines
+foreach line $endpoint_lines { puts "eco swap: $line" }
+puts "eco swap: $endpoints_kept capture registers of setup paths below $setup_margin ps to LVT, $endpoints_back kept as they were"
+lappend rows [figures "after endpoint swaps"]
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end
@@ -67,5 +78,6 @@ foreach row $swap_rows {
   lassign $row pass kept taken_back
   puts $summary "pass_$pass cells_to_lvt $kept taken_back $taken_back"
 }
+puts $summary "endpoint_registers_to_lvt $endpoints_kept kept_as_they_were $endpoints_back"
 close $summary
 write_db $out_dir/cgra_cluster_swap.odb
