@@ -242,7 +242,7 @@ cluster-eco-clock: cluster-eco-size
 cluster-eco-swap: cluster-eco-clock
 	$(CLUSTER_STAGE) cluster-eco-swap --build $(CLUSTER_BUILD) \
 	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_clock.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_swap.tcl $(CLUSTER_FLOW)/port_reference.tcl \
-	        $(CLUSTER_FLOW)/hold_corners.tcl $(CLUSTER_FLOW)/endpoint_swaps.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/vt_swap.tcl flow/common/extract.tcl flow/common/reports.tcl flow/common/load.tcl \
+	        $(CLUSTER_FLOW)/hold_corners.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/vt_swap.tcl flow/common/extract.tcl flow/common/reports.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_swap.odb $(CLUSTER_BUILD)/eco/reports/setup_swaps.rpt \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_swap.tcl
 
