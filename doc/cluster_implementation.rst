@@ -1018,9 +1018,19 @@ a failing setup path or a hold miss passes through unchanged.
 
 ``make cluster-eco-swap`` (``eco_swap.tcl``) extracts that database in a
 process of its own and swaps the RVT cells of every setup path below 5 ps
-at SS to LVT, taking back a path's swaps where hold falls below its floor;
-no wire moves. It writes ``eco/cgra_cluster_swap.odb``, which the final
-stage reads, and its figures to ``eco/reports/setup_swaps.rpt``.
+at SS to LVT, taking back a path's swaps where hold falls below its floor.
+Then the capture register of each setup path still below 5 ps goes from RVT
+to LVT: the kit's LVT ``SDFHx1`` needs about 10 ps less setup at SS, and
+launches about 18 ps sooner, so the swap stays only where the setup at its
+data pin improves, every path through its signal pins keeps 10 ps of hold at
+SS and at FF (or no less than before), and the design's worst hold keeps its
+floor. The paths through a scan input are among them, since the ``func``
+SDC leaves the scan inputs' checks in place. On run cluster-027's routed
+database (probe, 2 threads) the worst setup path at SS, ``rst_n`` through
+the APB write decode into ``u_apb_regs/noise_var[25]``, went from -10.2 to
++2.1 ps; of 156 capture registers, 117 were swapped and 39 kept for hold.
+No wire moves. The stage writes ``eco/cgra_cluster_swap.odb``, which the
+final stage reads, and its figures to ``eco/reports/setup_swaps.rpt``.
 
 Every ECO stage reads the SDC again after each extraction, and the
 parasitics after it (``port_reference.tcl``), as the final stage does: the

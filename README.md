@@ -79,12 +79,12 @@ unconstrained endpoints, unmatched constraints, illegal placement and
 unconnected supplies, the floorplan, utilisation and SLVT checks on the
 placed tile, the tile's views from its placed database, the cluster's
 synthesis on them, and `signoff run --early` at both levels. It ends with the
-line `ci: N passed, N failed`. Its checks took 1,506 s together with
-`THREADS=3` on a 15-core machine beside the cluster's sign-off and flat
-timing (16 passed, 0 failed, at commit 60de834, from a clean clone with an
-empty HOME). Later commits change the cluster's stages after synthesis,
-which CI does not run, and the records and documents; CI was not run again
-on them.
+line `ci: N passed, N failed`. Its checks took 1,432 s together (about
+23 minutes) with `THREADS=3` on a 15-core machine beside the tile's route
+(16 passed, 0 failed, `.ci/run` at commit e683cb2, from a clean clone with
+an empty HOME). Later commits change `make signoff`'s ordering, the
+cluster's setup-swap stage, which CI does not run, and the records and
+documents; CI was not run again on them.
 
 Flow targets, one database per stage under `build/` (a stage runs again only
 when the contents of its inputs change):
@@ -99,8 +99,8 @@ when the contents of its inputs change):
 | `make tile-scan-test`, `tile-scan-selftest` | the tile's chain flush test, and the same on a broken chain (must fail) |
 | `make cluster-synth`, `cluster-floorplan`, `cluster-place` | the cluster's stages to placement |
 | `make cluster-scan`, `cluster-cts` | the cluster's chains and its clock trunk and trees |
-| `make cluster-route`, `cluster-eco`, `cluster-eco-hold`, `cluster-eco-size`, `cluster-eco-clock`, `cluster-eco-swap`, `cluster-final` | the cluster's routing: the clock trunk alone (its rule's M6 width narrowed to 0.288 um, then width patches over its wide segments, so that later routes see its drawn width), global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute); repair on extracted parasitics (threshold swaps, port-register clock buffers, then buffers and sizes with every net but the trunk routed again, `CLUSTER_ECO_ROUNDS` rounds, default 1) and fill; hold swaps LVT to RVT along whole hold paths, extracted in a process of its own; repeaters on failing setup paths or before slow loads sized up, long wires to slow loads split by a midpoint buffer, delay buffers in front of the drivers of tile pins short of hold, clock buffers before register clock pins above 55 ps of slew and delay buffers before early port registers, and their nets routed again; balance buffers taken out in front of late port registers, hold buffers and series buffers off failing setup paths, delay buffers before hold misses, their nets routed again; RVT cells of setup paths below 5 ps at SS swapped to LVT, extracted in a process of its own; final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS`, `CLUSTER_ROUTE_THREADS` and `CLUSTER_ECO_THREADS` set the tile views and threads from routing on; `CLUSTER_BUILD` sets the build folder (sign-off then takes `-D cluster_build=FOLDER`) |
-| `make signoff` | both levels to GDS, `signoff run --record` at the tile, then at the cluster, then the hand-off set (`make handoff`), flat timing, the clock report, the scan flush of both final netlists and the four-state reset run; the run time is in Status |
+| `make cluster-route`, `cluster-eco`, `cluster-eco-hold`, `cluster-eco-size`, `cluster-eco-clock`, `cluster-eco-swap`, `cluster-final` | the cluster's routing: the clock trunk alone (its rule's M6 width narrowed to 0.288 um, then width patches over its wide segments, so that later routes see its drawn width), global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute); repair on extracted parasitics (threshold swaps, port-register clock buffers, then buffers and sizes with every net but the trunk routed again, `CLUSTER_ECO_ROUNDS` rounds, default 1) and fill; hold swaps LVT to RVT along whole hold paths, extracted in a process of its own; repeaters on failing setup paths or before slow loads sized up, long wires to slow loads split by a midpoint buffer, delay buffers in front of the drivers of tile pins short of hold, clock buffers before register clock pins above 55 ps of slew and delay buffers before early port registers, and their nets routed again; balance buffers taken out in front of late port registers, hold buffers and series buffers off failing setup paths, delay buffers before hold misses, their nets routed again; RVT cells of setup paths below 5 ps at SS swapped to LVT, then the capture registers of those still below it where the holds through their pins keep 10 ps, extracted in a process of its own; final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS`, `CLUSTER_ROUTE_THREADS` and `CLUSTER_ECO_THREADS` set the tile views and threads from routing on; `CLUSTER_BUILD` sets the build folder (sign-off then takes `-D cluster_build=FOLDER`) |
+| `make signoff` | both levels to GDS, `signoff run --record` at the tile, then at the cluster, then the hand-off set (`make handoff`), flat timing, the clock report, the scan flush of both final netlists and the four-state reset run; with `-j` the scripts after the cluster's sign-off run side by side and wait for it; the run time is in Status |
 | `make cluster-tile-pin-slew` | the slew at every tile input pin above 304 ps at SS on the final database, with its driver, distance and fanout (sign-off does not judge a tile pin's slew) |
 | `make cluster-wells-check` | every n-well inside the tiles of the cluster's GDS reaches a tap of the tile (sign-off's cluster lvs counts the tiles' n-wells but not their taps) |
 | `make cluster-trunk-check` | the cluster's clock figures and worst slacks with the trunk nets extracted at their drawn width (the kit's rules know only the minimum width) |
