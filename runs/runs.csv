@@ -107,3 +107,9 @@ cluster-026,cgra_cluster,fdaa5c4,eco-size-extracted,-9.0,-10.5,-1.8,,0,,039-port
 cluster-026,cgra_cluster,fd31097,eco-clock-extracted,-6.3,-8.2,9.4,,0,,039-port-balance-trunk-m6-cluster-026.rst
 cluster-026,cgra_cluster,1d13e42,eco-swap-extracted,-6.3,-6.7,9.4,,,,039-port-balance-trunk-m6-cluster-026.rst
 cluster-026,cgra_cluster,1d13e42,signoff-fail,-11.4,-11.4,-16.2,,0,8729.2,039-port-balance-trunk-m6-cluster-026.rst
+tile-024,cgra_tile,e683cb2,signoff-pass,20.9,0.0,3.9,,0,3506.3,040-full-rebuild-cluster-027.rst
+cluster-027,cgra_cluster,e683cb2,placement,-108.5,-323.9,,,,,040-full-rebuild-cluster-027.rst
+cluster-027,cgra_cluster,e683cb2,cts,-428.6,-735.4,4.5,,,,040-full-rebuild-cluster-027.rst
+cluster-027,cgra_cluster,e683cb2,global-route-repaired,-26.6,,14.8,0,,,040-full-rebuild-cluster-027.rst
+cluster-027,cgra_cluster,e683cb2,route-extracted,-54.3,-1603.5,-45.4,,0,,040-full-rebuild-cluster-027.rst
+cluster-027,cgra_cluster,e683cb2,eco-extracted,-16.9,-159.1,0.3,,,,040-full-rebuild-cluster-027.rst

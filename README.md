@@ -23,6 +23,14 @@ every corner, clock-pin slew), drc, electrical and IR pass; lvs is open on
 its keyed 'tool:' row `wells`. The final netlists' chains flush and the
 four-state run passes. See Status.
 
+A full rebuild of both levels from a clean clone of commit e683cb2,
+brought to commit a5dec6e before its setup-swap stage, with the ECO
+stages judging hold at SS and FF (record 040), is under way: the
+tile's run tile-024 repeats SIGNOFF PASS with run tile-023's figures, and
+the cluster's run cluster-027 has passed its ECO and hold stages (setup
+-16.9 ps at SS, hold +7.6 ps at SS and +0.3 ps at FF on their own
+extraction). Its later stages and its sign-off have not run yet.
+
 ## Targets and measured results
 
 Figures come from the runs named beside them (records in `runs/`, table in
@@ -133,7 +141,9 @@ The README states the project as of 25 December 2026. Its figures come
 from run tile-023 (commit 7063e67, signoff 1.6d; record 037) and run
 cluster-026 with its sign-off, flat timing (run flat-010) and the scripts
 on its final netlists (RTL of commit aa38c94, flow of commit 1d13e42,
-signoff 1.6d; record 039). Earlier runs and their figures are in the
+signoff 1.6d; record 039). The full rebuild of commits e683cb2 to a5dec6e
+(runs tile-024 and cluster-027, record 040) is under way; its figures so far
+are in record 040 and `runs/runs.csv`. Earlier runs and their figures are in the
 records of `runs/` and in `runs/runs.csv`. The project's own open items and
 the sign-off items that fail are listed with their reasons in
 `signoff/pending`.
