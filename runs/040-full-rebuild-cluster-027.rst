@@ -91,11 +91,34 @@ ECO, swaps                     -29.5 ps     -35.2 / -45.4 ps     436 cells to LV
 ECO, end                       -16.9 ps     +7.6 / +0.3 ps       4,745 s (run cluster-026: -38.1 ps and
                                                                  +0.8 ps at FF)
 hold stage                     -16.9 ps     +7.6 / +0.3 ps       207 s; 132 paths below 18 ps, 14 cells to RVT
-sizing stage                   running or not yet run
-clock ECO                      running or not yet run
-setup swaps                    running or not yet run
+sizing stage, end              -5.1 ps      -25.4 / -8.0 ps      3,186 s; 974 port delay buffers in 3 rounds
+                                                                 (605, 348, 21), 73 tile-pin hold buffers,
+                                                                 5 splits, 1 repeater sized; port registers of
+                                                                 ``clk`` from 24.7 ps early to 31.1 ps late at
+                                                                 SS, 45.5 ps early at FF; the hold misses at SS
+                                                                 are left to the clock ECO's hold buffers
+clock ECO                      -1.2 ps      +10.3 / +9.3 ps      2,483 s; 157 buffers taken out (hold buffers on setup
+                                                                 paths and the series buffer
+                                                                 ``u_scol/rebuffer13399``), delay buffers
+                                                                 before the hold misses (most at the skid's
+                                                                 data pins), 299 nets routed again; port
+                                                                 registers of ``clk`` from 24.8 ps early to
+                                                                 31.0 ps late at SS, 45.2 ps early at FF
+setup swaps                    0.0 ps       +10.3 / +9.3 ps      182 s; 9 cells to LVT in 2 passes (-1.2 to
+                                                                 -0.1 ps), then ``u_apb_regs/noise_var[16]``'s
+                                                                 register to LVT (-0.1 to +12.8 ps); the two
+                                                                 lockup latches ``scan_lockup_2`` and ``_3``
+                                                                 kept RVT, at 0.0 ps (time borrowed);
+                                                                 ``m_axis_tvalid`` +3.3 ps
 final                          running or not yet run
 =============================  ===========  ===================  ============================================
+
+The sizing stage's own estimate after its clock-pin and port delay
+buffers, on the old wires' parasitics, read setup -1,388.2 ps at SS
+(run cluster-026: -8.8 ps); after the route and a fresh extraction it
+read -5.1 ps. The estimate was not looked into; the stage picks the
+repeaters that it sizes on failing setup paths from it (1 in this run,
+against 2 in run cluster-026).
 
 The cluster's stages took 1.3 to 1.7 times run cluster-026's on this
 machine (route 3,754 against 2,648 s, ECO 4,745 against 2,797 s); the

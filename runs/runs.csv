@@ -113,3 +113,6 @@ cluster-027,cgra_cluster,e683cb2,cts,-428.6,-735.4,4.5,,,,040-full-rebuild-clust
 cluster-027,cgra_cluster,e683cb2,global-route-repaired,-26.6,,14.8,0,,,040-full-rebuild-cluster-027.rst
 cluster-027,cgra_cluster,e683cb2,route-extracted,-54.3,-1603.5,-45.4,,0,,040-full-rebuild-cluster-027.rst
 cluster-027,cgra_cluster,e683cb2,eco-extracted,-16.9,-159.1,0.3,,,,040-full-rebuild-cluster-027.rst
+cluster-027,cgra_cluster,e683cb2,eco-size-extracted,-5.1,-7.1,-25.4,,0,,040-full-rebuild-cluster-027.rst
+cluster-027,cgra_cluster,a5dec6e,eco-clock-extracted,-1.2,-1.3,9.3,,0,,040-full-rebuild-cluster-027.rst
+cluster-027,cgra_cluster,a5dec6e,eco-swap-extracted,0.0,0.0,9.3,,,,040-full-rebuild-cluster-027.rst

@@ -27,9 +27,10 @@ A full rebuild of both levels from a clean clone of commit e683cb2,
 brought to commit a5dec6e before its setup-swap stage, with the ECO
 stages judging hold at SS and FF (record 040), is under way: the
 tile's run tile-024 repeats SIGNOFF PASS with run tile-023's figures, and
-the cluster's run cluster-027 has passed its ECO and hold stages (setup
--16.9 ps at SS, hold +7.6 ps at SS and +0.3 ps at FF on their own
-extraction). Its later stages and its sign-off have not run yet.
+the cluster's run cluster-027 has passed every ECO stage: after the
+setup-swap stage, setup 0.0 ps at SS (the lockup latches, borrowing) and
+hold +10.3 ps at SS and +9.3 ps at FF on the stage's own extraction. Its
+sign-off has not run yet.
 
 ## Targets and measured results
 
