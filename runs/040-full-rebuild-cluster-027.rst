@@ -5,8 +5,9 @@ Run cluster-026 (record 039) read SIGNOFF FAIL on slack alone: hold at SS
 on the stream inputs into the skid registers and setup at SS on ``rst_n``'s
 paths. This record lands the mends of the ECO stages, rebuilds both levels
 from a clean clone (runs tile-024 and cluster-027) and gives the figures
-of every stage that finished. The cluster's sign-off of run cluster-027
-has not run yet: the cluster is not signed off.
+of every stage. Sign-off's slack and clocks checks pass on run
+cluster-027's final database; its whole sign-off has not run yet, so the
+cluster is not signed off.
 
 Flow
 ----
@@ -110,7 +111,10 @@ setup swaps                    0.0 ps       +10.3 / +9.3 ps      182 s; 9 cells 
                                                                  lockup latches ``scan_lockup_2`` and ``_3``
                                                                  kept RVT, at 0.0 ps (time borrowed);
                                                                  ``m_axis_tvalid`` +3.3 ps
-final                          running or not yet run
+final                          0.0 ps       +10.3 / +9.3 ps      463 s; 51,089 cells, 8,736.2 um2; port
+                                                                 registers of ``clk`` within 31.0 ps of the
+                                                                 mean at SS (906.1 ps) and 45.2 ps at FF
+                                                                 (521.5 ps), ``pclk``'s within 9.0 and 5.8 ps
 =============================  ===========  ===================  ============================================
 
 The sizing stage's own estimate after its clock-pin and port delay
@@ -147,6 +151,43 @@ as the ECO stage does, the SDC read again on the extraction) read:
   ``u_scol/rebuffer13399``, the series buffer that the clock ECO took out
   in run cluster-026.
 
+Sign-off's slack and clocks checks on run cluster-027
+------------------------------------------------------
+``signoff run signoff/cgra_cluster.toml --only slack,clocks -j 12``
+(signoff 1.6d) on run cluster-027's final database, in a folder of its
+own (12 minutes; ``runs/cluster-027-signoff-slack-clocks.log``):
+**SIGNOFF PARTIAL**, both checks pass, the 30 others not run.
+
+- slack passes, 36 of 36 items: setup 0 ps at SS in ``func``
+  (``u_tile_r0c1/scan_out[1]`` to the lockup latch ``scan_lockup_2``,
+  which borrows), output setup +3.3 ps at SS (``rst_n`` to
+  ``m_axis_tvalid``), hold +8.3 ps at SS (``s_axis_tdata[2]`` into
+  ``u_sdist/u_skid/skid_q[2]``), +14.5 ps at TT and +9.3 ps at FF
+  (``g_launch[3].u_launch/bc_pilot[4]`` into tile r3c3), in both modes.
+  Run cluster-026 read setup -11.4 ps and hold -16.2 ps at SS.
+- clocks passes, 16 of 16: the port registers of ``clk`` within 31.0 ps of
+  the mean at SS, 36.6 ps at TT and 45.2 ps at FF against 50.86 ps, 0 of
+  723 over; ``pclk``'s within 9.0 ps; clock-pin slew 56.5 ps at TT
+  against 60 ps.
+- ``make cluster-trunk-check`` on the final stage's wires, the trunk at
+  its drawn width (pending row ``cluster_clock_trunk``): setup -2.3 ps at
+  SS and hold +10.0 ps at FF on that extraction.
+
+Scripts on the final database
+-----------------------------
+Run on run cluster-027's final database and GDS, at 2 threads beside
+sign-off's checks:
+
+- ``make cluster-wells-check``: 140 n-wells, 983 taps, 0 n-wells without
+  a tap, in each of 16 instances: PASS.
+- ``make cluster-tile-pin-slew``: 489 of 6,336 tile input pins above
+  304 ps at SS, the worst 580.4 ps (pending row ``cluster_tile_input_slew``).
+- ``scripts/check_channels.py``: channels 8.208 to 8.640 um, no cell
+  inside: PASS. ``scripts/check_keepout.sh``: no object in the database's
+  keep-out and no shape on any layer of the GDS: PASS.
+- ``scripts/check_slvt.py``: cluster 0 % (0 of 51,089 cells: 6,889 LVT,
+  44,200 RVT), tile 0 % (0 of 23,423: 5,666 LVT, 17,757 RVT): PASS.
+
 Test of the setup-swap stage
 ----------------------------
 ``eco_swap.tcl`` as committed, run at 2 threads on a copy of the hold
@@ -160,9 +201,15 @@ hold +7.6 ps at SS and +0.3 ps at FF unchanged; 11 minutes.
 
 What is open
 ------------
-- The cluster's sizing, clock ECO, setup-swap and final stages of run
-  cluster-027, its sign-off, flat timing, the hand-off set and the scripts
-  on its final netlists. On this machine the rebuild takes about
-  2 h 10 min for the tile and its sign-off and about 5 h 30 min for the
-  cluster to its final stage, before 45 minutes or more of sign-off.
+- The whole sign-off of run cluster-027 (drc, lvs, ir, electrical,
+  routing, power and the rest), flat timing, the hand-off set from its
+  database and the flushes and four-state run on its final netlists.
+  The build folder holds every stage; ``make -j3 -o signoff-tile signoff
+  THREADS=10 CLUSTER_THREADS=7 CLUSTER_ROUTE_THREADS=14 SIGNOFF_JOBS=12``
+  in it skips them all and runs these.
+- ``make cluster-trunk-check`` reads setup -2.3 ps at SS with the trunk
+  at its drawn width, where sign-off's extraction (minimum width) reads
+  0 ps.
+- On this machine the rebuild took 2 h 10 min for the tile and its
+  sign-off and 4 h 52 min for the cluster to its final database.
 - Every row of ``signoff/pending``.

@@ -116,3 +116,4 @@ cluster-027,cgra_cluster,e683cb2,eco-extracted,-16.9,-159.1,0.3,,,,040-full-rebu
 cluster-027,cgra_cluster,e683cb2,eco-size-extracted,-5.1,-7.1,-25.4,,0,,040-full-rebuild-cluster-027.rst
 cluster-027,cgra_cluster,a5dec6e,eco-clock-extracted,-1.2,-1.3,9.3,,0,,040-full-rebuild-cluster-027.rst
 cluster-027,cgra_cluster,a5dec6e,eco-swap-extracted,0.0,0.0,9.3,,,,040-full-rebuild-cluster-027.rst
+cluster-027,cgra_cluster,a5dec6e,final,0.0,0.0,9.3,,0,8736.2,040-full-rebuild-cluster-027.rst

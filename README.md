@@ -27,10 +27,14 @@ A full rebuild of both levels from a clean clone of commit e683cb2,
 brought to commit a5dec6e before its setup-swap stage, with the ECO
 stages judging hold at SS and FF (record 040), is under way: the
 tile's run tile-024 repeats SIGNOFF PASS with run tile-023's figures, and
-the cluster's run cluster-027 has passed every ECO stage: after the
-setup-swap stage, setup 0.0 ps at SS (the lockup latches, borrowing) and
-hold +10.3 ps at SS and +9.3 ps at FF on the stage's own extraction. Its
-sign-off has not run yet.
+the cluster's run cluster-027 reached its final database, on which
+sign-off's slack and clocks checks pass (`signoff run --only
+slack,clocks`: setup 0 ps at SS at a borrowing lockup latch, output setup
++3.3 ps, hold +8.3 ps at SS and +9.3 ps at FF in both modes; port
+registers within 31.0, 36.6 and 45.2 ps of the mean at SS, TT and FF
+against 50.86 ps). Its whole sign-off, flat timing and the hand-off set
+have not run on it yet, so the targets table below is still run
+cluster-026's.
 
 ## Targets and measured results
 
