@@ -169,6 +169,10 @@ own (12 minutes; ``runs/cluster-027-signoff-slack-clocks.log``):
   the mean at SS, 36.6 ps at TT and 45.2 ps at FF against 50.86 ps, 0 of
   723 over; ``pclk``'s within 9.0 ps; clock-pin slew 56.5 ps at TT
   against 60 ps.
+- A second run, ``--only electrical,ir -j 14`` in a folder of its own:
+  electrical passes, 13 of 13 items (411 s); ir had not finished when the
+  run was stopped at the end of the session
+  (``runs/cluster-027-signoff-electrical.log``).
 - ``make cluster-trunk-check`` on the final stage's wires, the trunk at
   its drawn width (pending row ``cluster_clock_trunk``): setup -2.3 ps at
   SS and hold +10.0 ps at FF on that extraction.
@@ -201,8 +205,8 @@ hold +7.6 ps at SS and +0.3 ps at FF unchanged; 11 minutes.
 
 What is open
 ------------
-- The whole sign-off of run cluster-027 (drc, lvs, ir, electrical,
-  routing, power and the rest), flat timing, the hand-off set from its
+- The whole sign-off of run cluster-027 (drc, lvs, ir, routing, power
+  and the rest), flat timing, the hand-off set from its
   database and the flushes and four-state run on its final netlists.
   The build folder holds every stage; ``make -j3 -o signoff-tile signoff
   THREADS=10 CLUSTER_THREADS=7 CLUSTER_ROUTE_THREADS=14 SIGNOFF_JOBS=12``
