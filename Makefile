@@ -13,6 +13,9 @@ TILE_SYNTH_ARGS ?=
 # Die-grid steps added to the core beyond the utilisation target, for a tile that will not route there
 TILE_CORE_STEPS ?= 0
 TILE_ENV = TILE_BUILD=$(TILE_BUILD) THREADS=$(THREADS) TILE_CORE_STEPS=$(TILE_CORE_STEPS) QT_QPA_PLATFORM=offscreen
+# The routing stage alone may take more threads: nothing else of the tile runs beside it, and the
+# cluster waits for its views. Its command line, and so its stamp, names the count.
+TILE_ROUTE_THREADS ?= $(THREADS)
 
 .PHONY: tile tile-synth tile-floorplan tile-place tile-cts tile-route tile-route-clean tile-clock-entry tile-eco tile-final tile-views tile-views-early tile-views-cts \
     tile-scan-test tile-scan-selftest
@@ -51,7 +54,7 @@ tile-route: tile-cts
 	    --in $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/platform.tcl $(TILE_SDC) \
 	        flow/tile/route.tcl flow/common/load.tcl flow/common/reports.tcl flow/common/eco.tcl \
 	    --out $(TILE_BUILD)/5_route_detailed.odb \
-	    -- env $(TILE_ENV) $(OPENROAD) flow/tile/route.tcl
+	    -- env $(TILE_ENV) THREADS=$(TILE_ROUTE_THREADS) openroad -no_init -threads $(TILE_ROUTE_THREADS) -exit flow/tile/route.tcl
 
 # The routing stage's last markers, cleared by rip-up and reroute of their nets
 tile-route-clean: tile-route
