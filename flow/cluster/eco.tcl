@@ -74,10 +74,16 @@ proc route_markers {report {first_pass 0}} {
 # Extracted parasitics, written and read into each corner; ASAP7 has one set of extraction rules.
 # extract_parasitics drops the detailed router's patches from the block it runs on (the tile's
 # ECO stage lost them so, run tile-017), so a child process extracts from a copy of the block
-# (flow/common/extract.tcl) and this one reads the SPEF.
+# (flow/common/extract.tcl) and this one reads the SPEF. Corners of the trunk's drawn-width
+# reading take a second extraction (trunk_readings.tcl: extract_with_drawn_trunk).
 set ::cluster_extract_script [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] \
   flow common extract.tcl]
 proc extract_into_corners {rules spef corners} {
+  if {[llength [lsearch -all -glob $corners *_drawn]]} {
+    if {[info commands extract_with_drawn_trunk] eq ""} { error "extract: drawn-width corners need trunk_readings.tcl" }
+    extract_with_drawn_trunk $rules $spef $corners
+    return
+  }
   set copy [file rootname $spef]_extract.odb
   write_db $copy
   file delete $spef
