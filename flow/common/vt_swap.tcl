@@ -13,6 +13,10 @@ set ::vt_swap_from _L
 set ::vt_swap_to _R
 # Endpoints read per pass, at most
 set ::vt_swap_endpoints 5000
+# Corners whose hold endpoints (swap_hold_launches) and setup paths (swap_setup_paths) are read; a
+# flow that loads more corners than the fast and the slow one sets these before sourcing this file
+if {![info exists ::vt_hold_corners]} { set ::vt_hold_corners {fast} }
+if {![info exists ::vt_setup_corners]} { set ::vt_setup_corners {slow} }
 
 # The database instance that launches a timing path, or "" for a port
 proc launch_instance {path_end} {
@@ -28,17 +32,19 @@ proc launch_instance {path_end} {
     return $db_inst
 }
 
-# Swap launch registers of hold endpoints below margin_ps at the fast corner; returns the
+# Swap launch registers of hold endpoints below margin_ps at the hold corners; returns the
 # number of swaps kept and the number taken back
 proc swap_hold_launches {margin_ps} {
     set db [ord::get_db]
     set setup_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
     set candidates [dict create]
-    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count $::vt_swap_endpoints \
-                          -endpoint_path_count 1 -slack_max $margin_ps] {
-        set inst [launch_instance $path_end]
-        if {$inst ne ""} {
-            dict set candidates [$inst getName] $inst
+    foreach corner $::vt_hold_corners {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count $::vt_swap_endpoints \
+                              -endpoint_path_count 1 -slack_max $margin_ps] {
+            set inst [launch_instance $path_end]
+            if {$inst ne ""} {
+                dict set candidates [$inst getName] $inst
+            }
         }
     }
     set kept 0
@@ -82,20 +88,22 @@ proc swap_setup_paths {margin_ps} {
     # The paths' cells are collected before any swap: a swap updates the timing graph, and a path
     # found before it can no longer be expanded (an assertion in sta::Path::prevArc, run cluster-018)
     set path_cells {}
-    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $::vt_swap_endpoints \
-                          -endpoint_path_count 1 -slack_max $margin_ps] {
-        set cells {}
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} {
-                continue
+    foreach corner $::vt_setup_corners {
+        foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_count $::vt_swap_endpoints \
+                              -endpoint_path_count 1 -slack_max $margin_ps] {
+            set cells {}
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} {
+                    continue
+                }
+                set db_inst [sta::sta_to_db_inst $inst]
+                if {$db_inst ne "NULL"} {
+                    lappend cells $db_inst
+                }
             }
-            set db_inst [sta::sta_to_db_inst $inst]
-            if {$db_inst ne "NULL"} {
-                lappend cells $db_inst
-            }
+            lappend path_cells $cells
         }
-        lappend path_cells $cells
     }
     foreach cells $path_cells {
         set swapped {}
