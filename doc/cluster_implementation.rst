@@ -1049,6 +1049,32 @@ at FF alone, read -16.2 ps at SS and -0.06 ps at TT at sign-off on stream
 inputs into the skid registers, and +6.6 ps at FF. TT is not loaded in the
 ECO stages; on these paths it lies between SS and FF.
 
+Every ECO stage and the final stage also read the clock trunk two ways
+(``trunk_readings.tcl``). The kit's extraction rules hold one width per
+metal, so they read the trunk's 0.544 um wires on M6 and M7 at the
+resistance of a 0.032 um wire, about 17 times the drawn value; sign-off
+reads the trunk so (pending row ``cluster_clock_trunk``), and the wire
+that will be built is the drawn one. The two readings put the tiles'
+clock pins up to about 80 ps apart (run cluster-026: 94.0 ps of spread at
+SS in the kit's extraction, 13.5 ps at the drawn width), so a layout
+closed on one reading alone misses on the other: run cluster-027's final
+database met setup at SS in the kit's extraction and read -2.3 ps with the
+trunk at its drawn width (``make cluster-trunk-check``). The stages load
+four corners: ``slow`` and ``fast`` on the kit's extraction, and
+``slow_drawn`` and ``fast_drawn``, whose trunk nets take their parasitics
+from a second extraction of the same copy with the M6 and M7 resistance
+scaled by 0.032 / 0.544 (``scripts/scale_rules.py``,
+``scripts/splice_spef.py``); the rest of the design is the kit's
+extraction in both. The two extractions run side by side. Setup is judged
+at both slow corners, hold at all four; the repair (``repair_design``,
+``repair_timing``) works on all four, the threshold swaps read setup paths
+at both slow corners and hold endpoints at both fast ones, and the
+figures in each stage's log and report give setup as the worse of the two
+readings at SS. The final stage writes ``cgra_cluster_slow_drawn.spef``
+beside the kit's SPEF, reports the drawn reading's endpoints in
+``final/reports/*_drawn.rpt``, and puts both readings in its summary
+(``setup_wns_slow_ps``, ``setup_wns_slow_drawn_ps``, ``hold_wns_*_ps``).
+
 Run cluster-008 reached the detailed route without overflow (15.8 % of the
 global router's resources), and was stopped in the detailed route after
 about 80 minutes on 4 threads, with no routed database.

@@ -78,7 +78,8 @@ proc port_register_earliness {} {
 
 # Whether a register's clock may take a delay of delay_slow and delay_fast ps (SS, FF): "" if so,
 # else the reason. The paths that it launches must keep room_ps of setup at SS beyond the delay. A
-# path that it captures loses hold by the delay at each corner, about twice as much at SS as at FF;
+# path that it captures loses hold by the delay at each corner (in both trunk readings), about twice
+# as much at SS as at FF;
 # where it would keep less than room_ps, its data pin must keep mend_room_ps of setup at SS, so that
 # the clock ECO's hold buffers (eco_clock.tcl) can mend it. The clock pin is left aside.
 proc register_delay_verdict {clock_pin delay_slow delay_fast room_ps mend_room_ps} {
@@ -93,7 +94,8 @@ proc register_delay_verdict {clock_pin delay_slow delay_fast room_ps mend_room_p
       }
     } elseif {$direction eq "input"} {
       set short {}
-      foreach corner {slow fast} delay [list $delay_slow $delay_fast] {
+      foreach corner $::hold_corners {
+        set delay [dict get [dict create slow $delay_slow fast $delay_fast] [corner_base $corner]]
         set slack [hold_through $pin $corner]
         if {[string is double -strict $slack] && $slack < $delay + $room_ps} {
           lappend short [format "hold %.1f ps at %s" $slack [dict get $::hold_corner_labels $corner]]

@@ -163,6 +163,10 @@ CLUSTER_ECO_OPENROAD := openroad -no_init -no_splash -threads $(CLUSTER_ECO_THRE
 CLUSTER_ROUTE_OPENROAD := openroad -no_init -no_splash -threads $(CLUSTER_ROUTE_THREADS) -exit
 CLUSTER_ROUTE_SETUP := $(CLUSTER_BUILD)/platform.tcl $(CLUSTER_SDC) $(CLUSTER_FLOW)/corners.tcl $(CLUSTER_FLOW)/geometry.tcl \
     $(addprefix $(CLUSTER_ROUTE_VIEWS)/,cgra_tile_ss.lib cgra_tile_ff.lib)
+# The stages that time the routed cluster read the clock trunk two ways: the kit's extraction and the
+# trunk at its drawn width (trunk_readings.tcl)
+CLUSTER_READINGS := $(CLUSTER_FLOW)/trunk_readings.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/hold_corners.tcl \
+    scripts/scale_rules.py scripts/splice_spef.py
 
 cluster-route: cluster-cts
 	$(CLUSTER_STAGE) cluster-route-trunk --build $(CLUSTER_BUILD) \
@@ -189,7 +193,7 @@ cluster-route: cluster-cts
 .PHONY: cluster-eco
 cluster-eco: cluster-route
 	$(CLUSTER_STAGE) cluster-eco --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/route/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route_eco.tcl $(CLUSTER_FLOW)/legalise.tcl $(CLUSTER_FLOW)/eco.tcl \
+	    --in $(CLUSTER_READINGS) $(CLUSTER_BUILD)/route/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/route_eco.tcl $(CLUSTER_FLOW)/legalise.tcl $(CLUSTER_FLOW)/eco.tcl \
 	        $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl flow/common/reports.tcl \
 	        flow/common/load.tcl flow/common/vt_swap.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/trunk_patches.tcl $(CLUSTER_FLOW)/port_registers.tcl \
 	        $(CLUSTER_FLOW)/port_reference.tcl $(CLUSTER_FLOW)/hold_corners.tcl \
@@ -201,7 +205,7 @@ cluster-eco: cluster-route
 .PHONY: cluster-eco-hold
 cluster-eco-hold: cluster-eco
 	$(CLUSTER_STAGE) cluster-eco-hold --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/eco/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_hold.tcl $(CLUSTER_FLOW)/hold_swaps.tcl \
+	    --in $(CLUSTER_READINGS) $(CLUSTER_BUILD)/eco/cgra_cluster.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_hold.tcl $(CLUSTER_FLOW)/hold_swaps.tcl \
 	        $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/port_reference.tcl $(CLUSTER_FLOW)/hold_corners.tcl \
 	        flow/common/extract.tcl flow/common/reports.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_hold.odb $(CLUSTER_BUILD)/eco/reports/hold_swaps.rpt \
@@ -213,7 +217,7 @@ cluster-eco-hold: cluster-eco
 .PHONY: cluster-eco-size
 cluster-eco-size: cluster-eco-hold
 	$(CLUSTER_STAGE) cluster-eco-size --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_hold.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_size.tcl $(CLUSTER_FLOW)/legalise.tcl \
+	    --in $(CLUSTER_READINGS) $(CLUSTER_BUILD)/eco/cgra_cluster_hold.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_size.tcl $(CLUSTER_FLOW)/legalise.tcl \
 	        $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl $(CLUSTER_FLOW)/trunk.tcl \
 	        $(CLUSTER_FLOW)/clock_pins.tcl $(CLUSTER_FLOW)/port_registers.tcl $(CLUSTER_FLOW)/port_reference.tcl \
 	        $(CLUSTER_FLOW)/trunk_patches.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl \
@@ -228,7 +232,7 @@ cluster-eco-size: cluster-eco-hold
 .PHONY: cluster-eco-clock
 cluster-eco-clock: cluster-eco-size
 	$(CLUSTER_STAGE) cluster-eco-clock --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_size.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_clock.tcl $(CLUSTER_FLOW)/legalise.tcl \
+	    --in $(CLUSTER_READINGS) $(CLUSTER_BUILD)/eco/cgra_cluster_size.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_clock.tcl $(CLUSTER_FLOW)/legalise.tcl \
 	        $(CLUSTER_FLOW)/eco.tcl $(CLUSTER_FLOW)/keepout.tcl $(CLUSTER_FLOW)/keepout_routed.tcl $(CLUSTER_FLOW)/trunk.tcl \
 	        $(CLUSTER_FLOW)/trunk_patches.tcl $(CLUSTER_FLOW)/clock_pins.tcl $(CLUSTER_FLOW)/port_registers.tcl \
 	        $(CLUSTER_FLOW)/port_reference.tcl $(CLUSTER_FLOW)/leaf_balance.tcl flow/common/extract.tcl flow/common/eco.tcl flow/common/reroute.tcl \
@@ -241,7 +245,7 @@ cluster-eco-clock: cluster-eco-size
 .PHONY: cluster-eco-swap
 cluster-eco-swap: cluster-eco-clock
 	$(CLUSTER_STAGE) cluster-eco-swap --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_clock.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_swap.tcl $(CLUSTER_FLOW)/port_reference.tcl \
+	    --in $(CLUSTER_READINGS) $(CLUSTER_BUILD)/eco/cgra_cluster_clock.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/eco_swap.tcl $(CLUSTER_FLOW)/port_reference.tcl \
 	        $(CLUSTER_FLOW)/hold_corners.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/vt_swap.tcl flow/common/extract.tcl flow/common/reports.tcl flow/common/load.tcl \
 	    --out $(CLUSTER_BUILD)/eco/cgra_cluster_swap.odb $(CLUSTER_BUILD)/eco/reports/setup_swaps.rpt \
 	    -- $(CLUSTER_ECO_ENV) $(CLUSTER_ECO_OPENROAD) $(CLUSTER_FLOW)/eco_swap.tcl
@@ -252,7 +256,7 @@ CLUSTER_TILE_GDS ?= build/cgra_tile/6_final.gds
 
 cluster-final: cluster-eco-swap
 	$(CLUSTER_STAGE) cluster-final --build $(CLUSTER_BUILD) \
-	    --in $(CLUSTER_BUILD)/eco/cgra_cluster_swap.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl flow/common/reports.tcl \
+	    --in $(CLUSTER_READINGS) $(CLUSTER_BUILD)/eco/cgra_cluster_swap.odb $(CLUSTER_ROUTE_SETUP) $(CLUSTER_FLOW)/final.tcl $(CLUSTER_FLOW)/eco.tcl flow/common/extract.tcl flow/common/reports.tcl \
 	        $(CLUSTER_FLOW)/gds.sh $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/port_clock_report.tcl $(CLUSTER_FLOW)/port_registers.tcl $(CLUSTER_FLOW)/trunk.tcl $(CLUSTER_FLOW)/stage_image.tcl \
 	        flow/common/load.tcl scripts/check_keepout_gds.py scripts/def_split_wires.py \
 	    --out $(addprefix $(CLUSTER_BUILD)/final/,cgra_cluster.odb cgra_cluster.def cgra_cluster.v cgra_cluster_slow.spef \

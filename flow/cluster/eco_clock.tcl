@@ -9,12 +9,14 @@
 # it captures and hold on the paths it launches. Then hold buffers that repair put on the failing
 # setup paths come out where the path's hold keeps its margin, and so do buffers on them whose one load
 # is another buffer close by. Hold misses left at SS or FF get delay buffers in front of their pins
-# where setup allows. Hold is judged at SS and at FF throughout (hold_corners.tcl). The changed nets are routed again, the database is
+# where setup allows. Setup is judged at SS and hold at SS and at FF throughout, each in both of the
+# trunk's readings (trunk_readings.tcl, hold_corners.tcl). The changed nets are routed again, the database is
 # extracted afresh and checked, and written to eco/cgra_cluster_clock.odb. A database without a late
 # port register, a failing setup path or a hold miss passes through unchanged.
 
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $flow_dir]]
+source $flow_dir/trunk_readings.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/legalise.tcl
 source $flow_dir/geometry.tcl
@@ -79,9 +81,9 @@ set spef $out_dir/cgra_cluster_clock.spef
 set figures {}
 
 proc clock_figures {step} {
-  lassign [slack_figures slow max] setup setup_total
+  lassign [setup_corner_figures] setup setup_total
   set holds [hold_corner_figures]
-  puts "eco clock: $step, setup WNS $setup ps TNS $setup_total ps at SS, [hold_text $holds]"
+  puts "eco clock: $step, [setup_text], [hold_text $holds]"
   lappend ::figures [list $step $setup $setup_total $holds]
   return [list $setup [worst_hold $holds]]
 }
@@ -129,7 +131,8 @@ proc registers_below {inst} {
 }
 
 # Setup room (ps) of the paths a register captures and hold room of the paths it launches at SS and
-# at FF, its clock pin aside: an earlier clock takes from both. Returns {setup hold_slow hold_fast}.
+# at FF, each the worse of the trunk's two readings, its clock pin aside: an earlier clock takes from
+# both. Returns {setup hold_slow hold_fast}.
 proc earlier_room {clock_pin} {
   set inst [$clock_pin instance]
   set setup 1e9
@@ -141,9 +144,10 @@ proc earlier_room {clock_pin} {
       set slack [get_property $pin slack_max]
       if {[string is double -strict $slack] && $slack < $setup} { set setup $slack }
     } elseif {$direction eq "output"} {
-      foreach corner {slow fast} {
+      foreach corner $::hold_corners {
+        set base [corner_base $corner]
         set slack [hold_through $pin $corner]
-        if {[string is double -strict $slack] && $slack < [dict get $hold $corner]} { dict set hold $corner $slack }
+        if {[string is double -strict $slack] && $slack < [dict get $hold $base]} { dict set hold $base $slack }
       }
     }
   }
@@ -229,13 +233,15 @@ proc remove_hold_buffers {} {
   # The hold buffers' output pins on the failing paths first: a later path search frees these paths'
   # points (such a search inside the loop over them ended a probe of remove_series_buffers with signal 11)
   set outputs {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} continue
-      if {![string match hold* [file tail [get_full_name $inst]]] || ![regexp {^BUF} [get_property $inst ref_name]]} continue
-      if {[get_full_name $pin] ni $outputs} { lappend outputs [get_full_name $pin] }
+  foreach corner $::setup_corners {
+    foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} continue
+        if {![string match hold* [file tail [get_full_name $inst]]] || ![regexp {^BUF} [get_property $inst ref_name]]} continue
+        if {[get_full_name $pin] ni $outputs} { lappend outputs [get_full_name $pin] }
+      }
     }
   }
   foreach pin_name $outputs {
@@ -284,13 +290,15 @@ proc remove_series_buffers {} {
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   # The buffers' output pins on the failing paths first: a later path search frees these paths' points
   set outputs {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} continue
-      if {![regexp {^BUF} [get_property $inst ref_name]]} continue
-      if {[get_full_name $pin] ni $outputs} { lappend outputs [get_full_name $pin] }
+  foreach corner $::setup_corners {
+    foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} continue
+        if {![regexp {^BUF} [get_property $inst ref_name]]} continue
+        if {[get_full_name $pin] ni $outputs} { lappend outputs [get_full_name $pin] }
+      }
     }
   }
   foreach pin_name $outputs {
@@ -405,8 +413,8 @@ proc buffer_arc_delay_data {input output corner} {
   return [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
 }
 
-extract_into_corners $rules $spef {slow fast}
-reread_port_reference $spef {slow fast}
+extract_into_corners $rules $spef $::cluster_corners
+reread_port_reference $spef $::cluster_corners
 lassign [clock_figures "extracted"] setup hold
 set spread [port_register_spread]
 puts [format "eco clock: clk port registers up to %.1f ps early and %.1f ps late at SS, %.1f and %.1f ps at FF" \
@@ -486,14 +494,14 @@ if {[dict get $keepout cells] || [dict get $keepout pins] || [dict get $keepout 
 }
 
 if {$taken_out} {
-  extract_into_corners $rules $spef {slow fast}
-  reread_port_reference $spef {slow fast}
+  extract_into_corners $rules $spef $::cluster_corners
+  reread_port_reference $spef $::cluster_corners
   lassign [clock_figures "changed and routed"] setup hold
   set spread [port_register_spread]
 }
 puts [format "eco clock: clk port registers up to %.1f ps early and %.1f ps late at SS, %.1f and %.1f ps at FF" \
   {*}[dict get $spread slow] {*}[dict get $spread fast]]
-file delete $spef
+delete_corner_spefs $spef
 
 set summary [open $out_dir/reports/clock.rpt w]
 foreach entry $figures {

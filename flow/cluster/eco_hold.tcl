@@ -8,6 +8,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $flow_dir]]
+source $flow_dir/trunk_readings.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/eco.tcl
 source $flow_dir/hold_swaps.tcl
@@ -30,15 +31,15 @@ set hold_margin 18.0
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef $out_dir/cgra_cluster_hold.spef
 # The port budgets' reference register picked again on the extraction (port_reference.tcl)
-extract_into_corners $rules $spef {slow fast}
-reread_port_reference $spef {slow fast}
-file delete $spef
+extract_into_corners $rules $spef $::cluster_corners
+reread_port_reference $spef $::cluster_corners
+delete_corner_spefs $spef
 
-# Hold at SS and FF (hold_corners.tcl)
+# Setup at SS and hold at SS and FF, each in both trunk readings (hold_corners.tcl)
 proc figures {step} {
-  lassign [slack_figures slow max] setup setup_total
+  lassign [setup_corner_figures] setup setup_total
   set holds [hold_corner_figures]
-  puts "eco hold: $step, setup WNS $setup ps TNS $setup_total ps at SS, [hold_text $holds]"
+  puts "eco hold: $step, [setup_text], [hold_text $holds]"
   return [list $step $setup $setup_total $holds]
 }
 # Passes until one swaps nothing: a pass takes each path's worst path as it finds it, and paths

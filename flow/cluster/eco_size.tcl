@@ -31,6 +31,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $flow_dir]]
+source $flow_dir/trunk_readings.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/legalise.tcl
 source $flow_dir/geometry.tcl
@@ -120,11 +121,11 @@ set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef $out_dir/cgra_cluster_size.spef
 set figures {}
 
-# Hold at SS and FF (hold_corners.tcl)
+# Setup at SS and hold at SS and FF, each in both trunk readings (hold_corners.tcl)
 proc size_figures {step} {
-  lassign [slack_figures slow max] setup setup_total
+  lassign [setup_corner_figures] setup setup_total
   set holds [hold_corner_figures]
-  puts "eco size: $step, setup WNS $setup ps TNS $setup_total ps at SS, [hold_text $holds]"
+  puts "eco size: $step, [setup_text], [hold_text $holds]"
   lappend ::figures [list $step $setup $setup_total $holds]
   return [list $setup [worst_hold $holds]]
 }
@@ -298,8 +299,8 @@ proc tile_hold_inputs {} {
   set kept {}
   dict for {name entry} $found {
     lassign $entry input slack pin
-    set setup_path [find_timing_paths -through $input -path_delay max -corner slow]
-    if {$setup_path eq "" || [get_property $setup_path slack] < $::hold_buffer_setup_room_ps} {
+    set setup [setup_through $input]
+    if {$setup eq "" || $setup < $::hold_buffer_setup_room_ps} {
       puts "eco size: [get_full_name $pin] keeps its hold slack ($slack ps): no setup room at SS through $name"
       continue
     }
@@ -316,8 +317,8 @@ proc buffer_hold_input {input slack pin index} {
     [get_full_name $input] [get_full_name $pin] $slack]
 }
 
-extract_into_corners $rules $spef {slow fast}
-reread_port_reference $spef {slow fast}
+extract_into_corners $rules $spef $::cluster_corners
+reread_port_reference $spef $::cluster_corners
 lassign [size_figures "extracted"] setup hold
 set slew_threshold [expr {$slew_limit_ps * (1.0 - $slew_margin_percent / 100.0)}]
 lassign [slow_loads $slew_threshold] loads worst_slew cell_loads
@@ -354,20 +355,22 @@ if {$setup < 0 || [llength $slew_candidates] || [dict size $splits] || [llength 
 
   # Repeaters on the failing paths
   set candidates $slew_candidates
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $setup_endpoints \
-                        -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} continue
-      set db_inst [sta::sta_to_db_inst $inst]
-      if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || $db_inst in $candidates} continue
-      # The property is in the SDC's units (ps) already
-      set slew [get_property $pin slew_max_rise]
-      set slew_fall [get_property $pin slew_max_fall]
-      if {max($slew, $slew_fall) < $slew_floor_ps} continue
-      if {[stronger_master [[$db_inst getMaster] getName]] eq ""} continue
-      lappend candidates $db_inst
+  foreach corner $::setup_corners {
+    foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_count $setup_endpoints \
+                          -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        if {[catch {set inst [$pin instance]}] || $inst eq "NULL"} continue
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq "NULL" || [$db_inst isDoNotTouch] || $db_inst in $candidates} continue
+        # The property is in the SDC's units (ps) already
+        set slew [get_property $pin slew_max_rise]
+        set slew_fall [get_property $pin slew_max_fall]
+        if {max($slew, $slew_fall) < $slew_floor_ps} continue
+        if {[stronger_master [[$db_inst getMaster] getName]] eq ""} continue
+        lappend candidates $db_inst
+      }
     }
   }
   puts "eco size: [llength $candidates] repeaters to size up, [llength $slew_candidates] of them for their loads' slew"
@@ -442,8 +445,8 @@ if {[dict get $keepout cells] || [dict get $keepout pins] || [dict get $keepout 
 
 # The result on a fresh extraction of the new wires
 if {[llength $resized]} {
-  extract_into_corners $rules $spef {slow fast}
-  reread_port_reference $spef {slow fast}
+  extract_into_corners $rules $spef $::cluster_corners
+  reread_port_reference $spef $::cluster_corners
   lassign [size_figures "resized and routed"] setup hold
   lassign [slow_loads $slew_threshold] loads worst_slew cell_loads
   puts [format "eco size: resized and routed, worst load slew %.1f ps at SS; %d loads above %.1f ps, %d of them on standard cells" \
@@ -457,7 +460,7 @@ set slow_clock_count [llength [concat {*}[dict values $slow_clocks]]]
 puts "eco size: $slow_clock_count register clock pins above $clock_slew_threshold_ps ps at SS: [lrange [concat {*}[dict values $slow_clocks]] 0 9]"
 puts [format "eco size: clk port registers up to %.1f ps early and %.1f ps late at SS, %.1f and %.1f ps at FF" \
   {*}[dict get $port_spread slow] {*}[dict get $port_spread fast]]
-file delete $spef
+delete_corner_spefs $spef
 
 set summary [open $out_dir/reports/size.rpt w]
 foreach entry $figures {

@@ -7,10 +7,12 @@
 # the setup paths below the margin at SS to LVT (flow/common/vt_swap.tcl; a swap that takes hold
 # below its floor is taken back), then the capture registers of the paths still below the margin
 # (swap_setup_endpoints below), which moves no wire, and writes eco/cgra_cluster_swap.odb. A
-# database whose setup meets the margin passes through unchanged.
+# database whose setup meets the margin passes through unchanged. Setup is judged at SS and hold at
+# SS and FF, each in both of the trunk's readings (trunk_readings.tcl, hold_corners.tcl).
 
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $flow_dir]]
+source $flow_dir/trunk_readings.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/eco.tcl
 source $flow_dir/port_reference.tcl
@@ -39,7 +41,7 @@ set_propagated_clock [all_clocks]
 # below, and the worst hold of the design keeps its floor (hold_through: hold_corners.tcl).
 # The procedures stand in this file, the only stage that uses them, so that its stamp covers them.
 
-# Worst hold slack (ps) over SS and FF of the paths through each signal pin of an instance (the clock
+# Worst hold slack (ps) over the hold corners of the paths through each signal pin of an instance (the clock
 # pin left aside): a dict of pin name -> slack, pins without a hold path left out
 proc instance_pin_holds {inst} {
   set holds [dict create]
@@ -69,14 +71,19 @@ proc holds_kept {before after margin_ps} {
 proc swap_setup_endpoints {margin_ps hold_margin_ps count} {
   set db [ord::get_db]
   set hold_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
-  # The endpoints are read out first: a swap frees the path ends of an earlier search
+  # The endpoints are read out first: a swap frees the path ends of an earlier search. Each slow
+  # corner's are read in turn, worst first, so that an endpoint's first entry is its worst over both
+  # trunk readings, as its slack_max after a swap is
   set ends {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $count \
-                        -endpoint_path_count 1 -slack_max $margin_ps] {
-    set pin [get_property $path_end endpoint]
-    if {[$pin is_top_level_port]} continue
-    lappend ends [list $pin [get_property $path_end slack]]
+  foreach corner $::setup_corners {
+    foreach path_end [find_timing_paths -path_delay max -corner $corner -group_path_count $count \
+                          -endpoint_path_count 1 -slack_max $margin_ps] {
+      set pin [get_property $path_end endpoint]
+      if {[$pin is_top_level_port]} continue
+      lappend ends [list $pin [get_property $path_end slack]]
+    }
   }
+  set ends [lsort -real -index 1 $ends]
   set kept 0
   set taken_back 0
   set lines {}
@@ -128,15 +135,15 @@ set endpoint_hold_margin 10.0
 set endpoint_count 1000
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef $out_dir/cgra_cluster_swap.spef
-extract_into_corners $rules $spef {slow fast}
-reread_port_reference $spef {slow fast}
-file delete $spef
+extract_into_corners $rules $spef $::cluster_corners
+reread_port_reference $spef $::cluster_corners
+delete_corner_spefs $spef
 
-# Hold at SS and FF (hold_corners.tcl)
+# Setup at SS and hold at SS and FF, each in both trunk readings (hold_corners.tcl)
 proc figures {step} {
-  lassign [slack_figures slow max] setup setup_total
+  lassign [setup_corner_figures] setup setup_total
   set holds [hold_corner_figures]
-  puts "eco swap: $step, setup WNS $setup ps TNS $setup_total ps at SS, [hold_text $holds]"
+  puts "eco swap: $step, [setup_text], [hold_text $holds]"
   return [list $step $setup $setup_total $holds]
 }
 # Passes until one swaps nothing: the paths that a pass's swaps left the worst come in the next
@@ -154,9 +161,12 @@ lassign [swap_setup_endpoints $setup_margin $endpoint_hold_margin $endpoint_coun
 foreach line $endpoint_lines { puts "eco swap: $line" }
 puts "eco swap: $endpoints_kept capture registers of setup paths below $setup_margin ps to LVT, $endpoints_back kept as they were"
 lappend rows [figures "after endpoint swaps"]
-report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
-report_checks -path_delay min -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
-report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end
+foreach corner $::setup_corners {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -endpoint_path_count 1 -format end
+}
+foreach corner $::hold_corners {
+  report_checks -path_delay min -corner $corner -group_path_count 5 -endpoint_path_count 1 -format end
+}
 
 set summary [open $out_dir/reports/setup_swaps.rpt w]
 foreach row $rows {

@@ -2,8 +2,10 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $flow_dir]]
+source $flow_dir/trunk_readings.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/eco.tcl
+source $flow_dir/hold_corners.tcl
 source $project_dir/flow/common/load.tcl
 source $project_dir/flow/common/reports.tcl
 set out_dir $::env(CLUSTER_BUILD)/final
@@ -34,26 +36,36 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_masters $out_dir/cgra_cluster.v
 
 # Parasitics: ASAP7 has one set of extraction rules, so both corners' files hold the same extraction.
+# The trunk's drawn-width reading (trunk_readings.tcl) goes to cgra_cluster_slow_drawn.spef.
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-extract_into_corners $rules $out_dir/cgra_cluster_slow.spef {slow fast}
-file copy -force $out_dir/cgra_cluster_slow.spef $out_dir/cgra_cluster_fast.spef
+set spef $out_dir/cgra_cluster_slow.spef
+extract_into_corners $rules $spef $cluster_corners
+file copy -force $spef $out_dir/cgra_cluster_fast.spef
 
 # The reference register of the port budgets from the extracted tree
 read_sdc $::env(CLUSTER_SDC)
 free_test_pins
-foreach corner {slow fast} { read_spef -corner $corner $out_dir/cgra_cluster_$corner.spef }
+read_corner_spefs $spef $cluster_corners
 
-# Figures
+# Figures: the kit's extraction (as sign-off reads it) in the plain reports, the trunk's drawn width
+# in the *_drawn ones
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end > $out_dir/reports/setup_endpoints.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end > $out_dir/reports/hold_endpoints.rpt
 report_checks -path_delay min -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end > $out_dir/reports/hold_endpoints_slow.rpt
 report_checks -path_delay max -scenes slow -digits 1 -fields {slew cap fanout} > $out_dir/reports/setup_paths.rpt
+report_checks -path_delay max -scenes slow_drawn -group_path_count 20 -endpoint_path_count 1 -format end > $out_dir/reports/setup_endpoints_drawn.rpt
+report_checks -path_delay min -scenes fast_drawn -group_path_count 20 -endpoint_path_count 1 -format end > $out_dir/reports/hold_endpoints_drawn.rpt
+report_checks -path_delay min -scenes slow_drawn -group_path_count 20 -endpoint_path_count 1 -format end > $out_dir/reports/hold_endpoints_slow_drawn.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/electrical.rpt
 set summary [open $out_dir/reports/summary.rpt w]
-puts $summary [format "setup_wns_slow_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $summary [format "setup_tns_slow_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $summary [format "hold_wns_slow_ps %.1f" [lindex [slack_figures slow min] 0]]
-puts $summary [format "hold_wns_fast_ps %.1f" [lindex [slack_figures fast min] 0]]
+foreach corner {slow slow_drawn} {
+  lassign [slack_figures $corner max] worst total
+  puts $summary "setup_wns_${corner}_ps $worst"
+  puts $summary "setup_tns_${corner}_ps $total"
+}
+foreach corner $hold_corners {
+  puts $summary "hold_wns_${corner}_ps [lindex [slack_figures $corner min] 0]"
+}
 set cells 0
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {

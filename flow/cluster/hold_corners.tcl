@@ -1,4 +1,4 @@
-# Hold judged at both loaded corners, for the ECO stages
+# Hold judged at every loaded corner, setup at the slow ones, for the ECO stages
 #
 # Sign-off judges hold at SS, TT and FF. The SDC's 5 % early and late derates act on a clock
 # insertion of about 900 ps at SS and 520 ps at FF, so the on-chip variation between a launch and a
@@ -8,8 +8,50 @@
 # SS and FF (corners.tcl) and judge hold at both; TT lies between them on these paths.
 # Needs reports.tcl (slack_figures).
 
-set ::hold_corners {slow fast}
-set ::hold_corner_labels {slow SS fast FF}
+# The stages that time the routed cluster also load the trunk's drawn-width readings
+# (trunk_readings.tcl): hold is judged at every loaded corner, setup at the slow ones.
+set ::hold_corners $::cluster_corners
+set ::setup_corners [lsearch -all -inline -glob $::cluster_corners slow*]
+set ::hold_corner_labels {slow SS fast FF slow_drawn "SS (trunk drawn)" fast_drawn "FF (trunk drawn)"}
+
+# Worst and total negative setup slack (ps) over the slow corners: the worst of each
+proc setup_corner_figures {} {
+  set worst ""
+  set total ""
+  foreach corner $::setup_corners {
+    lassign [slack_figures $corner max] one one_total
+    if {$worst eq "" || $one < $worst} { set worst $one }
+    if {$total eq "" || $one_total < $total} { set total $one_total }
+  }
+  return [list $worst $total]
+}
+
+# The slow corners' setup figures as a log phrase: "setup WNS a ps TNS b ps at SS, c ps TNS d ps at SS (trunk drawn)"
+proc setup_text {} {
+  set parts [lmap corner $::setup_corners {
+    lassign [slack_figures $corner max] worst total
+    format "%s ps TNS %s ps at %s" $worst $total [dict get $::hold_corner_labels $corner]
+  }]
+  return "setup WNS [join $parts {, }]"
+}
+
+# Worst setup slack (ps) of the paths through a pin over the slow corners, or "" where none passes
+proc setup_through {pin} {
+  set worst ""
+  foreach corner $::setup_corners {
+    # One path end a path group: the worst of them
+    foreach path_end [find_timing_paths -through $pin -path_delay max -corner $corner] {
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+# The loaded corners that take a base corner's libraries (slow: slow and slow_drawn)
+proc corners_of_base {base} {
+  return [lsearch -all -inline -regexp $::cluster_corners "^${base}(_drawn)?\$"]
+}
 
 # Worst and total negative hold slack (ps) at each corner: a dict of corner -> {worst total}
 proc hold_corner_figures {} {

@@ -6,9 +6,9 @@
 # so picked lay 69 ps after the mean at SS on the extraction, so every input path read 69 ps of setup
 # too little and hold too much. As final.tcl does, the SDC is read again on the extracted parasitics,
 # and the parasitics after it, since a load changed later is timed wrongly until the SPEF is read again.
-# Needs load.tcl (free_test_pins).
+# Needs load.tcl (free_test_pins) and trunk_readings.tcl (read_corner_spefs).
 proc reread_port_reference {spef corners} {
   read_sdc $::env(CLUSTER_SDC)
   free_test_pins
-  foreach corner $corners { read_spef -corner $corner $spef }
+  read_corner_spefs $spef $corners
 }

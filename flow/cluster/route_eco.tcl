@@ -9,6 +9,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $flow_dir]]
+source $flow_dir/trunk_readings.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/geometry.tcl
 source $flow_dir/keepout.tcl
@@ -74,11 +75,12 @@ set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 set spef $out_dir/cgra_cluster.spef
 set figures {}
 
-# Slack figures after a step, printed and kept for the summary; hold at SS and FF (hold_corners.tcl)
+# Slack figures after a step, printed and kept for the summary; setup at SS and hold at SS and FF, each
+# in both trunk readings (hold_corners.tcl)
 proc eco_figures {step} {
-  lassign [slack_figures slow max] setup setup_total
+  lassign [setup_corner_figures] setup setup_total
   set holds [hold_corner_figures]
-  puts "eco: after $step, setup WNS $setup ps TNS $setup_total ps at SS, [hold_text $holds]"
+  puts "eco: after $step, [setup_text], [hold_text $holds]"
   lappend ::figures [list $step $setup $setup_total $holds]
   return [list $setup [worst_hold $holds]]
 }
@@ -86,8 +88,8 @@ proc eco_figures {step} {
 for {set round 0} {1} {incr round} {
   # The port budgets' reference register picked again on the extraction (port_reference.tcl): read
   # before it, on wire-less delays, it lay 69 ps off the mean at SS on run cluster-026's database
-  extract_into_corners $rules $spef {slow fast}
-  reread_port_reference $spef {slow fast}
+  extract_into_corners $rules $spef $::cluster_corners
+  reread_port_reference $spef $::cluster_corners
   lassign [eco_figures "extraction $round"] setup hold
   if {$setup >= 0 && $hold >= 0} break
   if {$eco_rounds == 0} {
@@ -155,7 +157,7 @@ for {set round 0} {1} {incr round} {
   puts "eco: round [expr {$round + 1}], [patch_trunk_widths] trunk width patches added after the route"
   write_db $out_dir/cgra_cluster_round_[expr {$round + 1}].odb
 }
-file delete $spef
+delete_corner_spefs $spef
 
 # Every signal net with two or more pins keeps a wire: a net without one stops the stage
 set unwired {}

@@ -17,12 +17,17 @@ read_sdc $::env(CLUSTER_SDC)
 free_test_pins
 foreach corner {slow fast} { read_spef -corner $corner $::env(REPORT_SPEF) }
 
-lassign [slack_figures slow max] setup setup_total
-lassign [slack_figures fast min] hold hold_total
+# Setup and hold at SS and at FF
 set report [open $::env(REPORT_OUT) w]
 puts $report "parasitics $::env(REPORT_SPEF)"
-puts $report "setup_wns_slow_ps $setup setup_tns_slow_ps $setup_total"
-puts $report "hold_wns_fast_ps $hold hold_tns_fast_ps $hold_total"
+foreach corner {slow fast} {
+  lassign [slack_figures $corner max] setup setup_total
+  lassign [slack_figures $corner min] hold hold_total
+  puts $report "setup_wns_${corner}_ps $setup setup_tns_${corner}_ps $setup_total"
+  puts $report "hold_wns_${corner}_ps $hold hold_tns_${corner}_ps $hold_total"
+}
 close $report
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end >> $::env(REPORT_OUT)
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end >> $::env(REPORT_OUT)
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 -format end >> $::env(REPORT_OUT)
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 -format end >> $::env(REPORT_OUT)
+}
