@@ -45,8 +45,9 @@ for {set round 1} {$markers > 0 && $round <= $clean_rounds} {incr round} {
     }
     set report $build/reports/5_route_clean_drc_$round.rpt
     file delete $report
-    detailed_route -output_drc $report -verbose 1 -droute_end_iter [expr {$round_iterations - 1}] \
-        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    # The layers come from set_routing_layers above: this OpenROAD stops on detailed_route's own
+    # layer options (DRT-0509)
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter [expr {$round_iterations - 1}]
     set markers [count_drc_markers $report]
     if {$markers > 0} {
         lassign [marked_nets $report] listed unnamed nets
