@@ -98,6 +98,12 @@ tile-views: tile-final
 	        $(TILE_BUILD)/views/cgra_tile_tt.lib \
 	    -- env $(TILE_ENV) flow/tile/views.sh "$(OPENROAD)" 6_final $(TILE_BUILD)/views
 
+# The rebuilt tile's views against the committed copy that the cluster reads (views/cgra_tile)
+TILE_VIEWS_COMMITTED ?= views/cgra_tile
+.PHONY: tile-views-check
+tile-views-check: tile-views
+	scripts/check_tile_views.sh $(TILE_BUILD)/views $(TILE_VIEWS_COMMITTED)
+
 # The same views of the placed tile, for a short run of the cluster (CI)
 tile-views-early: tile-place
 	$(STAGE) tile-views-early --build $(TILE_BUILD) \

@@ -73,6 +73,19 @@ of one of its inputs changed (``flow/common/stage.py``; stamps in
      - final files, GDS merge, clock figures and pictures (``final.tcl``,
        ``gds.sh``, ``clock_report.tcl``, ``stage_image.tcl``)
 
+The cluster's stages read the tile's views from ``CLUSTER_TILE_VIEWS``,
+by default ``views/cgra_tile``: a committed copy of the routed tile's LEF
+and Liberty, the output of ``make tile-views`` (``views/cgra_tile/README.md``
+names the run). A rebuild can then lay out the cluster while the tile
+routes (``make -j signoff``). ``make tile-views-check``
+(``scripts/check_tile_views.sh``) holds the rebuilt tile's views to the
+copy byte for byte, and the cluster's sign-off waits for it; a change that
+moves the tile's views fails the check until the copy is written again and
+the cluster laid out on it. Runs tile-023, tile-024 and tile-025 repeated
+every figure of the tile's stages and sign-off, and two runs of its stages
+to the clock tree in one session wrote byte-identical databases (record
+041).
+
 The stages after scan insertion read the tile's timing views from
 ``CLUSTER_TIMING_VIEWS`` (default: the views that synthesis read), so that a
 newer tile with the same ports can be timed without a new synthesis and

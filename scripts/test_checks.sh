@@ -122,5 +122,19 @@ expect split_mask fail "MASK is not handled" \
     python3 scripts/def_split_wires.py "$split_cases/mask.def" "$out/mask_split.def" "$split_cases/tech.lef"
 expect split_no_file fail "cannot run" python3 scripts/def_split_wires.py "$out/absent.def" "$out/absent_split.def" "$split_cases/tech.lef"
 
+echo "== check_tile_views"
+# The committed copy against itself passes; a copy with one changed figure and one with a file
+# missing fail
+views=views/cgra_tile
+rm -rf "$out/views_changed" "$out/views_missing"
+mkdir -p "$out/views_changed" "$out/views_missing"
+cp "$views"/cgra_tile* "$out/views_changed/"
+cp "$views"/cgra_tile* "$out/views_missing/"
+sed -i '0,/values("/s/values("\([0-9]\)/values("9\1/' "$out/views_changed/cgra_tile_ss.lib"
+rm "$out/views_missing/cgra_tile_ff.lib"
+expect views_equal pass "tile views: PASS" scripts/check_tile_views.sh "$views" "$views"
+expect views_changed fail "cgra_tile_ss.lib differs" scripts/check_tile_views.sh "$out/views_changed" "$views"
+expect views_missing fail "cgra_tile_ff.lib is missing" scripts/check_tile_views.sh "$out/views_missing" "$views"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

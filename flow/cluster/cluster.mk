@@ -4,7 +4,9 @@ CLUSTER_BUILD ?= build/cgra_cluster
 CLUSTER_THREADS ?= 4
 # Routing runs on more threads than the other stages; each stage's command line, and so its stamp, names its count
 CLUSTER_ROUTE_THREADS ?= $(CLUSTER_THREADS)
-CLUSTER_TILE_VIEWS ?= build/cgra_tile/views
+# The tile's views: the committed copy of the routed tile's (views/cgra_tile), so that the cluster's
+# stages need not wait for the tile's route; make tile-views-check holds the rebuilt tile's to it
+CLUSTER_TILE_VIEWS ?= views/cgra_tile
 CLUSTER_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
 CLUSTER_SDC := constraints/cgra_cluster.func.sdc
 CLUSTER_FLOW := flow/cluster

@@ -1,5 +1,6 @@
-# Whole sign-off of both levels from a clean checkout: the tile to GDS and its sign-off, then the
-# cluster to GDS and its sign-off (whose levels check reads the tile's verdict), the hand-off set
+# Whole sign-off of both levels from a clean checkout: the tile to GDS and its sign-off, and beside it
+# the cluster to GDS on the committed tile views, then the check that the rebuilt tile's views equal
+# them and the cluster's sign-off (whose levels check reads the tile's verdict), the hand-off set
 # (flow/handoff/handoff.mk), then the project's own scripts on the delivered files: flat timing
 # across the hierarchy, the clock report across levels, the scan flush of both levels' final
 # netlists and the four-state reset simulation.
@@ -13,11 +14,11 @@ signoff: signoff-cluster handoff flat-timing clock-levels signoff-scan signoff-f
 
 # The hand-off set, flat timing and the clock report read the cluster's final files and sign-off's own
 # (flat timing reads its layout and parasitics), and name no stage, so under 'make -j signoff' they
-# wait for the cluster's sign-off
+# wait for the cluster's sign-off. The cluster's stages read the committed tile views and run beside
+# the tile's; its final stage merges the tile's GDS, which its rule names only as a file.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 handoff-cluster-views handoff-cluster-sdc handoff-tile-sdc handoff-tile-check flat-timing clock-levels: | signoff-cluster
-# The cluster's synthesis reads the tile's views, which its rule does not name (CI gives it early views)
-cluster-synth: | tile-views
+cluster-final: | tile-final
 endif
 
 # Each run empties its own folder; the verdict line is the last of its log.
@@ -26,7 +27,8 @@ signoff-tile: tile-views
 	signoff run signoff/cgra_tile.toml --record --out $(SIGNOFF_OUT)/cgra_tile -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_OUT)/cgra_tile.log
 	tail -n 1 $(SIGNOFF_OUT)/cgra_tile.log | grep -Eq '^SIGNOFF (PASS|OPEN)'
 
-signoff-cluster: signoff-tile cluster-final
+# The cluster was laid out on the committed tile views: the rebuilt tile's must equal them
+signoff-cluster: signoff-tile cluster-final tile-views-check
 	signoff run signoff/cgra_cluster.toml --record --out $(SIGNOFF_OUT)/cgra_cluster -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_OUT)/cgra_cluster.log
 	tail -n 1 $(SIGNOFF_OUT)/cgra_cluster.log | grep -Eq '^SIGNOFF (PASS|OPEN)'
 

@@ -109,11 +109,12 @@ when the contents of its inputs change):
 | `make tile-clock-entry` | the clk port left with one load, the tree's root (the delay chain's head buffer removed behind it), changed nets routed again |
 | `make tile-eco`, `tile-final` | repair on extracted parasitics (`TILE_ECO_ROUNDS=0`: report only): hold first by LVT-to-RVT swaps of launch registers, which need no routing; fill, final database, SPEF, GDS |
 | `make tile-views`, `tile-views-early`, `tile-views-cts` | the tile's LEF and Liberty at SS, FF and TT (one corner a session), from the routed, the placed or the clock-treed tile |
+| `make tile-views-check` | the rebuilt tile's views equal, byte for byte, the committed copy in `views/cgra_tile` that the cluster's stages read (`scripts/check_tile_views.sh`) |
 | `make tile-scan-test`, `tile-scan-selftest` | the tile's chain flush test, and the same on a broken chain (must fail) |
 | `make cluster-synth`, `cluster-floorplan`, `cluster-place` | the cluster's stages to placement |
 | `make cluster-scan`, `cluster-cts` | the cluster's chains and its clock trunk and trees |
 | `make cluster-route`, `cluster-eco`, `cluster-eco-hold`, `cluster-eco-size`, `cluster-eco-clock`, `cluster-eco-swap`, `cluster-final` | the cluster's routing, then its repairs and final files, every stage after the route timed with the clock trunk read two ways (the kit's extraction, as sign-off reads it, and the trunk at its drawn width), setup judged at SS and hold at SS and FF in both: the clock trunk alone (its rule's M6 width narrowed to 0.288 um, then width patches over its wide segments, so that later routes see its drawn width), global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute); repair on extracted parasitics (threshold swaps, port-register clock buffers, then buffers and sizes with every net but the trunk routed again, `CLUSTER_ECO_ROUNDS` rounds, default 1) and fill; hold swaps LVT to RVT along whole hold paths, extracted in a process of its own; repeaters on failing setup paths or before slow loads sized up, long wires to slow loads split by a midpoint buffer, delay buffers in front of the drivers of tile pins short of hold, clock buffers before register clock pins above 55 ps of slew and delay buffers before early port registers, and their nets routed again; balance buffers taken out in front of late port registers, hold buffers and series buffers off failing setup paths, delay buffers before hold misses, their nets routed again; RVT cells of setup paths below 5 ps at SS swapped to LVT, then the capture registers of those still below it where the holds through their pins keep 10 ps, extracted in a process of its own; final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS`, `CLUSTER_ROUTE_THREADS` and `CLUSTER_ECO_THREADS` set the tile views and threads from routing on; `CLUSTER_BUILD` sets the build folder (sign-off then takes `-D cluster_build=FOLDER`) |
-| `make signoff` | both levels to GDS, `signoff run --record` at the tile, then at the cluster, then the hand-off set (`make handoff`), flat timing, the clock report, the scan flush of both final netlists and the four-state reset run; with `-j` the scripts after the cluster's sign-off run side by side and wait for it; the run time is in Status |
+| `make signoff` | both levels to GDS (with `-j`, the cluster's stages on the committed tile views beside the tile's), `signoff run --record` at the tile, the tile views check, then `signoff run --record` at the cluster, then the hand-off set (`make handoff`), flat timing, the clock report, the scan flush of both final netlists and the four-state reset run; with `-j` the scripts after the cluster's sign-off run side by side and wait for it; the run time is in Status |
 | `make cluster-tile-pin-slew` | the slew at every tile input pin above 304 ps at SS on the final database, with its driver, distance and fanout (sign-off does not judge a tile pin's slew) |
 | `make cluster-wells-check` | every n-well inside the tiles of the cluster's GDS reaches a tap of the tile (sign-off's cluster lvs counts the tiles' n-wells but not their taps) |
 | `make cluster-trunk-check` | the cluster's clock figures and worst slacks with the trunk nets extracted at their drawn width (the kit's rules know only the minimum width) |
