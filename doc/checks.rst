@@ -56,6 +56,12 @@ instances).
      - sign-off's lvs ``wells`` item inside the hardened tile, which the
        cluster's run does not judge (pending row ``cluster_wells``)
      - final cluster GDS
+   * - ``check_tile_views.sh``
+     - the rebuilt tile's LEF and Liberty views equal their committed copy
+       (``views/cgra_tile``) byte for byte
+     - Hand-over and acceptance: one full rebuild, the cluster laid out on
+       the views of the tile that the rebuild signs off
+     - ``build/cgra_tile/views`` and ``views/cgra_tile``
 
 How to run
 ----------
@@ -260,6 +266,10 @@ committed files equal a fresh run of the generator.
        aspect, a plain ``DFFHQN`` flop, a chain that ends, a chain that
        forks, an unstitched level when chains are required, a missing
        settings file
+   * - tile views
+     - a copy of the committed views with one Liberty figure changed, and
+       one with a Liberty view missing (the committed copy against itself
+       passes)
 
 Results
 -------
