@@ -83,7 +83,7 @@ copy byte for byte, and the cluster's sign-off waits for it; a change that
 moves the tile's views fails the check until the copy is written again and
 the cluster laid out on it. Runs tile-023, tile-024 and tile-025 repeated
 every figure of the tile's stages and sign-off, and two runs of its stages
-to the clock tree in one session wrote byte-identical databases (record
+to the clock tree on one machine wrote byte-identical databases (record
 041).
 
 The stages after scan insertion read the tile's timing views from

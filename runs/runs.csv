@@ -117,3 +117,11 @@ cluster-027,cgra_cluster,e683cb2,eco-size-extracted,-5.1,-7.1,-25.4,,0,,040-full
 cluster-027,cgra_cluster,a5dec6e,eco-clock-extracted,-1.2,-1.3,9.3,,0,,040-full-rebuild-cluster-027.rst
 cluster-027,cgra_cluster,a5dec6e,eco-swap-extracted,0.0,0.0,9.3,,,,040-full-rebuild-cluster-027.rst
 cluster-027,cgra_cluster,a5dec6e,final,0.0,0.0,9.3,,0,8736.2,040-full-rebuild-cluster-027.rst
+tile-025,cgra_tile,8e19b6f,signoff-pass,20.9,0.0,3.9,,0,3506.3,041-trunk-readings-cluster-028.rst
+cluster-028,cgra_cluster,8e19b6f,placement,-108.5,-323.9,,,,,041-trunk-readings-cluster-028.rst
+cluster-028,cgra_cluster,8e19b6f,cts,-428.6,-735.4,4.5,,,,041-trunk-readings-cluster-028.rst
+cluster-028,cgra_cluster,8e19b6f,global-route-repaired,-26.6,,14.8,0,,,041-trunk-readings-cluster-028.rst
+cluster-028,cgra_cluster,8e19b6f,route-extracted,-54.3,-1608.9,-45.4,,0,,041-trunk-readings-cluster-028.rst
+cluster-028,cgra_cluster,8e19b6f,eco-extracted,-27.0,-326.0,-28.5,,0,,041-trunk-readings-cluster-028.rst
+cluster-028,cgra_cluster,8e19b6f,eco-hold-extracted,-27.0,-326.0,-23.6,,0,,041-trunk-readings-cluster-028.rst
+cluster-028,cgra_cluster,8e19b6f,eco-size-extracted,-6.3,-19.2,-20.6,,0,,041-trunk-readings-cluster-028.rst

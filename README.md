@@ -13,9 +13,10 @@ and placed sixteen times.
 ![Signed-off tile, run tile-019: 75.6 x 75.6 um core, routed without a marker, M5 stripes at a 5.4 um pitch](runs/tile-019-final.png)
 
 The tile is **signed off**; the cluster is **not**. The tile's whole
-`signoff` run passes: SIGNOFF PASS, 25 checks (run tile-023; record 037).
-The cluster's layout of record, run cluster-026 (record 039), reads
-**SIGNOFF FAIL** on slack alone (26 checks pass): setup -11.4 ps at SS on one endpoint
+`signoff` run passes: SIGNOFF PASS, 25 checks, the same figures in runs
+tile-023, tile-024 and tile-025 (records 037, 040, 041). The cluster's
+layout of record, run cluster-026 (record 039), reads **SIGNOFF FAIL** on
+slack alone (26 checks pass): setup -11.4 ps at SS on one endpoint
 (`rst_n` to `u_apb_regs/noise_var[16]`) and -0.4 ps at one output
 (`rst_n` to `m_axis_tvalid`), and hold -16.2 ps at SS on 43 endpoints
 (`s_axis_tdata` into the stream skid's registers). Its clocks (port skew at
@@ -23,18 +24,29 @@ every corner, clock-pin slew), drc, electrical and IR pass; lvs is open on
 its keyed 'tool:' row `wells`. The final netlists' chains flush and the
 four-state run passes. See Status.
 
-A full rebuild of both levels from a clean clone of commit e683cb2,
-brought to commit a5dec6e before its setup-swap stage, with the ECO
-stages judging hold at SS and FF (record 040), is under way: the
-tile's run tile-024 repeats SIGNOFF PASS with run tile-023's figures, and
-the cluster's run cluster-027 reached its final database, on which
-sign-off's slack and clocks checks pass (`signoff run --only
-slack,clocks`: setup 0 ps at SS at a borrowing lockup latch, output setup
-+3.3 ps, hold +8.3 ps at SS and +9.3 ps at FF in both modes; port
-registers within 31.0, 36.6 and 45.2 ps of the mean at SS, TT and FF
-against 50.86 ps). Its whole sign-off, flat timing and the hand-off set
-have not run on it yet, so the targets table below is still run
-cluster-026's.
+Two later rebuilds have not finished their sign-off. Run cluster-027
+(record 040) passes sign-off's slack and clocks checks, but with the clock
+trunk at its drawn width (`make cluster-trunk-check`) it misses setup at
+SS by 2.3 ps. The ECO stages now time the trunk both ways, as sign-off's
+extraction reads it (minimum-width resistance) and at its drawn width, and
+judge setup and hold in both. Run cluster-028 (record 041) is the full
+rebuild of commit 8e19b6f with that mend. Its stages ran through the
+sizing stage: setup -6.3 ps at SS and hold -20.6 ps at SS and -9.5 ps at
+FF, alike in both readings of the trunk; in run cluster-027 the
+clock-ECO and setup-swap stages took misses of that size to 0 ps or
+better. The run was stopped in its clock-ECO stage; its later stages and
+its sign-off have not run.
+
+A full rebuild with its sign-off takes more than six hours on this
+machine when the cluster waits for the tile (record 041: tile 1 h
+42 min to its views; cluster 3 h 15 min through its sizing stage and, as
+an estimate, about 4 h to its final database; sign-off about 45 min and
+the scripts after it about 30 min in run cluster-026). The cluster's stages now read a committed
+copy of the routed tile's views (`views/cgra_tile`) and run beside the
+tile's; `make tile-views-check` holds the rebuilt views to the copy. That
+takes the tile off the cluster's path (about 5 h in all, an estimate from
+record 041's stage times); no rebuild has run that way yet, so the figure
+is not measured.
 
 ## Targets and measured results
 
@@ -92,12 +104,11 @@ unconstrained endpoints, unmatched constraints, illegal placement and
 unconnected supplies, the floorplan, utilisation and SLVT checks on the
 placed tile, the tile's views from its placed database, the cluster's
 synthesis on them, and `signoff run --early` at both levels. It ends with the
-line `ci: N passed, N failed`. Its checks took 1,432 s together (about
-23 minutes) with `THREADS=3` on a 15-core machine beside the tile's route
-(16 passed, 0 failed, `.ci/run` at commit e683cb2, from a clean clone with
-an empty HOME). Later commits change `make signoff`'s ordering, the
-cluster's setup-swap stage, which CI does not run, and the records and
-documents; CI was not run again on them.
+line `ci: N passed, N failed`. Its checks took 1,696 s together (about
+28 minutes) with `THREADS=2` on a 15-core machine beside the cluster's
+sizing and clock-ECO stages (16 passed, 0 failed, `.ci/run` at commit
+30fa812, from a clean clone with an empty HOME). Later commits change
+documents and records only.
 
 Flow targets, one database per stage under `build/` (a stage runs again only
 when the contents of its inputs change):
@@ -114,7 +125,7 @@ when the contents of its inputs change):
 | `make cluster-synth`, `cluster-floorplan`, `cluster-place` | the cluster's stages to placement |
 | `make cluster-scan`, `cluster-cts` | the cluster's chains and its clock trunk and trees |
 | `make cluster-route`, `cluster-eco`, `cluster-eco-hold`, `cluster-eco-size`, `cluster-eco-clock`, `cluster-eco-swap`, `cluster-final` | the cluster's routing, then its repairs and final files, every stage after the route timed with the clock trunk read two ways (the kit's extraction, as sign-off reads it, and the trunk at its drawn width), setup judged at SS and hold at SS and FF in both: the clock trunk alone (its rule's M6 width narrowed to 0.288 um, then width patches over its wide segments, so that later routes see its drawn width), global route with repair at SS and FF, detailed route (16 iterations at most, then rip-up and reroute); repair on extracted parasitics (threshold swaps, port-register clock buffers, then buffers and sizes with every net but the trunk routed again, `CLUSTER_ECO_ROUNDS` rounds, default 1) and fill; hold swaps LVT to RVT along whole hold paths, extracted in a process of its own; repeaters on failing setup paths or before slow loads sized up, long wires to slow loads split by a midpoint buffer, delay buffers in front of the drivers of tile pins short of hold, clock buffers before register clock pins above 55 ps of slew and delay buffers before early port registers, and their nets routed again; balance buffers taken out in front of late port registers, hold buffers and series buffers off failing setup paths, delay buffers before hold misses, their nets routed again; RVT cells of setup paths below 5 ps at SS swapped to LVT, then the capture registers of those still below it where the holds through their pins keep 10 ps, extracted in a process of its own; final files and GDS merged with the tile's; `CLUSTER_ROUTE_ITERATIONS=n` and `CLUSTER_ECO_ROUNDS=0` make a first pass that keeps its markers, `CLUSTER_ROUTE_VIEWS`, `CLUSTER_ROUTE_THREADS` and `CLUSTER_ECO_THREADS` set the tile views and threads from routing on; `CLUSTER_BUILD` sets the build folder (sign-off then takes `-D cluster_build=FOLDER`) |
-| `make signoff` | both levels to GDS (with `-j`, the cluster's stages on the committed tile views beside the tile's), `signoff run --record` at the tile, the tile views check, then `signoff run --record` at the cluster, then the hand-off set (`make handoff`), flat timing, the clock report, the scan flush of both final netlists and the four-state reset run; with `-j` the scripts after the cluster's sign-off run side by side and wait for it; the run time is in Status |
+| `make signoff` | both levels to GDS (with `-j`, the cluster's stages on the committed tile views beside the tile's), `signoff run --record` at the tile, the tile views check, then `signoff run --record` at the cluster, then the hand-off set (`make handoff`), flat timing, the clock report, the scan flush of both final netlists and the four-state reset run; with `-j` the scripts after the cluster's sign-off run side by side and wait for it; the run time is at the top of this file and in record 041 |
 | `make cluster-tile-pin-slew` | the slew at every tile input pin above 304 ps at SS on the final database, with its driver, distance and fanout (sign-off does not judge a tile pin's slew) |
 | `make cluster-wells-check` | every n-well inside the tiles of the cluster's GDS reaches a tap of the tile (sign-off's cluster lvs counts the tiles' n-wells but not their taps) |
 | `make cluster-trunk-check` | the cluster's clock figures and worst slacks with the trunk nets extracted at their drawn width (the kit's rules know only the minimum width) |
@@ -143,15 +154,22 @@ when the contents of its inputs change):
 
 ## Status
 
-The README states the project as of 25 December 2026. Its figures come
+The README states the project as of 26 December 2026. Its figures come
 from run tile-023 (commit 7063e67, signoff 1.6d; record 037) and run
 cluster-026 with its sign-off, flat timing (run flat-010) and the scripts
 on its final netlists (RTL of commit aa38c94, flow of commit 1d13e42,
-signoff 1.6d; record 039). The full rebuild of commits e683cb2 to a5dec6e
-(runs tile-024 and cluster-027, record 040) is under way; its figures so far
-are in record 040 and `runs/runs.csv`. Earlier runs and their figures are in the
-records of `runs/` and in `runs/runs.csv`. The project's own open items and
-the sign-off items that fail are listed with their reasons in
+signoff 1.6d; record 039). Runs tile-024 and cluster-027 (record 040) and
+runs tile-025 and cluster-028 (record 041) are later rebuilds whose
+cluster sign-off has not run in full; their figures are in those records
+and in `runs/runs.csv`. Run cluster-028 is the full rebuild of commit
+8e19b6f: the tile stages were run at commits 45c0e16 and 7c8acd6 and the
+cluster's stages to the detailed route at commit 7c8acd6, whose inputs to
+those stages are the same as 8e19b6f's. Later commits change the tile's
+rip-up stage (not reached, since the tile's route ends without a marker),
+the cluster's source of tile views (`views/cgra_tile`, equal byte for
+byte to run tile-025's) and documents. Earlier runs and their figures are
+in the records of `runs/` and in `runs/runs.csv`. The project's own open
+items and the sign-off items that fail are listed with their reasons in
 `signoff/pending`.
 
 RTL freeze: commit 25e4211 (tile and cluster RTL). Later RTL changes need a
@@ -179,7 +197,7 @@ control mutants 19 of 20 (sign-off of run cluster-026).
   and mutant bars at both levels (tile-023 and cluster-026 sign-offs).
 - Throughput on the RTL: 1.930 cycles per RE; 4x4 back-substitution in 110
   cycles, equal to the model.
-- Tile: SIGNOFF PASS, 25 checks (run tile-023): setup +20.9 ps at SS, hold
+- Tile: SIGNOFF PASS, 25 checks (run tile-023; runs tile-024 and tile-025 repeat it): setup +20.9 ps at SS, hold
   +3.9 ps at FF, no marker, IR drop 0.221 %, 8.12 mW at SS; utilisation
   61.35 % and SLVT 0 % (own scripts on its final database).
 - Tile netlist: its chains flush, 7,392 bits over 4 chains, no mismatch
@@ -213,17 +231,15 @@ control mutants 19 of 20 (sign-off of run cluster-026).
 ### Open
 
 - Cluster sign-off, a miss (`signoff/pending` row `cluster_signoff`):
-  run cluster-026 reads SIGNOFF FAIL on slack alone. Setup at SS on
-  `rst_n`'s paths: -11.4 ps into `u_apb_regs/noise_var[16]`, -0.4 ps to
-  `m_axis_tvalid`. Hold at SS on the stream inputs: -16.2 ps on 43
-  endpoints, and -0.06 ps at TT on one. Causes: the ECO stages judge hold
-  at FF alone, and the sizing stage's delay buffers in front of port
-  registers early at FF left the skid's registers late at SS; the ECO and
-  hold stages read the SDC before their extraction and repaired `rst_n`'s
-  paths against a reference register 69 ps off. The mends change stages
-  before the sizing stage, so they need the cluster laid out again from
-  the ECO stage (record 039, What is open). Runs cluster-024 and
-  cluster-025 failed on other items, which the flow now mends.
+  run cluster-026 reads SIGNOFF FAIL on slack alone (setup at SS on
+  `rst_n`'s paths, hold at SS on the stream inputs). The flow's mends of
+  those causes (records 040 and 041) are laid out in runs cluster-027 and
+  cluster-028, whose whole sign-off has not run: run cluster-027 passes
+  sign-off's slack and clocks checks but misses setup by 2.3 ps at SS with
+  the trunk at its drawn width, and run cluster-028, with the ECO stages
+  timing both readings, was stopped in its clock-ECO stage after the
+  sizing stage read setup -6.3 ps at SS and hold -20.6 ps at SS and
+  -9.5 ps at FF in both (record 041).
 - lvs `wells` at the cluster, a 'tool:' row (`cgra_cluster:lvs:wells`): the
   cluster's lvs counts the tiles' 2,240 n-wells but not the tiles' taps;
   `make cluster-wells-check` stands in and passes on run cluster-026's GDS.
@@ -247,13 +263,24 @@ control mutants 19 of 20 (sign-off of run cluster-026).
 
 ### Known weaknesses
 
-- The ECO and hold stages (`route_eco.tcl`, `eco_hold.tcl`) read the SDC
-  before their extraction, so the port budgets' reference register is
-  picked on wire-less delays and their figures on port paths carry the
-  error (69 ps at SS on run cluster-026). The later stages read it again
-  on each extraction.
-- The ECO stages judge hold at FF alone; hold at SS is seen only by the
-  final stage's summary and by sign-off.
+- A full rebuild and its sign-off take more than six hours on this
+  machine with the cluster after the tile (record 041). The committed
+  tile views let the cluster run beside the tile; the total with them is
+  an estimate until a rebuild runs so.
+- Each repair stage of the cluster routes again: the ECO stage every signal
+  net but the trunk (45,090 nets, 41 minutes of the stage's 3,106 s in run
+  cluster-028), the sizing and clock stages only the nets they change, but
+  each detailed route of theirs works over the whole die (the sizing
+  stage's route of 1,367 nets took 27 minutes, its first two iterations 12 minutes each).
+- The ECO stage's repair on the four corners (both trunk readings) left
+  hold at FF at -28.5 ps in the kit's extraction where run cluster-027's
+  two-corner repair reached +0.3 ps (RSZ-0064: hold not met within its
+  margin), on tile scan inputs that the sizing stage's tile-pin hold
+  buffers then take (record 041).
+- During the cluster's global-route stage the global router writes a
+  congestion report to a file named by a control character (`\005`) in
+  the project's root, beside the stage's own reports (run cluster-028);
+  the stage's outputs are not affected.
 - The register-tree balance holds port registers to the mean on a metric
   that weighs SS and FF; after routing, 709 of 723 port registers of
   `clk` were more than 25 ps early at SS or FF (run cluster-026), and the
