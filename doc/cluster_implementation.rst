@@ -93,7 +93,8 @@ placement.
 
 Synthesis reads the top's RTL (``rtl/top``, ``rtl/common``) and no tile RTL:
 the tile and ``fakeram_256x64`` are black boxes from their Liberty views, and
-the tile's LEF and the SS and FF views come from ``build/cgra_tile/views/``.
+the tile's LEF and the SS and FF views come from ``CLUSTER_TILE_VIEWS``
+(``views/cgra_tile/``, the committed copy of ``build/cgra_tile/views/``).
 It maps at the slow corner with RVT first (flops, ties, and the clock gate
 wrapper's ``ICGx1_ASAP7_75t_R``), then LVT; the top uses no SLVT.
 ``DFFHQx4`` is barred because it has no scan twin. Modules of more than 250

@@ -650,7 +650,10 @@ and with the test pins free, so that the views keep their arcs for the
 cluster's shift mode. Parasitics are the extracted ones
 (``6_final.spef``), and the clock is propagated through the built tree, so
 that every arc carries the tile's insertion delay and the cluster can balance
-its clock to it.
+its clock to it. A copy of these four files is committed in
+``views/cgra_tile/`` for the cluster's stages, and ``make tile-views-check``
+holds each rebuilt set to it byte for byte (*Cluster implementation*,
+section Cluster flow).
 
 .. list-table::
    :header-rows: 1
