@@ -105,9 +105,9 @@ sizing stage, end              -6.3 / -6.3 ps              -20.6 / -9.5; -20.6 /
                                                                                               scan inputs), 5 splits, 1 repeater sized,
                                                                                               8 clock-pin buffers; 1,367 nets routed again
                                                                                               (run cluster-027: -5.1 ps, -25.4 / -8.0 ps)
-clock ECO                      stopped while running                                          started at 04:48 UTC; still taking balance
-                                                                                              and hold buffers out on the old wires when
-                                                                                              the run was stopped
+clock ECO                      stopped while running                                          after its balance-buffer step, still in its
+                                                                                              search for hold buffers to take off the
+                                                                                              failing setup paths after 45 minutes
 =============================  ==========================  =================================  ============================================
 
 The readings differ where the tiles' clock pins are: the drawn trunk
@@ -132,7 +132,11 @@ The cluster: synthesis 63 s, floorplan 8 s, placement 325 + 57 s, scan
 329 s, detailed route 2,566 s, ECO 3,106 s (its full detailed route
 41 min), hold stage 246 s, sizing stage 3,858 s (its detailed route of
 1,367 nets 27 min, the first two iterations 12 min each over the whole die),
-the clock ECO over 55 minutes without finishing (run cluster-027's took 2,483 s on a slower machine; its searches now run at four corners). Sign-off took about 45 minutes at the cluster and the
+the clock ECO still in its search for hold buffers to take out after
+45 minutes (run cluster-027's whole stage took 2,483 s on a slower
+machine): for each hold buffer on a failing setup path it runs three path
+searches a corner, now at four corners, on a database with 2,855 more hold
+buffers from the ECO stage. Sign-off took about 45 minutes at the cluster and the
 scripts after it about 30 minutes in run cluster-026 (record 039).
 
 With the cluster after the tile, a full rebuild and its sign-off take
@@ -172,8 +176,11 @@ What is open
   the trunk read both ways is not known.
 - The ECO stage's repair at four corners left hold at FF at -28.5 ps in
   the kit's extraction (run cluster-027: +0.3 ps), on the row-3 tiles'
-  scan inputs, which the sizing stage's tile-pin hold buffers took; the
-  clock ECO's searches at four corners are slower than at two.
+  scan inputs, which the sizing stage's tile-pin hold buffers took.
+- The clock ECO's search for removable hold buffers
+  (``remove_hold_buffers``, ``hold_after_removal``) runs three path
+  searches a corner for each buffer; at four corners it had not finished
+  after 45 minutes. A full rebuild needs it faster.
 - A rebuild on the committed tile views (``make -j signoff``) has not
   run; its time is an estimate.
 - Every row of ``signoff/pending``.

@@ -277,6 +277,10 @@ control mutants 19 of 20 (sign-off of run cluster-026).
   two-corner repair reached +0.3 ps (RSZ-0064: hold not met within its
   margin), on tile scan inputs that the sizing stage's tile-pin hold
   buffers then take (record 041).
+- The clock ECO's search for hold buffers it can take off failing setup
+  paths runs three path searches a corner for each buffer; with both
+  trunk readings (four corners) it had not finished after 45 minutes in
+  run cluster-028 (record 041).
 - During the cluster's global-route stage the global router writes a
   congestion report to a file named by a control character (`\005`) in
   the project's root, beside the stage's own reports (run cluster-028);
