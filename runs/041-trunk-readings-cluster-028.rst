@@ -145,8 +145,9 @@ the routed tile's views (``views/cgra_tile``, equal byte for byte to run
 tile-025's) and lets ``make -j signoff`` lay out the cluster beside the
 tile; ``make tile-views-check`` holds the rebuilt views to the copy before
 the cluster's sign-off. From the times above the whole then takes about
-5 to 5.5 hours (an estimate: the two levels share the cores while the
-tile routes, which no run has measured yet).
+six hours with the clock ECO as slow as here (an estimate: the two
+levels share the cores while the tile routes, which no run has measured
+yet), so the clock ECO's search has to get cheaper as well.
 
 A probe of a cheaper tile route (the detailed route capped at six
 iterations, then the rip-up stage) did not pay: after six iterations

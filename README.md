@@ -39,14 +39,16 @@ its sign-off have not run.
 
 A full rebuild with its sign-off takes more than six hours on this
 machine when the cluster waits for the tile (record 041: tile 1 h
-42 min to its views; cluster 3 h 15 min through its sizing stage and, as
-an estimate, about 4 h to its final database; sign-off about 45 min and
-the scripts after it about 30 min in run cluster-026). The cluster's stages now read a committed
-copy of the routed tile's views (`views/cgra_tile`) and run beside the
-tile's; `make tile-views-check` holds the rebuilt views to the copy. That
-takes the tile off the cluster's path (about 5 h in all, an estimate from
-record 041's stage times); no rebuild has run that way yet, so the figure
-is not measured.
+42 min to its views; cluster 3 h 15 min through its sizing stage, then a
+clock-ECO stage that had not finished after 45 minutes; sign-off about
+45 min and the scripts after it about 30 min in run cluster-026). The
+cluster's stages now read a committed copy of the routed tile's views
+(`views/cgra_tile`) and run beside the tile's; `make tile-views-check`
+holds the rebuilt views to the copy. That takes the tile off the
+cluster's path, but with the clock ECO as slow as in run cluster-028 the
+whole still comes to about six hours (an estimate; no rebuild has run that
+way yet), so the clock ECO's search must get cheaper too (Known
+weaknesses).
 
 ## Targets and measured results
 
